@@ -1,0 +1,550 @@
+===========================
+Asahikawa-TLB specification
+===========================
+
+Asahikawa-TLB translates the texture requests of one shader cluster's 8 texture units.
+A request carries a 48-bit virtual address and the coordinates and compression format of a 256 B tile.
+The block returns the 40-bit physical address and the number of 32 B sectors to fetch for that tile, which it derives from a 4-bit compressed-size code kept in the tile's metadata.
+Each texture unit gets its responses in request order.
+Misses go to the L2 over four channels and come back as fills.
+The GPU carries 12 of these blocks, one per shader cluster.
+
+The block is built in ASAP7 for 850 MHz (a period of 1.176 ns) at SS, 0.63 V and 100 C.
+It has two levels:
+
+- The slice (module ``translator_slice``, sign-off level ``slice``) serves one texture unit.
+  It is hardened once and placed 8 times in one row.
+- The top (module ``texture_translator``, sign-off level ``translator``) holds the allocator, the request and fill crossbars, the spine pipeline, invalidation and the register port.
+
+The block has about 232,000 placed cells and 40 SRAMs.
+Ports, formats, registers and the outcome of colliding requests are specified in *Asahikawa-TLB interface*.
+
+Slice
+=====
+
+Memories
+--------
+
+Each slice has five SRAMs from the platform's macros, each behind its own wrapper.
+Valid bits and replacement state live in flops, so that a reset or an invalidate-all clears them in one cycle.
+The two 64x256 macros have no write mask, so a fill writes a whole set by read-modify-write.
+A fill replaces an invalid way if the set has one, and otherwise the next way of a round-robin pointer kept for each set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Use
+     - Macro (wrapper)
+     - Organisation
+   * - Translation cache
+     - fakeram7_64x256 (``sram_64x256``)
+     - 64 sets at va[21:16], 4 ways of 64 bits holding the tag va[47:22] and the PPN
+   * - Metadata tags
+     - fakeram7_64x256 (``sram_64x256``)
+     - 64 sets at pa[18:13], 4 ways of 64 bits holding the tag pa[39:19]
+   * - Metadata sectors
+     - fakeram_256x128 (``sram_256x128``)
+     - row {set, way}, 32 codes of 4 bits
+   * - Waiter payload
+     - fakeram_256x64 (``sram_256x64``)
+     - row {entry, waiter}, 32 entries of 8 waiters
+   * - In-order return
+     - fakeregfile_128x64 (``regfile_128x64``)
+     - 1R1W, one 64-bit response per slot
+
+The platform's own behavioural models of these macros are not usable (writes are ORed in, one is an empty stub and the register file is modelled with one port).
+We simulate with our own models, which keep the macros' module and pin names.
+
+Intake
+------
+
+A request is sampled into the intake skid buffer and gets the next return slot.
+Intake looks up the request's surface descriptor (selected by ``format``) and checks the tile against the descriptor's extent.
+The descriptor's mode is captured here and travels with the request, so a descriptor write affects only requests accepted after it.
+
+- A tile outside its extent is answered in order with size 0 and no lookup.
+- A tile in an uncompressed surface (mode 0) is translated and answered with 8 sectors, without a metadata lookup.
+- Every other request is translated and then looked up in the metadata.
+
+Intake stops while no return slot is free, the skid buffer is full or the slice is in reset.
+
+Hit pipeline
+------------
+
+Edges are counted from the edge at which the request is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 80
+
+   * - Stage
+     - Edge
+     - Work
+   * - IN
+     - 0
+     - request sampled into the skid buffer, return slot allocated, extent check
+   * - T1
+     - 1
+     - translation SRAM read at set va[21:16], miss-table match on va[47:16]
+   * - T2
+     - 2
+     - way compare, PPN select, hit or miss
+   * - M1
+     - 3
+     - metadata tag SRAM read at set pa[18:13], miss-table match on pa[39:13]
+   * - M2
+     - 4
+     - tag compare, way select, every miss-table action
+   * - S1
+     - 5
+     - sector SRAM read at row {set, way}
+   * - S2
+     - 6
+     - code select, size, response formed
+   * - R1
+     - 7
+     - return write, or bypass to the output register when the slot is the head
+   * - R2
+     - 8
+     - return read
+   * - OUT
+     - 9
+     - output register
+
+Hit latency is counted from the edge at which ``tex_req_valid`` and ``tex_req_ready`` are both high to the edge at which ``tex_rsp_valid`` and ``tex_rsp_ready`` are both high.
+A hit whose slot is the head is written into the output register at edge 7 and is taken at edge 8, a latency of 8 cycles.
+A hit behind older responses goes through the return SRAM (written at edge 7, read at edge 8, output register at edge 9) and is taken at edge 10 at the earliest.
+The limit is 11 cycles without contention, and we keep the spare cycle for a register after an SRAM output in case placed timing needs one.
+
+Three dependent SRAM reads (translation, metadata tag, sector) sit on the hit path.
+Each read gets one cycle for its address and one for its output, as shown under `SRAM read paths`_.
+
+A stage that is held keeps its SRAM enabled and reads again, and redoes its match in the cycle it moves on.
+A fill never changes a set under a request that has read it and not yet used the result.
+Such a request reads the set again, or the fill waits until the request has passed.
+A fill takes an SRAM port from the pipeline, and a stage that loses its read this way is held and reads again.
+
+Miss table
+----------
+
+The miss table has ``MISS_ENTRIES`` entries.
+We plan 32, and trial synthesis may choose any count from 16 to 48.
+Each entry holds a key in flops (a page va[47:16] or a metadata sector pa[39:13]), its kind (translation or metadata), a waiter count, an invalidated mark and a chain link.
+A translation entry also keeps the PPN of its fill while it replays its waiters.
+
+The rules are these:
+
+- Both lookups match against every key in the cycle of their SRAM read (T1 and M1).
+  An entry marked invalidated never matches.
+- Every miss-table action happens at M2.
+  A request that missed in translation at T2 rides on to M2 in its slot, so the waiter SRAM is written at one stage only.
+- At M2 a missing request joins the entry it matched as a waiter, or allocates an entry and queues one L2 request.
+- A request that matches a full entry (8 waiters) takes an overflow entry with the same key, linked to the first.
+  The overflow entry sends no L2 request and completes with the first entry's fill.
+- A request waits while it would need an entry that is not free, and the stages behind it are held.
+  The slice admits a new request into T2 only while enough entries are free for every allocation ahead of it and for the chained waiters' reserve, so a hit can also wait at T1 while the table is nearly full.
+- A request that needs a place in a full channel queue, or (above 32 entries) a waiter row while the pool is empty, waits at M2.
+- Allocations and waiter updates at M2 are forwarded to the younger requests in T1 to M2, so that no page or sector ever has two live entries that are not marked.
+- An entry is freed only when no request in T1 to M2 still matches it, and a free clears any match made in the same cycle.
+
+With 32 entries or fewer, the waiter SRAM is addressed statically by {entry, waiter}.
+Above 32 entries the 256 rows become a shared pool with a free list, at most 8 rows per entry, and a merge waits while the pool is empty.
+
+Fills
+-----
+
+A translation fill is one beat.
+It installs the PPN in the translation cache at once, unless its entry is marked invalidated, and then frees the fill path.
+The entry keeps the PPN in its key flops and replays its waiters into M1 from the waiter SRAM, in cycles in which M2 writes nothing.
+
+- A replayed waiter that hits in the metadata completes through S1 and S2 like a hit.
+- A replayed waiter that misses in the metadata allocates or joins a metadata entry, which chains the two misses.
+- A replayed waiter that finds no free entry stays in the waiter SRAM, and the replay resumes later.
+  It holds neither the fill path nor a pipeline slot.
+- Waiters of an uncompressed surface complete with 8 sectors as they replay.
+
+The entry frees after its last waiter has left.
+Two entries are kept free for chained waiters, as a performance aid only.
+Deadlock freedom does not rest on them, because metadata fills depend on nothing else and so every entry eventually frees.
+
+A metadata fill is two beats on consecutive cycles.
+It writes the cache in three steps, in this order:
+
+1. Clear the valid flop of the victim way.
+2. Write the sector row {set, way}, in a later cycle.
+3. Write the tag and set the valid flop, unless the entry is marked invalidated.
+
+This order keeps a request that is between its tag read and its sector read from pairing an old tag with new codes.
+The fill then completes its waiters from the fill register into the return SRAM, including waiters that joined while the fill was being written, and the entry frees.
+The invalidated mark is checked at the install write, so an invalidate applied before that cycle keeps the fill out of the cache.
+
+Return order
+------------
+
+The return SRAM has 128 slots, allocated at intake in request order.
+Each slot has a completion flag in a flop, and the head slot is read as soon as its flag is set.
+The SRAM's single write port serves both the hit pipeline and miss completion.
+Completion wins, and a hit then waits one cycle in a one-entry buffer at R1.
+Without that priority a miss at the head would wait behind hits until every slot was taken.
+
+Request queues and fill buffer
+------------------------------
+
+Each slice has four request queues, one per L2 channel, each of 4 entries of 45 bits ({kind, entry, address}).
+The channel follows the L2's address interleave, which is va[17:16] for a translation and pa[14:13] for a metadata sector.
+The slice reports every enqueue to the allocator and pops the head of a queue when it is granted.
+The top inserts the slice number into the 48-bit L2 request word.
+
+The slice's fill buffer holds 8 beats, and the slice returns one fill credit for each beat that leaves it.
+
+Top
+===
+
+Allocator
+---------
+
+The allocator matches 8 slices to 4 L2 channels by dual round-robin matching, in one cycle:
+
+- Each slice requests the first non-empty queue, from its request pointer, whose channel holds an L2 request credit.
+- Each channel grants the first requesting slice, from its grant pointer.
+- A granted slice moves its request pointer one past the granted channel, and the channel moves its grant pointer one past the granted slice.
+
+The request pointer of slice s starts at s mod 4 and the grant pointer of channel c at slice 2c, so that the pointers start apart.
+This staggered start follows *Well-Regulated Pseudo-request Dual Round-Robin Matching Arbitration Algorithm for High Performance Input-Queued Switches* (section III).
+We do not use that paper's pseudo-requests.
+
+The allocator keeps a count of queued requests for every slice and channel.
+An enqueue report raises the count and a grant lowers it, so a grant never meets an empty queue.
+A grant spends one of the channel's L2 request credits.
+Request, grant and pointer update all work from the spine flops beside the allocator.
+Without the credit mask every slice's pointer would stop on a channel that is out of credits, and the other channels would go idle.
+
+Request crossbar
+----------------
+
+A granted slice pops its queue and sends the 45-bit request to the centre.
+The crossbar selects it by the grant, delayed to match, inserts the slice number and registers the channel's output.
+
+Fill crossbar
+-------------
+
+Fills are credit-based on both sides, and credits count beats.
+
+- The L2 channel sends a fill only while it holds a credit for every beat of it, and sends the beats of one fill on consecutive cycles.
+- Each channel has an 8-beat buffer in the top, which returns one ``l2_fill_credit`` for every beat that leaves it.
+- The top holds 8 credits for each slice's fill buffer and starts a fill to a slice only with credits for all its beats.
+  It then keeps that slice on that channel until the last beat.
+- Each slice takes one fill at a time, chosen round-robin among the channels whose head fill is for it.
+
+Fills are never split.
+With beats granted one by one, a slice with four metadata misses on four channels could take the first beat of each, hold all its credits without a whole fill, and stop every channel.
+
+Spine
+-----
+
+Every slice connects to the centre through two flops, one at its south edge and one beside the centre logic.
+All slices have the same depth, so their timing at the centre is alike.
+If the end slices miss timing, a middle stage is added for every slice.
+
+Invalidate
+----------
+
+The top accepts an invalidate of a page, a metadata sector or everything, and broadcasts it to every slice through the spine.
+It keeps ``inv_ready`` low until every slice has reported the invalidate done, so at most one is outstanding and each slice needs a one-entry invalidate register.
+In the slice the invalidate takes one pipeline slot.
+It clears the matching valid bits and marks every matching miss-table entry of its kind (every entry for an invalidate-all).
+A marked entry stops matching new requests, so a later miss to the same page or sector allocates a new entry.
+The marked entry's fill answers only the waiters it already has and never installs.
+
+Register port
+-------------
+
+The register port uses a four-phase request and acknowledge in ``reg_clk``.
+The request is synchronised into ``clk``, and the address and data are captured when the synchronised request is seen, since they are stable by then.
+The acknowledge is synchronised back into ``reg_clk``.
+
+The core side keeps the master copy of the 16 descriptors, the identification registers and the read path to the slice counters.
+It writes the slice copies over a broadcast bus (valid, write, 8-bit address, 32-bit data) and reads the slice counters over a shared return bus.
+A descriptor write is acknowledged only after every slice copy has been written.
+
+Resets
+======
+
+Each reset is synchronised in its own domain by a two-flop synchroniser and is then used as a synchronous reset.
+There are no flops with an asynchronous reset, since the ASAP7 scan flop has no reset pin.
+The core reset reaches the slices through two more flops, the depth of the spine.
+
+The core reset ends every credit loop at both of its ends in the same cycle.
+The texture units and the L2 channel ends share ``rst_n`` with the block and drop what they have in flight, and every credit counter restarts at its reset value.
+A core reset also clears the descriptors, which software writes again.
+A register reset alone drops the handshake, and the core side returns to idle when it sees the request fall.
+What each reset does at the ports is given in *Asahikawa-TLB interface*, section Resets.
+
+Clocks, modes and scan
+======================
+
+``clk`` runs at 1.176 ns and ``reg_clk`` at 10 ns, asynchronous to each other.
+The mode ``func`` is normal operation.
+In the mode ``shift``, both clocks run at 10 ns with ``scan_en`` high.
+Both modes use a setup uncertainty of 35 ps and a hold uncertainty of 8 ps, and hold closes at the FF corner as well.
+On-chip variation is 5% on cells and nets and 10% on the SRAMs, whose views are typical only.
+Figures that rest on those views are estimates.
+
+Every flop is a scan flop.
+The ASAP7 scan flop has only an inverted output, so chains invert between stages.
+A slice has about 4,700 flops in 6 chains.
+The top has 4 core chains and one ``reg_clk`` chain.
+Every chain stays within one clock domain and holds no more than about 1,000 flops.
+
+Clock gates are integrated clock-gating cells behind the ``clock_gate`` wrapper, with their scan enable on ``scan_en``.
+The enable of every gate includes the synchronous reset and the invalidate-all, so a gate never hides either of them.
+
+Floorplan
+=========
+
+The die is about 6:1, with the texture units to the north and the L2 crossbar to the south.
+The slices sit in one row, slice 0 at the west, with channels of 8 um between them.
+Above them runs a 4 um strip of the top's rows for the port buffers.
+Below them runs the spine, with the allocator and crossbars at its centre and the four L2 channel ports and the invalidate port on the south edge beside them.
+The register block and the clock entry sit at the west end of the spine.
+
+Each slice's request and response ports are on the north edge above it, in slice order.
+The slice's spine pins are on its south edge.
+
+Slice placement
+---------------
+
+- The translation and tag SRAMs stand on the west edge, mirrored so that their pins face east, with the intake logic between them and the north edge.
+- The sector SRAM stands on the east edge with its pins facing west.
+  The return SRAM stands beside it at the north, near the response port.
+- The waiter SRAM sits at the south beside the miss table, the queues and the fill buffer, next to the spine pins.
+- Every macro keeps a 2 um halo, and its pin side keeps a routing channel.
+
+Partition utilisation is the area of standard cells and taps over the core area less the macros and their halos.
+This is the project's own figure and is measured by the project's own script, because sign-off's utilisation counts the macros.
+
+Routing layers and power grid
+-----------------------------
+
+The slices route on M1 to M6 and the top on M1 to M7.
+M8 and M9 carry power only.
+
+The slice's grid has M1 and M2 rails and M5 and M6 straps.
+It joins the SRAMs' M4 supply pins with M5 and brings its supply pins out on M6.
+The top has the same lower grid in its own rows, and an M8 and M9 mesh over the whole die that joins the slices' M6 pins.
+
+The static IR drop limit of 3% per rail is shared between the levels, since their drops add.
+The top gets 2.5% and the slice 0.5%, because the slice is fed over its whole area from its M6 pins while the top is fed from bump sites on M9.
+Each bump is modelled as a pad on the M9 straps under it, not as a single point.
+Each SRAM is taken as 1.5 mW and the 256x128 as 2.5 mW.
+
+Clock tree
+----------
+
+``clk`` enters at the west edge and runs along a trunk to the centre of the die.
+From there a balanced binary tree reaches the 8 slice clock pins on the slices' south edges.
+The top's own registers take their clock from taps at the same depth of that tree.
+The centre logic uses the leaves beside slices 3 and 4, and the register block uses the leaf beside slice 0.
+Buffer and wire delay then scale alike at SS and at FF.
+Each slice builds its own tree, with its SRAM clock pins on the register tree.
+``reg_clk`` enters at the west edge and serves the register block only.
+
+Skew through the hierarchy stays within 100 ps at SS and at FF.
+We share it as about 40 ps inside the slice, 30 ps between the slice pins and 30 ps between the top's registers and the mean of the slices.
+
+Sizes and margins
+=================
+
+Slice outline
+-------------
+
+The macro area is the sum of the five footprints from the platform's LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+   * - fakeram7_64x256, twice
+     - 33.25 x 46.80
+     - 3,112
+   * - fakeram_256x128
+     - 16.72 x 84.00
+     - 1,404
+   * - fakeram_256x64
+     - 16.72 x 42.00
+     - 702
+   * - fakeregfile_128x64
+     - 8.36 x 33.60
+     - 281
+   * - Total
+     -
+     - 5,500
+
+With the placement above, the halos are needed only on the sides that face the core, and the two west SRAMs share one.
+They add about 900 um2.
+We estimate 3,650 um2 of cells and taps, which take 6,890 um2 at 53%.
+The slice's core is therefore about 13,290 um2, or about 112 x 119 um.
+The height holds the west column of two SRAMs and their halos (98 um) with the intake logic above it.
+The outline is recomputed from the measured cell area at RTL freeze, which fixes it.
+
+Die outline
+-----------
+
+Eight slices and seven 8 um channels make 952 um, about 960 um with the die's edge margins.
+The height is the 4 um port-buffer strip, the slice and the 30 um spine, about 157 um with margins.
+The die is therefore about 960 x 157 um, close to 6:1.
+
+Spine height
+------------
+
+The widest cut through the spine is beside the centre logic.
+Four slices' private spine signals cross it, each slice's allocator group (54 wires), fill group (73) and invalidate done (1), which makes 512.
+The broadcast invalidate (35) and configuration (42) buses, the shared counter return bus (32), the reset and ``scan_en`` cross it too.
+So do the 12 scan wires of each of the four slices beyond the centre, because the scan ports are on the west edge.
+That is about 670 wires.
+
+The spine routes them on M4 and M6.
+Their pitches (48 nm and 64 nm) give about 36 tracks per um, of which we count about 70% as usable next to the M6 straps and vias, or 25 tracks per um.
+The wires need about 27 um, and we plan 30 um to leave room for pin access and repair.
+
+Texture-port budget of the slice
+--------------------------------
+
+The top's texture-unit ports have an input and output delay of 470 ps, which leaves 706 ps of the period inside the block.
+Between the top's port and the slice's pin sit the port buffer in the top's strip with its short wire (about 60 ps), and the clock offset between the top's timing reference and the slice's clock pin (the 30 ps share of skew between the levels).
+The slice's ``tex_`` ports are therefore constrained at 560 ps, which leaves the slice 616 ps.
+Flat timing across the hierarchy checks that the two levels add up.
+
+Fill-buffer depth
+-----------------
+
+The slice's fill credit loop is 7 cycles, from the cycle in which the top spends a credit to the first cycle in which it can spend it again.
+The beat passes the crossbar's output register and the spine flop at the slice's edge and is written into the fill buffer, which takes 3 cycles.
+If the fill path takes the beat at once, its credit returns through the slice's output flop and the two spine flops in 3 more, and the counter takes it in the next cycle.
+One beat per cycle therefore needs at least 7 credits.
+We use 8, which leaves one beat of slack for a cycle in which the fill path holds a beat.
+
+Return-slot count
+-----------------
+
+Responses leave in order, so every request behind a miss keeps its slot until the miss completes.
+At one request per cycle the slice therefore needs about as many slots as a miss takes cycles from intake to response.
+We count the L2 round trip from the enqueue at M2 to the fill beat in the fill buffer.
+A single miss adds about 12 cycles of pipeline and completion to its round trip, and a chained miss makes two round trips and about 20 cycles of pipeline and replay.
+With 128 slots, one request per cycle is sustained while single misses take round trips of up to about 115 cycles and chained misses up to about 50 cycles each.
+Beyond that intake stops until the head completes.
+
+SRAM read paths
+---------------
+
+Each dependent SRAM read gets one cycle for its address and one for its output.
+The figures below rest on the SRAMs' typical views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - Period less setup uncertainty
+     - 1,141
+   * - SRAM clock to output, with 10% variation
+     - 240
+   * - Capture flop setup at SS
+     - 35
+   * - Left for compare and select after the read
+     - about 865
+   * - Launch flop clock to output at SS, with its load
+     - about 110
+   * - SRAM address setup, with 10% variation
+     - 55
+   * - Left for address logic before the read
+     - about 975
+
+An SRAM output therefore feeds at most a compare and a select before a flop.
+The miss-table matches run in the same cycle as the SRAM reads, against keys in flops, and are where the SLVT cap is expected to bite.
+
+Budgets and targets
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 52
+
+   * - Target
+     - Value
+   * - Core clock, register clock, scan shift
+     - 1.176 ns, 10 ns, 10 ns
+   * - Setup and hold uncertainty
+     - 35 ps and 8 ps in both modes
+   * - Texture-unit ports
+     - 470 ps at the top, 560 ps at the slice
+   * - L2 channel ports
+     - 590 ps
+   * - Invalidate port
+     - 530 ps
+   * - Register port
+     - 5 ns
+   * - Every port in ``shift``
+     - half the 10 ns period
+   * - Port driver and load
+     - BUFx4_ASAP7_75t_R, 5 fF
+   * - Placed slack at SS
+     - within 5% of the period, with scan, clock gates, variation and uncertainty
+   * - SLVT share
+     - at most 28% of cells at each level
+   * - Clock skew through the hierarchy
+     - 100 ps at SS and at FF
+   * - Static IR drop
+     - 2.5% at the top and 0.5% in the slice, 3% per rail in all
+   * - Slice cells
+     - about 27,000 placed (the sign-off limits' planned size is 54,000)
+   * - Top cells
+     - about 16,000 placed (the sign-off limits' planned size is 32,000)
+   * - Partition utilisation
+     - 53% at RTL freeze
+   * - Channels between partitions
+     - at most 10 um (8 um planned)
+   * - Layer RC
+     - per-net wire capacitance within 5% mean error of OpenRCX on each of M2 to M7
+   * - Wire delay
+     - within 10% on the 200 worst routed paths
+   * - Stage margins
+     - on the 200 worst endpoints, no stage's slack less its margin exceeds the extracted routed slack
+   * - Hit latency
+     - at most 11 cycles (8 by bypass, 10 through the return SRAM)
+   * - Throughput
+     - 1 request per cycle per slice on hits and merged misses, 8 per block
+
+The limits' planned sizes are twice the estimates, because synthesis settings alone move the cell count by half, and sign-off allows 1.5 times the planned size.
+The placed counts against 27,000 and 16,000 are measured by the project's own script.
+
+Protocol models
+===============
+
+The miss table's merge, chain and replay rules, the order of fills and invalidates, and the credit loops are the block's main protocol.
+We model-checked them in Murphi before their RTL, in two models at the smallest size at which requests collide:
+
+- The message model covers texture requests, miss-table entries of both kinds with merge, overflow, chain, resumable replay and invalidated marks, the request queues with request credits, fills of one and two beats through the top's channel buffer and the slice's fill buffer with beat credits, page, sector and all invalidates, and a core reset that ends both sides of every credit loop.
+  A message that a state does not expect is an error.
+- The pipeline model steps the slice pipeline from T1 to S2 cycle by cycle, with the translation set, the metadata tags, valid bits and sector rows, the miss-table entries and the waiter rows.
+  It has only the stalls and bypasses stated above.
+
+Both check ownership (no page or sector with two live entries that are not marked, and every waiter in exactly one entry), data (every response carries the current value, or an old one only where the invalidate promise allows it), order (responses of a slice in request order) and deadlock (every request is answered).
+Variants with the faults this plan removed (fills split by beat, reserved entries holding the fill path, no invalidate marks, a tag written before its sector) are checked as well and must fail.
+``make model`` runs the models outside CI.
+Their findings, the decisions they forced, what each model leaves out and the tests taken from their counterexamples are recorded in *Protocol model findings*.
+
+Verification
+============
+
+The reference model and this specification come before the RTL.
+The self-checking testbench is written from the specification, and it builds and runs in the simulator and in Verilator.
+Its workload run keeps every texture unit busy and prints two figures:
+
+- ``FIGURE requests_per_cycle X`` over a window of at least 100 cycles of hits and merged misses, during which the L2 model holds its fills.
+- ``sustained_requests_per_cycle`` over at least 2,000 cycles that include fills, at an L2 latency and miss mix that the run states.
