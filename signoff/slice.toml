@@ -1,0 +1,63 @@
+include = "signoff/slice.limits.toml"
+design = "designs/slice.json"
+
+[files]
+synth = "build/slice/synth.v"
+def = "build/slice/pnr/5_detail_place.def"
+gds = "build/slice/pnr/translator_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slice_shift.sdc"]
+
+# Port budgets of the slice. The texture unit ports give the outside 90 ps more than the top's
+# 470 ps, for the top's port buffer and the clock offset between the levels. Each spine port
+# meets one top flop beside the slice's south edge, which takes 200 ps of the period.
+[[timing.port]]
+name = ["tex_*"]
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["rst_n", "alloc_*", "fill_*", "inv_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# Each SRAM counts as 1.5 mW in the power and drop analysis, and the sector SRAM as 2.5 mW.
+[power]
+macro_mw = { fakeram7_64x256 = 1.5, fakeram_256x128 = 2.5, fakeram_256x64 = 1.5, fakeregfile_128x64 = 1.5 }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement, and the RTL ties scan_out low"
