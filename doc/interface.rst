@@ -313,19 +313,19 @@ Scan ports
      - shift enable, low in functional mode
    * - ``scan_in``
      - in
-     - 53
+     - 56
      - clk, reg_clk
      - west
      - chain inputs
    * - ``scan_out``
      - out
-     - 53
+     - 56
      - clk, reg_clk
      - west
      - chain outputs
 
-Chains 0 to 3 are the top's core chains on ``clk`` and chain 4 is the top's chain on ``reg_clk``.
-Chain 5 + 6s + k is chain k of slice s, on ``clk``.
+Chains 0 to 6 are the top's core chains on ``clk`` and chain 7 is the top's chain on ``reg_clk``.
+Chain 8 + 6s + k is chain k of slice s, on ``clk``.
 In the mode ``shift`` both clocks run at 10 ns with ``scan_en`` high.
 Every scan flop has an inverting output, so a chain inverts its data once per flop.
 The chains are stitched after the first placement, and the RTL ties every ``scan_out`` bit to 0.

@@ -294,7 +294,8 @@ Figures that rest on those views are estimates.
 Every flop is a scan flop.
 The ASAP7 scan flop has only an inverted output, so chains invert between stages.
 A slice has about 4,700 flops in 6 chains.
-The top has 4 core chains and one ``reg_clk`` chain.
+The top has 7 core chains and one ``reg_clk`` chain.
+The plan had 4 core chains, but the top holds about 6,400 core flops (the spine flops and the channel fill buffers), and 4 chains would hold about 1,600 each.
 Every chain stays within one clock domain and holds no more than about 1,000 flops.
 
 Clock gates are integrated clock-gating cells behind the ``clock_gate`` wrapper, with their scan enable on ``scan_en``.

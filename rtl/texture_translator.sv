@@ -38,14 +38,14 @@ module texture_translator (
 
   // SCAN
   input  logic         scan_en,
-  input  logic [52:0]  scan_in,
-  output logic [52:0]  scan_out
+  input  logic [55:0]  scan_in,
+  output logic [55:0]  scan_out
 );
 
   localparam int SLICES = 8;
   localparam int CHANNELS = 4;
   localparam int SLICE_CHAINS = 6;
-  localparam int TOP_CHAINS = 5;
+  localparam int TOP_CHAINS = 8;
 
   localparam int MISS_ENTRIES_PARAM = 32;
 
