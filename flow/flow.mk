@@ -1,0 +1,131 @@
+# LAYOUT FLOW
+PNR ?= $(error the router's command PNR comes from tools/tools.mk)
+OPENROAD ?= openroad
+
+SLICE_NETLIST ?= $(BUILD)/slice/synth.v
+TRANSLATOR_NETLIST ?= $(BUILD)/translator/synth.v
+SLICE_PNR := $(BUILD)/slice/pnr
+TRANSLATOR_PNR := $(BUILD)/translator/pnr
+SLICE_VIEWS := $(SLICE_PNR)/translator_slice.lef $(foreach corner,ss tt ff,$(SLICE_PNR)/translator_slice_$(corner).lib)
+
+FLOW_COMMON := flow/common.tcl $(wildcard flow/cells/*.txt)
+SLICE_SETTINGS := $(FLOW_COMMON) flow/slice.tcl $(wildcard constraints/slice_*.sdc)
+TRANSLATOR_SETTINGS := $(FLOW_COMMON) flow/translator.tcl $(wildcard constraints/translator_*.sdc)
+
+FLOW_ENV_slice = FLOW_NETLIST=$(abspath $(SLICE_NETLIST)) FLOW_SDC=$(abspath $(SLICE_SDC))
+FLOW_ENV_translator = FLOW_NETLIST=$(abspath $(TRANSLATOR_NETLIST)) FLOW_SDC=$(abspath $(TRANSLATOR_SDC)) \
+	FLOW_BLOCK_LEF=$(abspath $(SLICE_PNR)/translator_slice.lef) \
+	FLOW_BLOCK_LIBS="SS $(abspath $(SLICE_PNR)/translator_slice_ss.lib) TT $(abspath $(SLICE_PNR)/translator_slice_tt.lib) FF $(abspath $(SLICE_PNR)/translator_slice_ff.lib)"
+
+# level, script, log name, further environment
+define run_layout
+	@mkdir -p $(BUILD)/$(1)/pnr
+	@echo "$(3) of $(1), log in $(BUILD)/$(1)/pnr/$(3).log"
+	@FLOW_LEVEL=$(1) FLOW_RESULTS=$(abspath $(BUILD)/$(1)/pnr) FLOW_TECH=$(abspath $(BUILD)/tech/tech.tcl) \
+		$(FLOW_ENV_$(1)) $(4) $(PNR) -log $(BUILD)/$(1)/pnr/$(3).log $(2) > /dev/null \
+		|| { grep -h -E "^MISS|FLOW STOP|ERROR|Error" $(BUILD)/$(1)/pnr/$(3).log | tail -20; exit 1; }
+endef
+
+# SLICE
+.PHONY: floorplan-slice global-place-slice place-slice views-slice
+floorplan-slice: $(SLICE_PNR)/1_floorplan.odb
+global-place-slice: $(SLICE_PNR)/3_global_place.odb
+place-slice: $(SLICE_PNR)/5_detail_place.odb
+views-slice: $(SLICE_VIEWS)
+
+$(SLICE_PNR)/1_floorplan.odb: $(call stamp,slice-floorplan,$(SLICE_SETTINGS) flow/slice_floorplan.tcl flow/slice_grid.tcl) \
+		$(SLICE_NETLIST) $(BUILD)/tech/tech.tcl
+	$(call run_layout,slice,flow/slice_floorplan.tcl,1_floorplan)
+
+$(SLICE_PNR)/2_scan_swap.odb: $(call stamp,slice-scan-swap,$(SLICE_SETTINGS) flow/scan_swap.tcl) $(SLICE_PNR)/1_floorplan.odb
+	$(call run_layout,slice,flow/scan_swap.tcl,2_scan_swap)
+
+$(SLICE_PNR)/3_global_place.odb: $(call stamp,slice-global-place,$(SLICE_SETTINGS) flow/global_place.tcl) $(SLICE_PNR)/2_scan_swap.odb
+	$(call run_layout,slice,flow/global_place.tcl,3_global_place)
+
+$(SLICE_PNR)/4_scan_stitch.odb: $(call stamp,slice-scan-stitch,$(SLICE_SETTINGS) flow/scan_stitch.tcl) $(SLICE_PNR)/3_global_place.odb
+	$(call run_layout,slice,flow/scan_stitch.tcl,4_scan_stitch)
+
+$(SLICE_PNR)/5_detail_place.odb: $(call stamp,slice-detail-place,$(SLICE_SETTINGS) flow/detail_place.tcl) $(SLICE_PNR)/4_scan_stitch.odb
+	$(call run_layout,slice,flow/detail_place.tcl,5_detail_place)
+
+# Each timing view is written in a session of its own corner, so that no view takes another
+# corner's delays. The first session writes the abstract and the constraints for the views.
+$(SLICE_VIEWS) &: $(call stamp,slice-views,$(SLICE_SETTINGS) flow/slice_views.tcl) $(SLICE_PNR)/5_detail_place.odb
+	$(call run_layout,slice,flow/slice_views.tcl,6_views,FLOW_CORNER=none)
+	$(call run_layout,slice,flow/slice_views.tcl,6_views_ss,FLOW_CORNER=SS)
+	$(call run_layout,slice,flow/slice_views.tcl,6_views_tt,FLOW_CORNER=TT)
+	$(call run_layout,slice,flow/slice_views.tcl,6_views_ff,FLOW_CORNER=FF)
+
+# TRANSLATOR
+.PHONY: floorplan-translator global-place-translator place-translator
+floorplan-translator: $(TRANSLATOR_PNR)/1_floorplan.odb
+global-place-translator: $(TRANSLATOR_PNR)/3_global_place.odb
+place-translator: $(TRANSLATOR_PNR)/5_detail_place.odb
+
+$(TRANSLATOR_PNR)/1_floorplan.odb: $(call stamp,translator-floorplan,$(TRANSLATOR_SETTINGS) flow/translator_floorplan.tcl flow/translator_grid.tcl) \
+		$(TRANSLATOR_NETLIST) $(SLICE_VIEWS) $(BUILD)/tech/tech.tcl
+	$(call run_layout,translator,flow/translator_floorplan.tcl,1_floorplan)
+
+$(TRANSLATOR_PNR)/2_scan_swap.odb: $(call stamp,translator-scan-swap,$(TRANSLATOR_SETTINGS) flow/scan_swap.tcl) $(TRANSLATOR_PNR)/1_floorplan.odb
+	$(call run_layout,translator,flow/scan_swap.tcl,2_scan_swap)
+
+$(TRANSLATOR_PNR)/3_global_place.odb: $(call stamp,translator-global-place,$(TRANSLATOR_SETTINGS) flow/global_place.tcl) $(TRANSLATOR_PNR)/2_scan_swap.odb
+	$(call run_layout,translator,flow/global_place.tcl,3_global_place)
+
+$(TRANSLATOR_PNR)/4_scan_stitch.odb: $(call stamp,translator-scan-stitch,$(TRANSLATOR_SETTINGS) flow/scan_stitch.tcl) $(TRANSLATOR_PNR)/3_global_place.odb
+	$(call run_layout,translator,flow/scan_stitch.tcl,4_scan_stitch)
+
+$(TRANSLATOR_PNR)/5_detail_place.odb: $(call stamp,translator-detail-place,$(TRANSLATOR_SETTINGS) flow/detail_place.tcl) $(TRANSLATOR_PNR)/4_scan_stitch.odb
+	$(call run_layout,translator,flow/detail_place.tcl,5_detail_place)
+
+# FLOORPLAN CHECK
+# The bad case must fail on exactly the faults that it plants, so that a crash or a missing
+# database does not pass for a caught fault.
+.PHONY: check-floorplan check-floorplan-slice check-floorplan-translator check-floorplan-bad
+check-floorplan:
+	@status=0; \
+	$(MAKE) --no-print-directory check-floorplan-slice || status=1; \
+	if [ -f $(TRANSLATOR_PNR)/5_detail_place.odb ]; then \
+		$(MAKE) --no-print-directory check-floorplan-translator || status=1; \
+	else \
+		echo "the translator is not placed, so its floorplan is not checked"; \
+	fi; \
+	exit $$status
+
+check-floorplan-slice: $(SLICE_PNR)/5_detail_place.odb
+	$(call run_layout,slice,checks/floorplan_check.tcl,check_floorplan,FLOW_STAGE=5_detail_place)
+
+check-floorplan-translator: $(TRANSLATOR_PNR)/5_detail_place.odb
+	$(call run_layout,translator,checks/floorplan_check.tcl,check_floorplan,FLOW_STAGE=5_detail_place)
+
+check-floorplan-bad: $(SLICE_PNR)/5_detail_place.odb
+	@mkdir -p $(SLICE_PNR)
+	@echo "floorplan check on tests/cases/floorplan_bad.tcl, log in $(SLICE_PNR)/check_floorplan_bad.log"
+	@FLOW_LEVEL=slice FLOW_RESULTS=$(abspath $(SLICE_PNR)) FLOW_TECH=$(abspath $(BUILD)/tech/tech.tcl) \
+		$(FLOW_ENV_slice) FLOW_STAGE=5_detail_place FLOW_CASE=$(abspath tests/cases/floorplan_bad.tcl) \
+		$(PNR) -log $(SLICE_PNR)/check_floorplan_bad.log checks/floorplan_check.tcl > /dev/null; \
+	status=$$?; \
+	planted=$$(sed -n 's/^# planted: //p' tests/cases/floorplan_bad.tcl); \
+	missed=$$(echo "$$planted" | while read -r fault; do \
+		grep -q -F "MISS $$fault:" $(SLICE_PNR)/check_floorplan_bad.log || echo "$$fault"; done); \
+	if [ $$status -ne 1 ] || [ -z "$$planted" ] || [ -n "$$missed" ] \
+		|| ! grep -q "^FLOORPLAN CHECK FAILED" $(SLICE_PNR)/check_floorplan_bad.log; then \
+		echo "the check did not catch the bad floorplan (exit $$status), missed: $$missed"; exit 1; \
+	fi; \
+	echo "the check failed on the bad floorplan as it should"
+
+# PICTURES
+.PHONY: images
+images: doc/images/slice.png doc/images/translator.png
+
+doc/images/slice.png: $(SLICE_PNR)/5_detail_place.odb flow/image.tcl
+	@IMAGE_TECH_LEF=$(abspath $(BUILD)/tech/merged.lef) IMAGE_DEF=$(abspath $(SLICE_PNR)/5_detail_place.def) \
+		IMAGE_WIDTH=500 IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -no_splash -log $(SLICE_PNR)/image.log flow/image.tcl > /dev/null
+
+doc/images/translator.png: $(TRANSLATOR_PNR)/5_detail_place.odb flow/image.tcl
+	@IMAGE_TECH_LEF=$(abspath $(BUILD)/tech/merged.lef) IMAGE_BLOCK_LEF=$(abspath $(SLICE_PNR)/translator_slice.lef) \
+		IMAGE_DEF=$(abspath $(TRANSLATOR_PNR)/5_detail_place.def) \
+		IMAGE_WIDTH=1200 IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -no_splash -log $(TRANSLATOR_PNR)/image.log flow/image.tcl > /dev/null
