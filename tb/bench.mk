@@ -1,0 +1,50 @@
+# TESTBENCH
+BENCH_BUILD := $(BUILD)/tb
+BENCH_COMMON := model/translator_model.sv tb/translator_scoreboard.sv tb/l2_channel_model.sv tb/texture_unit.sv
+BENCH_FILES := $(BENCH_COMMON) tb/register_port_driver.sv tb/texture_translator_tb.sv
+SLICE_BENCH_FILES := $(BENCH_COMMON) tb/slice_tb.sv
+BENCH_RTL := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/macros/*.sv)) tb/clock_gate_cell.sv
+BENCH_RUNS := smoke workload reset_core reset_reg invalidate fill_whole fill_race table_full credit_withhold \
+	descriptor random:1 random:2
+SLICE_BENCH_SIZES := 16 default
+BENCH_VERILATOR := verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY
+
+.PHONY: bench slice-bench
+
+$(BENCH_BUILD)/translator/texture_translator_tb: $(BENCH_FILES) $(BENCH_RTL)
+	@mkdir -p $(@D)
+	$(BENCH_VERILATOR) --top-module texture_translator_tb --Mdir $(@D) -o $(@F) $^ > $(@D)/build.log 2>&1
+
+# Each run starts from the project's root with the core clock period last, as in sign-off, and
+# passes only when its last line is BENCH PASS.
+bench: $(BENCH_BUILD)/translator/texture_translator_tb
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  test=$${run%%:*}; args="+test=$$test"; log=$(BENCH_BUILD)/translator/$$test; \
+	  case $$run in *:*) args="$$args +seed=$${run#*:}"; log=$${log}_$${run#*:};; esac; \
+	  log=$$log.log; \
+	  start=$$(date +%s.%N); \
+	  $< $$args +period_ns=1.176 > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  printf '%-24s %-12s %6.2f s\n' "$$args" "$$last" "$$seconds"; \
+	  if [ "$$last" != "BENCH PASS" ]; then status=1; fi; \
+	done; \
+	exit $$status
+
+$(BENCH_BUILD)/slice/entries_%/slice_tb: $(SLICE_BENCH_FILES) $(BENCH_RTL)
+	@mkdir -p $(@D)
+	$(BENCH_VERILATOR) --top-module slice_tb $(if $(filter default,$*),,-GMISS_ENTRIES=$*) --Mdir $(@D) -o $(@F) \
+		$^ > $(@D)/build.log 2>&1
+
+slice-bench: $(foreach size,$(SLICE_BENCH_SIZES),$(BENCH_BUILD)/slice/entries_$(size)/slice_tb)
+	@status=0; \
+	for size in $(SLICE_BENCH_SIZES); do \
+	  log=$(BENCH_BUILD)/slice/entries_$$size/run.log; \
+	  $(BENCH_BUILD)/slice/entries_$$size/slice_tb > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  printf 'miss entries %-8s %s\n' "$$size" "$$last"; \
+	  if [ "$$last" != "BENCH PASS" ]; then status=1; fi; \
+	done; \
+	exit $$status

@@ -1,0 +1,1100 @@
+// Self-checking testbench of the texture translator, one run per +test name.
+module texture_translator_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import translator_model::*;
+  import translator_scoreboard::*;
+
+  localparam longint WATCHDOG_CYCLES = 15000;
+  localparam realtime REG_PERIOD = 10.0;
+  localparam int INVALIDATE_LIMIT = 300;
+
+  // CLOCKS
+  realtime clk_period = 1.176;
+  int error_limit = 20;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  initial begin
+    real period_argument;
+    if ($value$plusargs("period_ns=%f", period_argument)) clk_period = period_argument;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // The register clock starts 3.101 ns late so that its edges never meet an edge of clk at the
+  // picosecond resolution, which keeps every simulator's order of the crossings the same.
+  initial begin
+    #3.101;
+    forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // DESIGN PORTS
+  logic [7:0] tex_req_valid;
+  logic [7:0] tex_req_ready;
+  logic [767:0] tex_req_data;
+  logic [7:0] tex_rsp_valid;
+  logic [7:0] tex_rsp_ready;
+  logic [511:0] tex_rsp_data;
+  logic [3:0] l2_req_valid;
+  logic [3:0] l2_req_credit;
+  logic [191:0] l2_req_data;
+  logic [3:0] l2_fill_valid;
+  logic [3:0] l2_fill_credit;
+  logic [255:0] l2_fill_data;
+  logic [39:0] l2_fill_tag;
+  logic inv_valid = 1'b0;
+  logic inv_ready;
+  logic [1:0] inv_kind = 2'd0;
+  logic [31:0] inv_addr = 32'd0;
+  logic reg_req;
+  logic reg_write;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic [55:0] scan_in = 56'd0;
+  logic [55:0] scan_out;
+
+  texture_translator dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_n),
+    .tex_req_valid  (tex_req_valid),
+    .tex_req_ready  (tex_req_ready),
+    .tex_req_data   (tex_req_data),
+    .tex_rsp_valid  (tex_rsp_valid),
+    .tex_rsp_ready  (tex_rsp_ready),
+    .tex_rsp_data   (tex_rsp_data),
+    .l2_req_valid   (l2_req_valid),
+    .l2_req_credit  (l2_req_credit),
+    .l2_req_data    (l2_req_data),
+    .l2_fill_valid  (l2_fill_valid),
+    .l2_fill_credit (l2_fill_credit),
+    .l2_fill_data   (l2_fill_data),
+    .l2_fill_tag    (l2_fill_tag),
+    .inv_valid      (inv_valid),
+    .inv_ready      (inv_ready),
+    .inv_kind       (inv_kind),
+    .inv_addr       (inv_addr),
+    .reg_req        (reg_req),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // TEXTURE UNITS AND L2 CHANNELS
+  for (genvar u = 0; u < SLICES; u++) begin : g_unit
+    texture_unit u_unit (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .unit      (3'(u)),
+      .req_valid (tex_req_valid[u]),
+      .req_data  (tex_req_data[96*u +: 96]),
+      .req_ready (tex_req_ready[u]),
+      .rsp_valid (tex_rsp_valid[u]),
+      .rsp_ready (tex_rsp_ready[u]),
+      .rsp_data  (tex_rsp_data[64*u +: 64])
+    );
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    l2_channel_model u_channel (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .channel     (2'(c)),
+      .req_valid   (l2_req_valid[c]),
+      .req_data    (l2_req_data[48*c +: 48]),
+      .req_credit  (l2_req_credit[c]),
+      .fill_valid  (l2_fill_valid[c]),
+      .fill_data   (l2_fill_data[64*c +: 64]),
+      .fill_tag    (l2_fill_tag[10*c +: 10]),
+      .fill_credit (l2_fill_credit[c])
+    );
+  end
+
+  register_port_driver u_register (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .rst_n     (rst_n),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // CYCLE COUNT AND WATCHDOG
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!finished && cycle >= WATCHDOG_CYCLES) finish_failed($sformatf("watchdog: test still running after %0d cycles", cycle));
+    if (!finished && error_count >= error_limit) finish_failed("too many errors");
+  end
+
+  // CORE RESET WINDOW
+  // The ports are judged from six cycles after rst_n falls, when the two synchroniser flops and the
+  // two pipeline flops to the slices have all taken the reset, to the cycle after rst_n rises.
+  int reset_low_cycles = 0;
+  int cycles_since_rise = 1000;
+  longint reset_rise_cycle = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_low_cycles == 0) begin
+        core_reset_seen();
+        reset_descriptors();
+      end
+      reset_low_cycles++;
+      cycles_since_rise = 0;
+    end else begin
+      if (reset_low_cycles > 0) begin
+        reset_applied(cycle);
+        reset_rise_cycle = cycle;
+      end
+      reset_low_cycles = 0;
+      if (cycles_since_rise < 1000) cycles_since_rise++;
+    end
+    if ((!rst_n && reset_low_cycles >= 6) || (rst_n && cycles_since_rise <= 1 && reset_rise_cycle > 0)) begin
+      if (tex_req_ready !== 8'd0) fail($sformatf("tex_req_ready %02h while the core is in reset", tex_req_ready));
+      if (inv_ready !== 1'b0) fail("inv_ready high while the core is in reset");
+      if (l2_fill_credit !== 4'd0) fail("l2_fill_credit pulsed while the core is in reset");
+      if (l2_req_valid !== 4'd0) fail("l2_req_valid high while the core is in reset");
+    end
+  end
+
+  // INVALIDATE MONITOR
+  bit invalidate_outstanding = 0;
+  longint invalidates_completed = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      invalidate_outstanding = 0;
+    end else begin
+      if ($isunknown(inv_ready)) fail("inv_ready unknown");
+      if (invalidate_outstanding && inv_ready === 1'b1) begin
+        invalidate_completed(cycle);
+        invalidate_outstanding = 0;
+        invalidates_completed++;
+      end
+      if (inv_valid && inv_ready === 1'b1) begin
+        invalidate_seen(int'(inv_kind), inv_addr);
+        invalidate_outstanding = 1;
+      end
+    end
+  end
+
+  // SMALL STEPS
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic finish_failed(string reason);
+    $display("ERROR cycle %0d: %s", cycle, reason);
+    show_outstanding();
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH FAIL");
+    finished = 1;
+    $finish;
+  endtask
+
+  function automatic void show_outstanding();
+    for (int unit = 0; unit < SLICES; unit++) begin
+      $display("unit %0d: %0d queued, %0d waiting for a response%s", unit, issue_queue[unit].size(), pending[unit].size(),
+               pending[unit].size() > 0 ? $sformatf(", oldest tag %05h va %012h accepted at %0d", pending[unit][0].fields.tag,
+                                                    pending[unit][0].fields.va, pending[unit][0].accept_cycle) : "");
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("channel %0d: %0d requests or fills in the L2, %0d fill credits", c, l2_pending[c], l2_credits[c]);
+    end
+  endfunction
+
+  task automatic check(bit condition, string message);
+    if (!condition) fail(message);
+  endtask
+
+  task automatic register_write(bit [7:0] address, bit [31:0] value);
+    bit [31:0] ignored;
+    bit completed;
+    u_register.access(1'b1, address, value, ignored, completed);
+    check(completed, $sformatf("register write to %02h did not complete", address));
+  endtask
+
+  task automatic register_read(bit [7:0] address, output bit [31:0] value);
+    bit completed;
+    u_register.access(1'b0, address, 32'd0, value, completed);
+    check(completed, $sformatf("register read of %02h did not complete", address));
+  endtask
+
+  task automatic register_expect(bit [7:0] address, bit [31:0] expected);
+    bit [31:0] value;
+    register_read(address, value);
+    check(value == expected, $sformatf("register %02h reads %08h, expected %08h", address, value, expected));
+  endtask
+
+  task automatic invalidate(int kind, bit [31:0] address);
+    longint completed_before;
+    int waited;
+    completed_before = invalidates_completed;
+    @(negedge clk);
+    inv_valid = 1'b1;
+    inv_kind = 2'(kind);
+    inv_addr = address;
+    waited = 0;
+    while (!invalidate_outstanding && invalidates_completed == completed_before && waited < INVALIDATE_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    inv_valid = 1'b0;
+    @(negedge clk);
+    check(inv_ready === 1'b0 || invalidates_completed != completed_before,
+          "inv_ready stayed high after an invalidate was accepted");
+    while (invalidates_completed == completed_before && waited < INVALIDATE_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (invalidates_completed == completed_before) begin
+      finish_failed($sformatf("invalidate of kind %0d at %08h not completed after %0d cycles", kind, address, waited));
+    end
+  endtask
+
+  task automatic reset_core(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(cycles);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_l2_requests(int unit, int kind, longint target, int limit);
+    int waited;
+    waited = 0;
+    while (l2_requests_by_slice[unit][kind] < target && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(l2_requests_by_slice[unit][kind] >= target,
+          $sformatf("slice %0d sent %0d L2 requests of kind %0d, expected %0d", unit, l2_requests_by_slice[unit][kind],
+                    kind, target));
+  endtask
+
+  function automatic int l2_outstanding();
+    int total;
+    total = 0;
+    for (int c = 0; c < CHANNELS; c++) total += l2_pending[c];
+    return total;
+  endfunction
+
+  task automatic set_hold(bit hold);
+    for (int c = 0; c < CHANNELS; c++) l2_hold[c] = hold;
+    if (!hold) l2_release.delete();
+  endtask
+
+  function automatic void release_fill(int unit, int kind, bit [37:0] address);
+    bit [2:0] unit_bits;
+    unit_bits = unit[2:0];
+    l2_release[{unit_bits, kind[0], address}] = 1;
+  endfunction
+
+  task automatic drain(int limit);
+    int waited;
+    waited = 0;
+    while ((outstanding() > 0 || l2_outstanding() > 0) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (outstanding() > 0 || l2_outstanding() > 0) begin
+      finish_failed($sformatf("traffic did not drain within %0d cycles", limit));
+    end
+  endtask
+
+  task automatic finish_test();
+    set_hold(0);
+    for (int c = 0; c < CHANNELS; c++) l2_withhold[c] = 0;
+    for (int unit = 0; unit < SLICES; unit++) response_ready_percent[unit] = 100;
+    drain(6000);
+    wait_cycles(20);
+    for (int c = 0; c < CHANNELS; c++) begin
+      check(l2_credits[c] == 8, $sformatf("channel %0d: L2 holds %0d fill credits after the drain, expected 8", c, l2_credits[c]));
+    end
+    check(tex_rsp_valid === 8'd0, "responses left over after the drain");
+    $display("requests accepted %0d, responses %0d, hit latencies checked %0d (worst %0d cycles)",
+             total_accepted(), total_responses(), fast_checked, fast_latency_worst);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count > 0) begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    finished = 1;
+    $finish;
+  endtask
+
+  function automatic longint total_accepted();
+    longint total;
+    total = 0;
+    for (int unit = 0; unit < SLICES; unit++) total += accepted_count[unit];
+    return total;
+  endfunction
+
+  function automatic longint total_responses();
+    longint total;
+    total = 0;
+    for (int unit = 0; unit < SLICES; unit++) total += response_count[unit];
+    return total;
+  endfunction
+
+  // PAGE CHOICE
+  // Each test and phase draws pages from its own range so that no two phases share a cache entry.
+  function automatic bit [31:0] page_number(int phase, int unit, int index);
+    return 32'h0010_0000 * (phase + 1) + 32'h0000_1000 * unit + index;
+  endfunction
+
+  function automatic bit [31:0] page_with_frame_bits(int phase, int unit, int index, bit [2:0] low_bits);
+    int found;
+    found = 0;
+    for (int candidate = 0; candidate < 4096; candidate++) begin
+      bit [31:0] page;
+      page = page_number(phase, unit, candidate);
+      if (page_frame(page, page_generation(page)) [2:0] == low_bits) begin
+        if (found == index) return page;
+        found++;
+      end
+    end
+    return 32'd0;
+  endfunction
+
+  function automatic bit [26:0] current_key(bit [31:0] page, int sector);
+    bit [2:0] sector_bits;
+    sector_bits = sector[2:0];
+    return {page_frame(page, page_generation(page)), sector_bits};
+  endfunction
+
+  task automatic warm(int unit, bit [31:0] page, int sector, int format = 1);
+    push_request(unit, address_of(page, sector, 0), format);
+  endtask
+
+  // The first request is presented in the first cycle after rst_n rises and must be taken as soon
+  // as the reset has passed the synchroniser and the pipeline to the slices.
+  task automatic check_first_access();
+    wait_cycles(2);
+    while (cycle < reset_rise_cycle + 12) @(negedge clk);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      check(first_accept_after_reset[unit] >= 0 && first_accept_after_reset[unit] - reset_rise_cycle <= 8,
+            $sformatf("unit %0d: first request after reset accepted at cycle %0d, reset ended at %0d", unit,
+                      first_accept_after_reset[unit], reset_rise_cycle));
+    end
+    $display("first request after reset accepted %0d cycles after rst_n rose", first_accept_after_reset[0] - reset_rise_cycle);
+  endtask
+
+  task automatic read_parameters();
+    bit [31:0] value;
+    register_expect(ADDRESS_ID, ID_VALUE);
+    register_read(ADDRESS_PARAM, value);
+    check(value[15:8] == 8'(SLICES), $sformatf("PARAM reports %0d slices", value[15:8]));
+    check(value[23:16] == 8'(CHANNELS), $sformatf("PARAM reports %0d channels", value[23:16]));
+    check(value[31:24] == 8'd0, "PARAM bits 31:24 are not zero");
+    check(value[7:0] >= 16 && value[7:0] <= 48, $sformatf("PARAM reports %0d miss entries", value[7:0]));
+    miss_entries = int'(value[7:0]);
+    $display("PARAM %08h: %0d miss entries", value, miss_entries);
+  endtask
+
+  // TEST: SMOKE
+  task automatic test_smoke();
+    check_first_access();
+    drain(2000);
+    read_parameters();
+
+    // Descriptors of every mode
+    register_write(8'h00, make_descriptor(0, 12'd255, 12'd255));
+    register_write(8'h01, make_descriptor(1, 12'd255, 12'd255));
+    register_write(8'h02, make_descriptor(2, 12'd255, 12'd255));
+    register_write(8'h03, make_descriptor(3, 12'd255, 12'd255));
+    register_write(8'h04, make_descriptor(1, 12'd15, 12'd7));
+    register_expect(8'h02, make_descriptor(2, 12'd255, 12'd255));
+    register_write(8'h0F, 32'hFFFF_FFFF);
+    register_expect(8'h0F, DESCRIPTOR_MASK);
+    register_expect(8'h0E, DESCRIPTOR_RESET);
+    register_write(8'h12, 32'h1234_5678);
+    register_expect(8'h12, 32'd0);
+    register_expect(8'h40, 32'd0);
+
+    // Misses, then the same addresses again as hits
+    for (int round = 0; round < 3; round++) begin
+      for (int unit = 0; unit < SLICES; unit++) begin
+        for (int index = 0; index < 4; index++) begin
+          for (int format = 0; format < 5; format++) begin
+            bit [11:0] tile_x;
+            tile_x = (format == 4 && index == 1) ? 12'd20 : 12'(3 + round);
+            push_request(unit, address_of(page_number(0, unit, index), (index + format) % 8, format * 5 + round),
+                         format, tile_x, 12'd3);
+          end
+        end
+        push_request(unit, address_of(page_number(0, unit, 0), 1, 9), 4, 12'd15, 12'd8);
+      end
+      drain(3000);
+    end
+
+    // Counters against the bench's own counts
+    for (int unit = 0; unit < SLICES; unit++) begin
+      bit [31:0] requests;
+      bit [31:0] hits;
+      bit [31:0] translation_misses;
+      bit [31:0] metadata_misses;
+      bit [7:0] base;
+      base = ADDRESS_COUNT + 8'(unit * 4);
+      register_read(base, requests);
+      register_read(base + 8'd1, hits);
+      register_read(base + 8'd2, translation_misses);
+      register_read(base + 8'd3, metadata_misses);
+      check(requests == 32'(accepted_count[unit]),
+            $sformatf("slice %0d counts %0d requests, the bench sent %0d", unit, requests, accepted_count[unit]));
+      check(hits <= requests, $sformatf("slice %0d counts %0d hits of %0d requests", unit, hits, requests));
+      check(translation_misses >= 32'(l2_requests_by_slice[unit][0]),
+            $sformatf("slice %0d counts %0d translation misses, it sent %0d", unit, translation_misses,
+                      l2_requests_by_slice[unit][0]));
+      check(metadata_misses >= 32'(l2_requests_by_slice[unit][1]),
+            $sformatf("slice %0d counts %0d metadata misses, it sent %0d", unit, metadata_misses,
+                      l2_requests_by_slice[unit][1]));
+    end
+    check(fast_checked >= 8 * 30, $sformatf("only %0d hit latencies were checked", fast_checked));
+  endtask
+
+  // TEST: WORKLOAD
+  task automatic test_workload();
+    longint window_start_count;
+    longint window_end_count;
+    longint phase_base[SLICES];
+    int window_cycles;
+    int sustained_cycles;
+    int latency;
+
+    read_parameters();
+
+    // Warm four pages of four sectors on every unit
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 4; index++) begin
+        for (int sector = 0; sector < 4; sector++) warm(unit, page_number(1, unit, index), sector);
+      end
+    end
+    drain(2000);
+
+    // Hits and merged misses with fills held
+    set_hold(1);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      bit [31:0] missing_page;
+      bit [31:0] warm_page;
+      missing_page = page_number(1, unit, 100);
+      warm_page = page_number(1, unit, 0);
+      phase_base[unit] = accepted_count[unit];
+      push_request(unit, address_of(warm_page, 5, 0), 1);
+      push_request(unit, address_of(missing_page, 0, 0), 1);
+      for (int repeat_index = 0; repeat_index < 14; repeat_index++) begin
+        push_request(unit, address_of(warm_page, 5, 1 + 2 * repeat_index), 1);
+        push_request(unit, address_of(warm_page, 5, 2 + 2 * repeat_index), 1);
+        push_request(unit, address_of(missing_page, (2 * repeat_index + 1) % 8, repeat_index), 1);
+        push_request(unit, address_of(missing_page, (2 * repeat_index + 2) % 8, repeat_index), 1);
+        for (int hit = 0; hit < 4; hit++) begin
+          push_request(unit, address_of(page_number(1, unit, 1 + hit % 3), (repeat_index + hit) % 4, hit), 1);
+        end
+      end
+    end
+    for (int unit = 0; unit < SLICES; unit++) begin
+      while (accepted_count[unit] < phase_base[unit] + 2) @(negedge clk);
+    end
+    window_start_count = total_accepted();
+    window_cycles = 100;
+    wait_cycles(window_cycles);
+    window_end_count = total_accepted();
+    $display("Hits and merged misses with every fill held. Each unit repeats two metadata merges, two translation merges and four hits.");
+    $display("FIGURE requests_per_cycle %0.3f", real'(window_end_count - window_start_count) / real'(window_cycles));
+    check(window_end_count - window_start_count >= 8 * window_cycles,
+          $sformatf("%0d requests accepted in %0d cycles of hits and merges, expected %0d",
+                    window_end_count - window_start_count, window_cycles, 8 * window_cycles));
+    set_hold(0);
+    drain(3000);
+
+    // Sustained stream with fills at a fixed L2 latency
+    latency = 24;
+    l2_latency_min = latency;
+    l2_latency_max = latency;
+    sustained_cycles = 2000;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < sustained_cycles + 400; index++) begin
+        int walk;
+        int position;
+        bit [47:0] base;
+        walk = index % 2;
+        position = index / 2;
+        base = {page_number(2 + walk, unit, 0), 16'h0000};
+        push_request(unit, base + 48'(position / 2) * 48'd256 + 48'h40, 1, 12'(position % 64), 12'(walk));
+      end
+    end
+    wait_cycles(50);
+    window_start_count = total_accepted();
+    $display("FIGURE sustained_start_ns %0.1f", $realtime);
+    wait_cycles(sustained_cycles);
+    window_end_count = total_accepted();
+    $display("FIGURE sustained_end_ns %0.1f", $realtime);
+    $display("Sustained stream with a fixed L2 latency of %0d cycles. Each unit alternates two linear walks and reads every tile", latency);
+    $display("twice, so 1 request in 64 misses in metadata, 1 in 512 misses in translation and the others hit or merge.");
+    $display("FIGURE sustained_requests_per_cycle %0.3f", real'(window_end_count - window_start_count) / real'(sustained_cycles));
+    for (int unit = 0; unit < SLICES; unit++) issue_queue[unit].delete();
+  endtask
+
+  // TEST: CORE RESET
+  task automatic test_reset_core();
+    longint reset_end;
+    longint write_done;
+    bit [31:0] new_descriptor3;
+    bit [31:0] new_descriptor5;
+    bit write_finished;
+
+    read_parameters();
+    new_descriptor3 = make_descriptor(2, 12'd100, 12'd100);
+    new_descriptor5 = make_descriptor(3, 12'd200, 12'd200);
+    register_write(8'h03, new_descriptor3);
+
+    // Traffic with request queues and fill buffers full
+    l2_withhold[3] = 1;
+    l2_latency_min = 1;
+    l2_latency_max = 3;
+    set_hold(1);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 60; index++) begin
+        push_request(unit, address_of(page_number(0, unit, index % 20), index % 8, index), index % 2 == 0 ? 3 : 1,
+                     12'(index % 120), 12'd5);
+      end
+    end
+    wait_cycles(150);
+    set_hold(0);
+    wait_cycles(4);
+
+    // Reset in mid-traffic, with a register write raised while the core is in reset
+    reset_probe = 1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(6);
+    write_finished = 0;
+    fork
+      begin
+        register_write(8'h05, new_descriptor5);
+        write_finished = 1;
+      end
+    join_none
+    wait_cycles(60);
+    for (int unit = 0; unit < SLICES; unit++) issue_queue[unit].delete();
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 30; index++) begin
+        push_request(unit, address_of(page_number(1, unit, index % 6), index % 8, index), index % 3 == 0 ? 3 : 0,
+                     12'(100 + index), 12'd5);
+      end
+    end
+    l2_withhold[3] = 0;
+    reset_probe = 0;
+    rst_n = 1'b1;
+    reset_end = cycle;
+    check_first_access();
+    while (!write_finished) @(negedge clk);
+    write_done = cycle;
+    check(u_register.ack_rise_time > u_register.core_reset_rise_time,
+          "the register write raised in reset was acknowledged before the reset ended");
+    $display("register write raised in reset completed %0d cycles after the reset ended", write_done - reset_end);
+    register_expect(8'h03, DESCRIPTOR_RESET);
+    register_expect(8'h05, new_descriptor5);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 20; index++) begin
+        push_request(unit, address_of(page_number(1, unit, index % 6), index % 8, index + 40), index % 2 == 0 ? 5 : 3,
+                     12'(150 + index), 12'd5);
+      end
+    end
+  endtask
+
+  // TEST: REGISTER RESET
+  task automatic test_reset_reg();
+    bit [31:0] value;
+    bit completed;
+    longint accepted_before[SLICES];
+    bit [31:0] first_value;
+    bit [31:0] second_value;
+    bit access_finished;
+
+    read_parameters();
+    register_write(8'h07, make_descriptor(1, 12'd120, 12'd120));
+    first_value = make_descriptor(2, 12'd60, 12'd200);
+    second_value = make_descriptor(3, 12'd200, 12'd60);
+    l2_latency_min = 5;
+    l2_latency_max = 20;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 16; index++) warm(unit, page_number(0, unit, index / 4), index % 4);
+    end
+    drain(2000);
+
+    // Hits of formats 1 and 7 from here on, so that the core runs at full rate through the reset
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 900; index++) begin
+        push_request(unit, address_of(page_number(0, unit, index % 4), (index / 4) % 4, index), index % 2 == 0 ? 7 : 1,
+                     12'(index % 150), 12'(index % 130));
+      end
+    end
+    wait_cycles(100);
+
+    // Register reset in the middle of a write
+    access_finished = 0;
+    fork
+      begin
+        u_register.access(1'b1, 8'h07, first_value, value, completed);
+        access_finished = 1;
+      end
+    join_none
+    @(negedge reg_clk);
+    @(negedge reg_clk);
+    check(reg_req === 1'b1 && reg_ack === 1'b0, "the register write was not in its handshake when the reset came");
+    for (int unit = 0; unit < SLICES; unit++) accepted_before[unit] = accepted_count[unit];
+    reg_rst_n = 1'b0;
+    repeat (8) @(negedge reg_clk);
+    check(access_finished, "the register write did not end at the register reset");
+    check(!completed, "a register write completed through a register reset");
+    for (int unit = 0; unit < SLICES; unit++) begin
+      check(accepted_count[unit] - accepted_before[unit] >= 40,
+            $sformatf("unit %0d: %0d requests accepted during the register reset", unit,
+                      accepted_count[unit] - accepted_before[unit]));
+    end
+    reg_rst_n = 1'b1;
+
+    // First access after the register reset
+    register_expect(ADDRESS_ID, ID_VALUE);
+    register_write(8'h07, second_value);
+    register_expect(8'h07, second_value);
+    wait_cycles(200);
+    for (int unit = 0; unit < SLICES; unit++) issue_queue[unit].delete();
+  endtask
+
+  // TEST: INVALIDATE
+  task automatic test_invalidate();
+    longint translations[SLICES];
+    longint sectors[SLICES];
+    read_parameters();
+    l2_latency_min = 2;
+    l2_latency_max = 6;
+
+    // Page invalidate between a miss and its fill
+    set_hold(1);
+    for (int unit = 0; unit < SLICES; unit++) push_request(unit, address_of(page_number(0, unit, 0), 0, 1), 1);
+    for (int unit = 0; unit < SLICES; unit++) wait_l2_requests(unit, 0, 1, 100);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      bump_page(page_number(0, unit, 0));
+      invalidate(INVALIDATE_PAGE, page_number(0, unit, 0));
+      push_request(unit, address_of(page_number(0, unit, 0), 0, 1), 1);
+    end
+    for (int unit = 0; unit < SLICES; unit++) wait_l2_requests(unit, 0, 2, 100);
+    set_hold(0);
+    drain(2000);
+
+    // Sector invalidate between a miss and its fill
+    set_hold(1);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      sectors[unit] = l2_requests_by_slice[unit][1];
+      push_request(unit, address_of(page_number(0, unit, 0), 3, 2), 1);
+    end
+    for (int unit = 0; unit < SLICES; unit++) wait_l2_requests(unit, 1, sectors[unit] + 1, 100);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      bit [26:0] key;
+      key = current_key(page_number(0, unit, 0), 3);
+      bump_sector(key);
+      invalidate(INVALIDATE_SECTOR, {5'd0, key});
+      push_request(unit, address_of(page_number(0, unit, 0), 3, 2), 1);
+    end
+    for (int unit = 0; unit < SLICES; unit++) wait_l2_requests(unit, 1, sectors[unit] + 2, 100);
+    set_hold(0);
+    drain(2000);
+
+    // Invalidate-all between misses and their fills
+    set_hold(1);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      translations[unit] = l2_requests_by_slice[unit][0];
+      sectors[unit] = l2_requests_by_slice[unit][1];
+      push_request(unit, address_of(page_number(0, unit, 1), 2, 4), 1);
+      push_request(unit, address_of(page_number(0, unit, 0), 5, 4), 1);
+    end
+    for (int unit = 0; unit < SLICES; unit++) begin
+      wait_l2_requests(unit, 0, translations[unit] + 1, 100);
+      wait_l2_requests(unit, 1, sectors[unit] + 1, 100);
+    end
+    for (int unit = 0; unit < SLICES; unit++) begin
+      bump_page(page_number(0, unit, 1));
+      bump_sector(current_key(page_number(0, unit, 0), 5));
+    end
+    invalidate(INVALIDATE_ALL, 32'd0);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      push_request(unit, address_of(page_number(0, unit, 1), 2, 4), 1);
+      push_request(unit, address_of(page_number(0, unit, 0), 5, 4), 1);
+    end
+    for (int unit = 0; unit < SLICES; unit++) wait_l2_requests(unit, 0, translations[unit] + 3, 100);
+    set_hold(0);
+    drain(2000);
+
+    // Page and sector invalidates of cached entries
+    for (int unit = 0; unit < SLICES; unit++) begin
+      warm(unit, page_number(0, unit, 2), 0);
+      warm(unit, page_number(0, unit, 2), 6);
+    end
+    drain(2000);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      bump_sector(current_key(page_number(0, unit, 2), 6));
+      invalidate(INVALIDATE_SECTOR, {5'd0, current_key(page_number(0, unit, 2), 6)});
+      push_request(unit, address_of(page_number(0, unit, 2), 6, 7), 1);
+    end
+    drain(2000);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      bump_page(page_number(0, unit, 2));
+      invalidate(INVALIDATE_PAGE, page_number(0, unit, 2));
+      push_request(unit, address_of(page_number(0, unit, 2), 0, 7), 1);
+    end
+    drain(2000);
+
+    // Invalidate-all on idle entries and sets
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 16; index++) warm(unit, page_number(1, unit, index * 5), index % 8);
+    end
+    drain(2000);
+    wait_cycles(200);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 16; index++) begin
+        if (index % 2 == 0) begin
+          bump_page(page_number(1, unit, index * 5));
+        end else begin
+          bump_sector(current_key(page_number(1, unit, index * 5), index % 8));
+        end
+      end
+    end
+    invalidate(INVALIDATE_ALL, 32'd0);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 16; index++) warm(unit, page_number(1, unit, index * 5), index % 8);
+    end
+  endtask
+
+  // TEST: WHOLE FILLS
+  task automatic test_fill_whole();
+    longint beats_before;
+    longint stream_start;
+    read_parameters();
+    l2_latency_min = 1;
+    l2_latency_max = 1;
+
+    // Four metadata misses of one slice on four channels at once
+    for (int round = 0; round < 2; round++) begin
+      int unit;
+      unit = round == 0 ? 0 : 7;
+      warm(unit, page_number(0, unit, round), 0);
+      drain(1000);
+      set_hold(1);
+      for (int sector = 4; sector < 8; sector++) begin
+        for (int tile = 0; tile < 3; tile++) push_request(unit, address_of(page_number(0, unit, round), sector, tile), 1);
+      end
+      wait_l2_requests(unit, 1, 5, 200);
+      wait_cycles(5);
+      set_hold(0);
+      drain(1000);
+    end
+
+    // Sustained fill stream on every channel
+    beats_before = 0;
+    for (int c = 0; c < CHANNELS; c++) beats_before += l2_beats[c];
+    stream_start = cycle;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 160; index++) push_request(unit, address_of(page_number(1, unit, index / 8), index % 8, 0), 1);
+    end
+    drain(4000);
+    begin
+      longint beats;
+      beats = 0;
+      for (int c = 0; c < CHANNELS; c++) beats += l2_beats[c];
+      $display("fill stream: %0d beats in %0d cycles on four channels", beats - beats_before, cycle - stream_start);
+    end
+  endtask
+
+  // TEST: FILL RACE
+  task automatic test_fill_race();
+    bit [31:0] set_pages[SLICES][5];
+    read_parameters();
+    register_write(8'h00, make_descriptor(0, 12'hFFF, 12'hFFF));
+    l2_latency_min = 1;
+    l2_latency_max = 1;
+
+    // Requests to the sectors of a full set while a fill replaces one of them
+    for (int round = 0; round < 2; round++) begin
+      int sector;
+      sector = 2 + round;
+      for (int unit = 0; unit < SLICES; unit++) begin
+        for (int index = 0; index < 5; index++) set_pages[unit][index] = page_with_frame_bits(round, unit, index, 3'(unit));
+        for (int index = 0; index < 4; index++) warm(unit, set_pages[unit][index], sector);
+        warm(unit, set_pages[unit][4], (sector + 4) % 8);
+      end
+      drain(2000);
+      for (int c = 0; c < CHANNELS; c++) l2_hold[c] = c == sector % 4;
+      for (int unit = 0; unit < SLICES; unit++) push_request(unit, address_of(set_pages[unit][4], sector, 1), 1);
+      for (int unit = 0; unit < SLICES; unit++) wait_l2_requests(unit, 1, 6 * round + 6, 200);
+      for (int unit = 0; unit < SLICES; unit++) begin
+        for (int index = 0; index < 48; index++) begin
+          push_request(unit, address_of(set_pages[unit][(index + unit + round) % 4], sector, index % 32), 1);
+        end
+      end
+      wait_cycles(8);
+      set_hold(0);
+      drain(2000);
+    end
+
+    // A request held at a full entry while the entry is freed and given to another sector
+    set_hold(1);
+    push_request(0, address_of(page_number(3, 0, 0), 0, 0), 1);
+    for (int sector = 1; sector < 8; sector++) push_request(0, address_of(page_number(3, 0, 0), sector, 0), 1);
+    for (int index = 1; index < miss_entries - 2; index++) push_request(0, address_of(page_number(3, 0, index), 0, 0), 0);
+    push_request(0, address_of(page_number(3, 0, 0), 3, 9), 1);
+    push_request(0, address_of(page_number(3, 0, 0), 6, 9), 1);
+    for (int index = miss_entries - 2; index < miss_entries + 3; index++) push_request(0, address_of(page_number(3, 0, index), 0, 0), 0);
+    wait_cycles(150);
+    release_fill(0, 0, {6'd0, page_number(3, 0, 0)});
+    release_fill(0, 0, {6'd0, page_number(3, 0, 1)});
+    release_fill(0, 0, {6'd0, page_number(3, 0, 2)});
+    wait_cycles(100);
+    set_hold(0);
+  endtask
+
+  // TEST: TABLE FULL
+  task automatic test_table_full();
+    longint sent;
+    read_parameters();
+    l2_latency_min = 5;
+    l2_latency_max = 5;
+    warm(2, page_number(0, 2, 50), 0);
+    drain(1000);
+    set_hold(1);
+
+    // One entry with eight waiters in eight sectors, then the table filled
+    for (int sector = 0; sector < 8; sector++) push_request(0, address_of(page_number(0, 0, 0), sector, sector), 1);
+    for (int index = 1; index < miss_entries + 3; index++) push_request(0, address_of(page_number(0, 0, index), index % 8, 0), 1);
+
+    // More than eight requests to one missing page and to one missing sector
+    for (int index = 0; index < 12; index++) push_request(1, address_of(page_number(0, 1, 0), index % 8, index), 1);
+    for (int index = 0; index < 12; index++) push_request(2, address_of(page_number(0, 2, 50), 3, index), 1);
+    wait_cycles(200);
+    sent = l2_requests_by_slice[0][0];
+    $display("slice 0 holds %0d translation entries with every fill held", sent);
+    check(sent >= miss_entries - 2 && sent <= miss_entries,
+          $sformatf("slice 0 sent %0d translation requests with a table of %0d entries", sent, miss_entries));
+    check(l2_requests_by_slice[1][0] == 1, $sformatf("slice 1 sent %0d requests for one missing page", l2_requests_by_slice[1][0]));
+    check(l2_requests_by_slice[2][1] == 2, $sformatf("slice 2 sent %0d requests for one missing sector", l2_requests_by_slice[2][1] - 1));
+
+    // The page with eight waiters is filled first while the table stays full
+    release_fill(0, 0, {6'd0, page_number(0, 0, 0)});
+    wait_cycles(100);
+    set_hold(0);
+  endtask
+
+  // TEST: CREDIT WITHHOLD
+  task automatic test_credit_withhold();
+    longint requests_before[CHANNELS];
+    int stream;
+    read_parameters();
+    register_write(8'h02, make_descriptor(0, 12'hFFF, 12'hFFF));
+    l2_latency_min = 8;
+    l2_latency_max = 8;
+    stream = 60;
+    l2_withhold[1] = 1;
+    for (int c = 0; c < CHANNELS; c++) requests_before[c] = l2_requests[c];
+    for (int unit = 0; unit < SLICES; unit++) begin
+      push_request(unit, address_of(page_number(0, unit, 1), 0, 0), 2);
+      push_request(unit, address_of(page_number(0, unit, 5), 0, 0), 2);
+      for (int index = 0; index < stream; index++) begin
+        int offsets[3] = '{0, 2, 3};
+        push_request(unit, address_of(page_number(0, unit, 16 + 4 * (index / 3) + offsets[index % 3]), index % 8, 0), 2);
+      end
+    end
+    wait_cycles(600);
+    begin
+      longint others;
+      others = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        $display("channel %0d: %0d requests while channel 1 held its credits", c, l2_requests[c] - requests_before[c]);
+        if (c != 1) others += l2_requests[c] - requests_before[c];
+      end
+      check(l2_requests[1] - requests_before[1] == 4, $sformatf("channel 1 took %0d requests on 4 credits", l2_requests[1] - requests_before[1]));
+      check(others == SLICES * stream,
+            $sformatf("%0d requests reached the other channels while channel 1 was blocked, expected %0d", others,
+                      SLICES * stream));
+    end
+    l2_withhold[1] = 0;
+  endtask
+
+  // TEST: DESCRIPTOR
+  task automatic test_descriptor();
+    bit [31:0] values[6];
+    int worst_ack;
+    read_parameters();
+    values[0] = make_descriptor(2, 12'd100, 12'd200);
+    values[1] = make_descriptor(3, 12'd200, 12'd50);
+    values[2] = make_descriptor(0, 12'd150, 12'd150);
+    values[3] = make_descriptor(1, 12'd40, 12'd40);
+    values[4] = make_descriptor(2, 12'd255, 12'd255);
+    values[5] = make_descriptor(3, 12'd60, 12'd255);
+    register_write(8'h06, make_descriptor(1, 12'd150, 12'd150));
+    register_write(8'h09, make_descriptor(2, 12'd150, 12'd150));
+    l2_latency_min = 20;
+    l2_latency_max = 30;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 1200; index++) begin
+        push_request(unit, address_of(page_number(0, unit, index % 10), index % 8, index), index % 3 == 0 ? 9 : 6,
+                     12'((index * 7) % 220), 12'((index * 13) % 230));
+      end
+    end
+    wait_cycles(60);
+    worst_ack = 0;
+    for (int step = 0; step < 6; step++) begin
+      register_write(step % 3 == 2 ? 8'h09 : 8'h06, values[step]);
+      $display("descriptor write %0d acknowledged %0d reg_clk cycles after the request", step, u_register.ack_cycles);
+      if (u_register.ack_cycles > worst_ack) worst_ack = u_register.ack_cycles;
+      wait_cycles(80);
+    end
+    register_expect(8'h06, values[4]);
+    register_expect(8'h09, values[5]);
+    check(worst_ack <= 8, $sformatf("a descriptor write took %0d reg_clk cycles to acknowledge", worst_ack));
+  endtask
+
+  // TEST: RANDOM
+  // Every draw is a statement of its own, because simulators evaluate the arguments of one call
+  // in different orders.
+  function automatic bit [31:0] random_descriptor();
+    int mode;
+    int last_x;
+    int last_y;
+    mode = int'(random_below(4));
+    last_x = 100 + int'(random_below(300));
+    last_y = 100 + int'(random_below(300));
+    return make_descriptor(mode, 12'(last_x), 12'(last_y));
+  endfunction
+
+  function automatic bit [31:0] random_page();
+    int unit;
+    int index;
+    unit = int'(random_below(8));
+    index = int'(random_below(24));
+    return page_number(0, unit, index);
+  endfunction
+
+  task automatic test_random();
+    int requests;
+    read_parameters();
+    for (int format = 0; format < 8; format++) register_write(8'(format), random_descriptor());
+    l2_latency_min = 2;
+    l2_latency_max = 60;
+    l2_random_order = 1;
+    l2_take_percent = 70;
+    for (int unit = 0; unit < SLICES; unit++) response_ready_percent[unit] = 60 + int'(random_below(35));
+    requests = 700;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      int gap;
+      gap = int'(cycle);
+      for (int index = 0; index < requests; index++) begin
+        bit [31:0] page;
+        int sector;
+        int tile;
+        int format;
+        int tile_x;
+        int tile_y;
+        if (random_below(4) == 0) begin
+          page = page_number(0, 0, int'(random_below(8)));
+        end else begin
+          page = page_number(0, unit, int'(random_below(24)));
+        end
+        if (random_below(20) == 0) gap += int'(random_below(30));
+        gap += 1;
+        sector = int'(random_below(8));
+        tile = int'(random_below(32));
+        format = int'(random_below(8));
+        tile_x = int'(random_below(400));
+        tile_y = int'(random_below(400));
+        push_request(unit, address_of(page, sector, tile), format, 12'(tile_x), 12'(tile_y), gap);
+      end
+    end
+    for (int step = 0; step < 6; step++) begin
+      int kind;
+      wait_cycles(150 + int'(random_below(200)));
+      kind = int'(random_below(3));
+      if (kind == INVALIDATE_PAGE) begin
+        bit [31:0] page;
+        page = random_page();
+        bump_page(page);
+        invalidate(INVALIDATE_PAGE, page);
+      end else if (kind == INVALIDATE_SECTOR) begin
+        bit [31:0] page;
+        bit [26:0] key;
+        page = random_page();
+        key = current_key(page, int'(random_below(8)));
+        bump_sector(key);
+        invalidate(INVALIDATE_SECTOR, {5'd0, key});
+      end else begin
+        for (int index = 0; index < 6; index++) bump_page(random_page());
+        invalidate(INVALIDATE_ALL, 32'd0);
+      end
+      if (step == 3) begin
+        int format;
+        format = int'(random_below(8));
+        register_write(8'(format), random_descriptor());
+      end
+    end
+  endtask
+
+  // RUN
+  initial begin
+    string test_name;
+    int seed;
+    reset_model();
+    core_reset_seen();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    seed_random(seed);
+    l2_trace = $test$plusargs("trace_l2");
+    if ($value$plusargs("error_limit=%d", error_limit)) $display("stopping after %0d errors", error_limit);
+    $display("test %s, seed %0d, core clock period %0.3f ns", test_name, seed, clk_period);
+
+    // Requests queued before the reset ends are presented in its first cycle
+    if (test_name == "smoke") begin
+      for (int unit = 0; unit < SLICES; unit++) begin
+        push_request(unit, address_of(page_number(5, unit, 0), 0, 0), 0);
+        push_request(unit, address_of(page_number(5, unit, 0), 1, 1), 0);
+      end
+    end
+    repeat (4) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(2);
+
+    case (test_name)
+      "smoke": test_smoke();
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "invalidate": test_invalidate();
+      "fill_whole": test_fill_whole();
+      "fill_race": test_fill_race();
+      "table_full": test_table_full();
+      "credit_withhold": test_credit_withhold();
+      "descriptor": test_descriptor();
+      "random": test_random();
+      default: finish_failed($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule
