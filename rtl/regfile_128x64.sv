@@ -1,0 +1,24 @@
+// Wrapper of the 128x64 register file, both ports on one clock and every bit written.
+module regfile_128x64 (
+  input  logic        clk,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  fakeregfile_128x64 u_macro (
+    .rdata_out (rdata),
+    .raddr_in  (raddr),
+    .ren_in    (ren),
+    .rclk      (clk),
+    .wdata_in  (wdata),
+    .waddr_in  (waddr),
+    .wen_in    (wen),
+    .wmask_in  ({64{1'b1}}),
+    .wclk      (clk)
+  );
+
+endmodule

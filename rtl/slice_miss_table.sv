@@ -1,0 +1,923 @@
+// Merged miss table with its waiter SRAM, fill sequencing, replay and miss completion.
+module slice_miss_table #(
+  parameter int ENTRIES = 32
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // Translation key match at T1
+  input  logic [31:0]         t1_page,
+  output logic [ENTRIES-1:0]  t1_match_open,
+  output logic [ENTRIES-1:0]  t1_match_any,
+
+  // Metadata key match at M1
+  input  logic [26:0]         m1_sector,
+  output logic [ENTRIES-1:0]  m1_match_open,
+  output logic [ENTRIES-1:0]  m1_match_any,
+
+  // Actions at M2
+  input  logic                m2_valid,
+  input  logic                m2_is_request,
+  input  logic                m2_is_replay,
+  input  logic                m2_is_inv,
+  input  logic                m2_inside,
+  input  logic [1:0]          m2_mode,
+  input  logic                m2_t_hit,
+  input  logic                m2_m_hit,
+  input  logic [31:0]         m2_page,
+  input  logic [26:0]         m2_sector,
+  input  logic [ENTRIES-1:0]  m2_t_match,
+  input  logic [ENTRIES-1:0]  m2_m_match,
+  input  logic [44:0]         m2_payload,
+  input  logic                m2_advance,
+  input  logic [7:0]          m2_row,
+  input  logic [2:0]          new_requests_ahead,
+  input  logic [2:0]          pending_allocations,
+  output logic                m2_queue_block,
+  output logic                admit_room,
+
+  // Allocation seen by younger requests
+  output logic                alloc_valid,
+  output logic                alloc_metadata,
+  output logic [ENTRIES-1:0]  alloc_onehot,
+
+  // Entries still named by requests in flight
+  input  logic [ENTRIES-1:0]  inflight_t_match,
+
+  // Metadata rows still in use by hits in flight
+  input  logic                m2_hit_row_valid,
+  input  logic [7:0]          m2_hit_row,
+  input  logic                s1_hit_row_valid,
+  input  logic [7:0]          s1_hit_row,
+
+  // Request queues
+  output logic                enqueue,
+  output logic [1:0]          enqueue_channel,
+  output logic [44:0]         enqueue_data,
+  input  logic [3:0]          queue_full,
+
+  // Replay into M1
+  output logic                replay_valid,
+  output logic [44:0]         replay_payload,
+  output logic [23:0]         replay_ppn,
+  output logic [7:0]          replay_row,
+  input  logic                replay_taken,
+
+  // Miss completion into the return slots
+  output logic                completion_valid,
+  output logic [6:0]          completion_slot,
+  output logic [63:0]         completion_data,
+
+  // Fill buffer
+  input  logic                fill_head_valid,
+  input  logic                fill_second_valid,
+  input  logic [6:0]          fill_head_tag,
+  input  logic [63:0]         fill_head_data,
+  output logic                fill_pop,
+
+  // Translation install
+  output logic                t_install_read,
+  output logic                t_install_write,
+  output logic [5:0]          t_install_set,
+  output logic [25:0]         t_install_tag,
+  output logic [23:0]         t_install_ppn,
+
+  // Metadata install
+  output logic [5:0]          m_fill_set,
+  output logic [1:0]          m_fill_way,
+  output logic [20:0]         m_fill_tag,
+  output logic [127:0]        m_fill_codes,
+  input  logic [1:0]          m_victim_way,
+  output logic                m_fill_clear,
+  output logic                m_fill_sector_write,
+  output logic                m_fill_tag_read,
+  output logic                m_fill_tag_write,
+
+  // Invalidate
+  input  logic                inv_busy,
+  input  logic [1:0]          m2_inv_kind,
+  output logic                fill_installing,
+
+  // Counter events
+  output logic                count_translation_miss,
+  output logic                count_metadata_miss
+);
+
+  localparam int WAITERS = 8;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+
+  typedef enum logic [3:0] {
+    FILL_IDLE,
+    FILL_T_READ,
+    FILL_T_WRITE,
+    FILL_M_BEAT1,
+    FILL_M_WAIT,
+    FILL_M_DRAIN,
+    FILL_M_SECTOR,
+    FILL_M_TAG_READ,
+    FILL_M_TAG_WRITE,
+    FILL_M_COMPLETE
+  } fill_state_t;
+
+  typedef enum logic [1:0] {
+    ENGINE_IDLE,
+    ENGINE_READ,
+    ENGINE_DATA,
+    ENGINE_SEND
+  } engine_state_t;
+
+  // ENTRY STATE
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_metadata;
+  logic [ENTRIES-1:0] entry_marked;
+  logic [ENTRIES-1:0] entry_filled;
+  logic [5:0]         entry_primary [ENTRIES];
+  logic [3:0]         entry_count [ENTRIES];
+  logic [3:0]         entry_done [ENTRIES];
+  logic [31:0]        entry_key [ENTRIES];
+  logic [ENTRIES-1:0] key_clock;
+  logic [ENTRIES-1:0] entry_open;
+
+  // M2 decision
+  logic               need_translation;
+  logic               need_metadata;
+  logic               need_entry;
+  logic [ENTRIES-1:0] target;
+  logic               target_any;
+  logic [5:0]         target_index;
+  logic [3:0]         target_count;
+  logic               target_filled;
+  logic [5:0]         target_primary;
+  logic [31:0]        target_key;
+  logic               target_full;
+  logic               overflow_filled;
+  logic [ENTRIES-1:0] free_onehot;
+  logic [5:0]         free_index;
+  logic               free_any;
+  logic               replay_room;
+  logic               merge;
+  logic               allocate;
+  logic               allocate_primary;
+  logic               act;
+  logic [5:0]         free_total;
+  logic [5:0]         free_count;
+  logic [31:0]        new_key;
+  logic [1:0]         request_channel;
+
+  // Waiter SRAM
+  logic               waiter_enable;
+  logic               waiter_write;
+  logic [7:0]         waiter_address;
+  logic [44:0]        waiter_payload;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]        waiter_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic               m2_may_write;
+  logic [63:0]        waiter_write_data;
+  logic [7:0]         m2_row_address;
+  logic [7:0]         completion_row_address;
+  logic [7:0]         replay_row_address;
+  logic [ENTRIES-1:0] candidate_ready;
+
+  // Fill engine
+  fill_state_t        fill_state;
+  logic [5:0]         fill_entry;
+  logic [23:0]        fill_ppn;
+  logic [31:0]        fill_key;
+  logic [127:0]       fill_codes;
+  logic [1:0]         fill_way;
+  logic [5:0]         group_entry;
+  logic [ENTRIES-1:0] group;
+  logic               group_fill;
+  logic               group_ppn_write;
+  logic [23:0]        group_ppn;
+  logic               group_free;
+  logic               head_marked;
+  logic [31:0]        head_key;
+  logic               drain_busy;
+
+  // Completion engine
+  engine_state_t      completion_state;
+  logic [5:0]         completion_entry;
+  logic [ENTRIES-1:0] completion_candidates;
+  logic [5:0]         completion_pick;
+  logic               completion_pending_join;
+  logic               completion_outstanding;
+  logic [41:0]        completion_payload;
+  logic [3:0]         completion_code;
+  logic [3:0]         completion_size;
+  logic [39:0]        completion_pa;
+
+  // Replay engine
+  engine_state_t      replay_state;
+  logic               replay_waiting;
+  logic [5:0]         replay_entry;
+  logic [ENTRIES-1:0] replay_candidates;
+  logic [5:0]         replay_pick;
+  logic [23:0]        replay_pick_ppn;
+  logic               replay_stalled;
+  logic               replay_resolved;
+  logic               replay_consumed;
+
+  // Fields of the entries named by the engines
+  logic               fill_marked;
+
+  // Freeing
+  logic [ENTRIES-1:0] translation_free;
+  logic [ENTRIES-1:0] free_now;
+
+  // KEY MATCH
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_match
+    logic live;
+
+    assign live = entry_valid[entry] && !entry_marked[entry] && !entry_filled[entry];
+    assign entry_open[entry] = entry_count[entry] != 4'(WAITERS);
+    assign t1_match_any[entry] = live && !entry_metadata[entry] && entry_key[entry] == t1_page;
+    assign t1_match_open[entry] = t1_match_any[entry] && entry_open[entry];
+    assign m1_match_any[entry] = live && entry_metadata[entry] && entry_key[entry] == {5'b0, m1_sector};
+    assign m1_match_open[entry] = m1_match_any[entry] && entry_open[entry];
+  end
+
+  // M2 DECISION
+  assign need_translation = m2_valid && m2_is_request && m2_inside && !m2_t_hit;
+  assign need_metadata = m2_valid && (m2_is_request || m2_is_replay) && m2_inside && m2_t_hit
+                         && m2_mode != 2'd0 && !m2_m_hit;
+  assign need_entry = need_translation || need_metadata;
+  assign target = need_translation ? m2_t_match : m2_m_match;
+  assign target_any = |target;
+
+  always_comb begin
+    target_index = 6'b0;
+    target_count = 4'b0;
+    target_filled = 1'b0;
+    target_primary = 6'b0;
+    target_key = 32'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (target[entry]) begin
+        target_index = target_index | 6'(entry);
+        target_count = target_count | entry_count[entry];
+        target_filled = target_filled | entry_filled[entry];
+        target_primary = target_primary | entry_primary[entry];
+        target_key = target_key | entry_key[entry];
+      end
+    end
+  end
+
+  assign target_full = target_count == 4'(WAITERS);
+
+  always_comb begin
+    free_onehot = '0;
+    free_index = 6'b0;
+    free_any = 1'b0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (!entry_valid[entry]) begin
+        free_index = 6'(entry);
+      end
+    end
+    free_any = !(&entry_valid);
+    free_onehot[free_index[INDEX_BITS-1:0]] = free_any;
+  end
+
+  // A replayed waiter leaves the last free entries to the new requests behind it, whose admission counted on them.
+  assign replay_room = free_count >= {3'b0, new_requests_ahead} + 6'd2;
+  assign merge = need_entry && target_any && !target_full;
+  assign allocate = need_entry && !merge && free_any && (m2_is_request || replay_room);
+  assign allocate_primary = allocate && !target_any;
+  assign act = m2_advance && m2_valid;
+  assign request_channel = need_translation ? m2_page[1:0] : m2_sector[1:0];
+  assign m2_queue_block = m2_valid && need_entry && !target_any && queue_full[request_channel];
+  assign m2_may_write = m2_valid && need_entry;
+
+  // An overflow entry allocated at the edge of its primary's fill joins that fill.
+  assign overflow_filled = target_any && (target_filled || (group_fill && target_primary == group_entry));
+
+  always_comb begin
+    new_key = {5'b0, m2_sector};
+    if (need_translation && target_any && target_filled) begin
+      new_key = target_key;
+    end else if (need_translation && target_any && group_ppn_write && target_primary == group_entry) begin
+      new_key = {8'b0, group_ppn};
+    end else if (need_translation) begin
+      new_key = m2_page;
+    end
+  end
+
+  // Allocations made at M2
+  assign alloc_valid = act && allocate;
+  assign alloc_metadata = need_metadata;
+  assign alloc_onehot = free_onehot;
+
+  assign enqueue = act && allocate_primary;
+  assign enqueue_channel = request_channel;
+  assign enqueue_data = {need_metadata, free_index, need_translation ? {6'b0, m2_page} : {11'b0, m2_sector}};
+  assign count_translation_miss = enqueue && need_translation;
+  assign count_metadata_miss = enqueue && need_metadata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= 6'(ENTRIES);
+    end else begin
+      free_count <= free_total;
+    end
+  end
+
+  always_comb begin
+    free_total = 6'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      free_total = free_total + {5'b0, !entry_valid[entry]};
+    end
+  end
+
+  // WAITER SRAM
+  always_comb begin
+    waiter_write = act && (merge || allocate);
+    waiter_address = m2_row_address;
+    waiter_enable = waiter_write;
+    if (!m2_may_write && completion_state == ENGINE_READ) begin
+      waiter_enable = 1'b1;
+      waiter_address = completion_row_address;
+    end else if (!m2_may_write && replay_state == ENGINE_READ) begin
+      waiter_enable = 1'b1;
+      waiter_address = replay_row_address;
+    end
+  end
+
+  sram_256x64 u_waiter_sram (
+    .clk   (clk),
+    .ce    (waiter_enable),
+    .we    (waiter_write),
+    .addr  (waiter_address),
+    .wdata (waiter_write_data),
+    .rdata (waiter_read_data)
+  );
+
+  // WAITER ROWS
+  if (ENTRIES <= 32) begin : g_static_rows
+    // Entry e owns rows 8e to 8e+7, so waiter w of e sits in row {e, w}.
+    logic [2:0] completion_done;
+    logic [2:0] replay_done;
+
+    always_comb begin
+      completion_done = 3'b0;
+      replay_done = 3'b0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (completion_entry == 6'(entry)) begin
+          completion_done = entry_done[entry][2:0];
+        end
+        if (replay_entry == 6'(entry)) begin
+          replay_done = entry_done[entry][2:0];
+        end
+      end
+    end
+
+    assign admit_room = free_count >= {3'b0, pending_allocations} + 6'd4;
+    assign candidate_ready = '1;
+    assign m2_row_address = merge ? {target_index[4:0], target_count[2:0]} : {free_index[4:0], 3'b0};
+    assign completion_row_address = {completion_entry[4:0], completion_done};
+    assign replay_row_address = {replay_entry[4:0], replay_done};
+    assign waiter_write_data = {19'b0, m2_payload};
+    assign replay_row = 8'b0;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [7:0] row_unused;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign row_unused = m2_row;
+  end else begin : g_pool_rows
+    // Rows come from a pool of 256. Each entry keeps a list of its rows, newest first, linked by a pointer in
+    // bits 52:45 of each row. An engine walks a list only once no request in flight can add to it. The pool
+    // cannot run dry, because a waiter holds one row and the 128 return slots bound the waiters.
+    logic [7:0]   list_head [ENTRIES];
+    logic [255:0] row_free;
+    logic [7:0]   spare_row;
+    logic [7:0]   next_spare_row;
+    logic [255:0] candidate_bits;
+    logic [15:0]  group_any;
+    logic [3:0]   group_first [16];
+    logic [3:0]   first_group;
+    logic [7:0]   new_row;
+    logic         new_row_taken;
+    logic [7:0]   replay_next;
+    logic [7:0]   completion_row;
+    logic         completion_release;
+    logic         replay_release;
+    logic         replay_advance;
+    logic [7:0]   read_next;
+    logic [7:0]   completion_head;
+    logic [7:0]   replay_head;
+    logic [7:0]   target_head;
+
+    always_comb begin
+      completion_head = 8'b0;
+      replay_head = 8'b0;
+      target_head = 8'b0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (completion_entry == 6'(entry)) begin
+          completion_head = list_head[entry];
+        end
+        if (replay_entry == 6'(entry)) begin
+          replay_head = list_head[entry];
+        end
+        if (target[entry]) begin
+          target_head = target_head | list_head[entry];
+        end
+      end
+    end
+
+    // The spare row is chosen a cycle ahead, so no search over the 256 rows lies on the SRAM address.
+    always_comb begin
+      candidate_bits = row_free;
+      candidate_bits[spare_row] = 1'b0;
+      for (int row_group = 0; row_group < 16; row_group++) begin
+        group_any[row_group] = |candidate_bits[16*row_group +: 16];
+        group_first[row_group] = 4'b0;
+        for (int bit_index = 15; bit_index >= 0; bit_index--) begin
+          if (candidate_bits[16*row_group + bit_index]) begin
+            group_first[row_group] = 4'(bit_index);
+          end
+        end
+      end
+      first_group = 4'b0;
+      for (int row_group = 15; row_group >= 0; row_group--) begin
+        if (group_any[row_group]) begin
+          first_group = 4'(row_group);
+        end
+      end
+    end
+
+    assign next_spare_row = {first_group, group_first[first_group]};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        spare_row <= 8'd0;
+      end else if (new_row_taken) begin
+        spare_row <= next_spare_row;
+      end
+    end
+
+    assign admit_room = free_count >= {3'b0, pending_allocations} + 6'd4;
+
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_ready
+      assign candidate_ready[entry] = !inflight_t_match[entry] && !(need_metadata && m2_m_match[entry]);
+    end
+
+    assign new_row = m2_is_replay ? m2_row : spare_row;
+    assign new_row_taken = waiter_write && !m2_is_replay;
+    assign m2_row_address = new_row;
+    assign completion_row_address = completion_head;
+    assign replay_row_address = replay_head;
+    assign waiter_write_data = {11'b0, merge ? target_head : 8'b0, m2_payload};
+    assign read_next = waiter_read_data[52:45];
+    assign completion_release = completion_state == ENGINE_DATA;
+    assign replay_advance = replay_resolved && replay_consumed;
+    assign replay_release = replay_advance && !(merge || allocate);
+
+    always_ff @(posedge clk) begin
+      if (replay_state == ENGINE_READ) begin
+        replay_row <= replay_head;
+      end
+      if (replay_state == ENGINE_DATA) begin
+        replay_next <= read_next;
+      end
+      if (completion_state == ENGINE_READ) begin
+        completion_row <= completion_head;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (waiter_write && ((merge && target[entry]) || (allocate && free_onehot[entry]))) begin
+          list_head[entry] <= new_row;
+        end else if (completion_release && completion_entry == 6'(entry)) begin
+          list_head[entry] <= read_next;
+        end else if (replay_advance && replay_entry == 6'(entry)) begin
+          list_head[entry] <= replay_next;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        row_free <= '1;
+      end else begin
+        if (new_row_taken) begin
+          row_free[spare_row] <= 1'b0;
+        end
+        if (completion_release) begin
+          row_free[completion_row] <= 1'b1;
+        end
+        if (replay_release) begin
+          row_free[replay_row] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // FILL ENGINE
+  always_comb begin
+    head_marked = 1'b0;
+    head_key = 32'b0;
+    fill_marked = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (fill_head_tag[5:0] == 6'(entry)) begin
+        head_marked = entry_marked[entry];
+        head_key = entry_key[entry];
+      end
+      if (fill_entry == 6'(entry)) begin
+        fill_marked = entry_marked[entry];
+      end
+    end
+  end
+  assign group_entry = (fill_state == FILL_IDLE) ? fill_head_tag[5:0] : fill_entry;
+
+  // A primary can be freed and reused while an overflow that names it still replays, so a fill takes only the
+  // entries that are not yet filled.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_group
+    assign group[entry] = entry_valid[entry] && !entry_filled[entry] && entry_primary[entry] == group_entry;
+  end
+
+  assign drain_busy = (m2_hit_row_valid && m2_hit_row == {fill_key[5:0], fill_way})
+                      || (s1_hit_row_valid && s1_hit_row == {fill_key[5:0], fill_way});
+
+  always_comb begin
+    fill_pop = 1'b0;
+    group_fill = 1'b0;
+    group_ppn_write = 1'b0;
+    group_ppn = fill_ppn;
+    t_install_read = 1'b0;
+    t_install_write = 1'b0;
+    m_fill_clear = 1'b0;
+    m_fill_sector_write = 1'b0;
+    m_fill_tag_read = 1'b0;
+    m_fill_tag_write = 1'b0;
+    unique case (fill_state)
+      FILL_IDLE: begin
+        if (fill_head_valid && !fill_head_tag[6] && head_marked) begin
+          fill_pop = 1'b1;
+          group_fill = 1'b1;
+          group_ppn_write = 1'b1;
+          group_ppn = fill_head_data[23:0];
+        end else if (fill_head_valid && !fill_head_tag[6] && !inv_busy) begin
+          fill_pop = 1'b1;
+        end else if (fill_head_valid && fill_head_tag[6] && fill_second_valid) begin
+          fill_pop = 1'b1;
+        end
+      end
+      FILL_T_READ: begin
+        t_install_read = 1'b1;
+      end
+      // The entry stops matching at the edge of the install write, so a request reads the new way or joins the entry.
+      FILL_T_WRITE: begin
+        t_install_write = !fill_marked;
+        group_fill = 1'b1;
+        group_ppn_write = 1'b1;
+      end
+      FILL_M_BEAT1: begin
+        fill_pop = fill_head_valid;
+        group_fill = fill_head_valid && fill_marked;
+      end
+      // The victim's valid bit is cleared first and its sector row is written only once no hit on it is left in
+      // M2 or S1. The tag and valid bit follow last, so no request pairs a tag with the wrong sector row.
+      FILL_M_WAIT: begin
+        m_fill_clear = !inv_busy;
+      end
+      FILL_M_SECTOR: begin
+        m_fill_sector_write = 1'b1;
+      end
+      FILL_M_TAG_READ: begin
+        m_fill_tag_read = 1'b1;
+      end
+      FILL_M_TAG_WRITE: begin
+        m_fill_tag_write = !fill_marked;
+        group_fill = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign fill_installing = fill_state == FILL_T_READ || fill_state == FILL_T_WRITE
+                           || fill_state == FILL_M_DRAIN || fill_state == FILL_M_SECTOR
+                           || fill_state == FILL_M_TAG_READ || fill_state == FILL_M_TAG_WRITE;
+
+  assign t_install_set = fill_key[5:0];
+  assign t_install_tag = fill_key[31:6];
+  assign t_install_ppn = fill_ppn;
+  assign m_fill_set = fill_key[5:0];
+  assign m_fill_way = (fill_state == FILL_M_WAIT) ? m_victim_way : fill_way;
+  assign m_fill_tag = fill_key[26:6];
+  assign m_fill_codes = fill_codes;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_state <= FILL_IDLE;
+    end else begin
+      unique case (fill_state)
+        FILL_IDLE: begin
+          if (fill_pop && !group_fill) begin
+            fill_state <= fill_head_tag[6] ? FILL_M_BEAT1 : FILL_T_READ;
+          end
+        end
+        FILL_T_READ: begin
+          fill_state <= FILL_T_WRITE;
+        end
+        FILL_T_WRITE: begin
+          fill_state <= FILL_IDLE;
+        end
+        FILL_M_BEAT1: begin
+          if (fill_head_valid) begin
+            fill_state <= fill_marked ? FILL_M_COMPLETE : FILL_M_WAIT;
+          end
+        end
+        FILL_M_WAIT: begin
+          if (!inv_busy) begin
+            fill_state <= FILL_M_DRAIN;
+          end
+        end
+        FILL_M_DRAIN: begin
+          if (!drain_busy) begin
+            fill_state <= FILL_M_SECTOR;
+          end
+        end
+        FILL_M_SECTOR: begin
+          fill_state <= FILL_M_TAG_READ;
+        end
+        FILL_M_TAG_READ: begin
+          fill_state <= FILL_M_TAG_WRITE;
+        end
+        FILL_M_TAG_WRITE: begin
+          fill_state <= FILL_M_COMPLETE;
+        end
+        FILL_M_COMPLETE: begin
+          if (group_free) begin
+            fill_state <= FILL_IDLE;
+          end
+        end
+        default: begin
+          fill_state <= FILL_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_state == FILL_IDLE && fill_pop) begin
+      fill_entry <= fill_head_tag[5:0];
+      fill_ppn <= fill_head_data[23:0];
+      fill_key <= head_key;
+      fill_codes[63:0] <= fill_head_data;
+    end
+    if (fill_state == FILL_M_BEAT1 && fill_head_valid) begin
+      fill_codes[127:64] <= fill_head_data;
+    end
+    if (fill_state == FILL_M_WAIT) begin
+      fill_way <= m_victim_way;
+    end
+  end
+
+  // MISS COMPLETION
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_completion
+    assign completion_candidates[entry] = entry_valid[entry] && entry_metadata[entry] && entry_filled[entry]
+                                          && entry_done[entry] != entry_count[entry] && candidate_ready[entry];
+  end
+
+  always_comb begin
+    completion_pick = 6'b0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (completion_candidates[entry]) begin
+        completion_pick = 6'(entry);
+      end
+    end
+  end
+
+  assign completion_pending_join = need_metadata && |(m2_m_match & entry_filled);
+
+  always_comb begin
+    completion_outstanding = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (entry_valid[entry] && entry_metadata[entry] && entry_filled[entry]
+          && entry_done[entry] != entry_count[entry]) begin
+        completion_outstanding = 1'b1;
+      end
+    end
+  end
+
+  assign group_free = fill_state == FILL_M_COMPLETE && completion_state == ENGINE_IDLE
+                      && !completion_outstanding && !completion_pending_join;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      completion_state <= ENGINE_IDLE;
+    end else begin
+      unique case (completion_state)
+        ENGINE_IDLE: begin
+          if (fill_state == FILL_M_COMPLETE && completion_candidates != '0) begin
+            completion_state <= ENGINE_READ;
+          end
+        end
+        ENGINE_READ: begin
+          if (!m2_may_write) begin
+            completion_state <= ENGINE_DATA;
+          end
+        end
+        ENGINE_DATA: begin
+          completion_state <= ENGINE_SEND;
+        end
+        default: begin
+          completion_state <= ENGINE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign waiter_payload = waiter_read_data[44:0];
+  assign completion_payload = waiter_payload[41:0];
+  assign completion_pa = {fill_key[26:0], completion_payload[41:29]};
+  assign completion_code = fill_codes[4*completion_pa[12:8] +: 4];
+
+  always_comb begin
+    unique case (completion_payload[1:0])
+      2'd1: completion_size = (completion_code > 4'd8) ? 4'd8 : completion_code;
+      2'd2: completion_size = 4'((5'(completion_code) + 5'd1) >> 1);
+      2'd3: completion_size = (completion_code == 4'd15) ? 4'd0 : 4'd8;
+      default: completion_size = 4'd8;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (completion_state == ENGINE_IDLE) begin
+      completion_entry <= completion_pick;
+    end
+    if (completion_state == ENGINE_DATA) begin
+      completion_slot <= completion_payload[28:22];
+      completion_data <= {completion_payload[21:2], completion_size, completion_pa};
+    end
+  end
+
+  assign completion_valid = completion_state == ENGINE_SEND;
+
+  // REPLAY
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_replay
+    assign replay_candidates[entry] = entry_valid[entry] && !entry_metadata[entry] && entry_filled[entry]
+                                      && entry_done[entry] != entry_count[entry] && candidate_ready[entry];
+  end
+
+  always_comb begin
+    replay_pick = 6'b0;
+    replay_pick_ppn = 24'b0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (replay_candidates[entry]) begin
+        replay_pick = 6'(entry);
+        replay_pick_ppn = entry_key[entry][23:0];
+      end
+    end
+  end
+
+  assign replay_resolved = act && m2_is_replay;
+  assign replay_consumed = !need_metadata || merge || allocate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_state <= ENGINE_IDLE;
+      replay_waiting <= 1'b0;
+      replay_stalled <= 1'b0;
+    end else begin
+      unique case (replay_state)
+        ENGINE_IDLE: begin
+          if (!replay_waiting && !replay_stalled && replay_candidates != '0) begin
+            replay_state <= ENGINE_READ;
+          end
+        end
+        ENGINE_READ: begin
+          if (!m2_may_write && completion_state != ENGINE_READ) begin
+            replay_state <= ENGINE_DATA;
+          end
+        end
+        ENGINE_DATA: begin
+          replay_state <= ENGINE_SEND;
+        end
+        default: begin
+          if (replay_taken) begin
+            replay_state <= ENGINE_IDLE;
+            replay_waiting <= 1'b1;
+          end
+        end
+      endcase
+      if (replay_resolved) begin
+        replay_waiting <= 1'b0;
+        replay_stalled <= !replay_consumed;
+      end else if (free_now != '0) begin
+        replay_stalled <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_state == ENGINE_IDLE && !replay_waiting) begin
+      replay_entry <= replay_pick;
+      replay_ppn <= replay_pick_ppn;
+    end
+    if (replay_state == ENGINE_DATA) begin
+      replay_payload <= waiter_payload;
+    end
+  end
+
+  assign replay_valid = replay_state == ENGINE_SEND;
+
+  // FREEING
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_free
+    assign translation_free[entry] = entry_valid[entry] && !entry_metadata[entry] && entry_filled[entry]
+                                     && entry_done[entry] == entry_count[entry] && !inflight_t_match[entry]
+                                     && !(replay_waiting && replay_entry == 6'(entry))
+                                     && !(replay_state != ENGINE_IDLE && replay_entry == 6'(entry));
+    assign free_now[entry] = translation_free[entry]
+                             || (group_free && entry_valid[entry] && entry_metadata[entry] && entry_filled[entry]);
+  end
+
+  // ENTRY UPDATE
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic allocate_this;
+    logic join_this;
+    logic key_write;
+
+    assign allocate_this = act && allocate && free_onehot[entry];
+    assign join_this = act && merge && target[entry];
+    assign key_write = allocate_this || (group_ppn_write && group[entry] && !entry_metadata[entry]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid[entry] <= 1'b0;
+      end else if (allocate_this) begin
+        entry_valid[entry] <= 1'b1;
+      end else if (free_now[entry]) begin
+        entry_valid[entry] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate_this) begin
+        entry_metadata[entry] <= need_metadata;
+        entry_primary[entry] <= target_any ? target_primary : 6'(entry);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate_this) begin
+        entry_marked[entry] <= 1'b0;
+      end else if (act && m2_is_inv) begin
+        unique case (m2_inv_kind)
+          2'd0: entry_marked[entry] <= entry_marked[entry] || m2_t_match[entry];
+          2'd1: entry_marked[entry] <= entry_marked[entry] || m2_m_match[entry];
+          default: entry_marked[entry] <= 1'b1;
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate_this) begin
+        entry_filled[entry] <= overflow_filled;
+      end else if (group_fill && group[entry]) begin
+        entry_filled[entry] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate_this) begin
+        entry_count[entry] <= 4'd1;
+      end else if (join_this) begin
+        entry_count[entry] <= entry_count[entry] + 4'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate_this) begin
+        entry_done[entry] <= 4'd0;
+      end else if (completion_state == ENGINE_SEND && completion_entry == 6'(entry)) begin
+        entry_done[entry] <= entry_done[entry] + 4'd1;
+      end else if (replay_resolved && replay_consumed && replay_entry == 6'(entry)) begin
+        entry_done[entry] <= entry_done[entry] + 4'd1;
+      end
+    end
+
+    clock_gate u_key_clock_gate (
+      .clk     (clk),
+      .enable  (key_write || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (key_clock[entry])
+    );
+
+    logic [31:0] key;
+
+    always_ff @(posedge key_clock[entry]) begin
+      if (allocate_this) begin
+        key <= new_key;
+      end else if (key_write) begin
+        key <= {8'b0, group_ppn};
+      end
+    end
+
+    assign entry_key[entry] = key;
+  end
+
+endmodule
