@@ -1,0 +1,166 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before design work began. Each row
+below is one fault the review showed with a concrete case, the change made to the plan, and the
+test or run that covers it. Bench runs are named by their ``+test`` plusarg. Runs of a later stage
+that do not exist yet are marked as not yet run.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 36 28
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A slice with four metadata misses on four channels takes the first beat of each fill,
+       spends its fill credits and never gets a whole fill, so every channel buffer blocks.
+     - Serious
+     - Fills are never split. Credits count beats, the L2 sends a fill only with credits for
+       all its beats, the top starts a fill to a slice only with credits for all of them, and
+       both buffers hold 8 beats.
+     - Bench run fill_whole. murphi/messages.m, whose split-fill variant deadlocks.
+   * - A metadata fill rewrites the sector row of way w between a request's tag compare and its
+       sector read, so the request returns another tile's size.
+     - Serious
+     - The fill clears the victim's valid flop, then writes the sector row, then writes the tag
+       and sets valid. A request whose set was written while it was in flight looks up again.
+     - Bench run fill_race. murphi/pipeline.m, whose tag-first variant returns a wrong code.
+   * - With two entries kept for chained waiters, a translation entry with 8 waiters in 8
+       uncached sectors holds the fill register while it waits for entries, and the block
+       deadlocks at 16, 32 and 48 entries.
+     - Serious
+     - A translation fill installs and frees the fill path at once. The entry keeps the PPN
+       and replays its waiters as entries free, and a waiter with no free entry stays in its
+       row.
+     - Bench run table_full, at the chosen entry count and at 16. murphi/messages.m, whose
+       held-fill-path variant deadlocks.
+   * - The one-port waiter SRAM is written at T2 and at M2 in the same cycle, so the pattern
+       metadata merge, metadata merge, translation merge, translation merge gives 2 requests in
+       3 cycles.
+     - Serious
+     - Every miss-table action happens at M2, and a translation miss rides to M2 as a slot.
+     - Bench run workload, with that pattern in the throughput window. murphi/pipeline.m.
+   * - With channel 1 out of request credits, every slice's request pointer stops on channel 1
+       and channels 0, 2 and 3 go idle.
+     - Serious
+     - A slice requests the first non-empty queue whose channel holds a request credit.
+     - Bench run credit_withhold.
+   * - A page is invalidated while its miss is out, and a request accepted after the invalidate
+       merges into the old entry and gets the old PPN. Sector and all invalidates mark nothing,
+       so an old fill installs stale codes.
+     - Serious
+     - An invalidate marks every matching entry of its kind, or every entry for an
+       invalidate-all. A marked entry stops matching, and its fill answers only the waiters it
+       has and never installs.
+     - Bench run invalidate, for page, sector and all between a miss and its fill.
+       murphi/messages.m, whose variant without marks returns a stale code.
+   * - A core reset alone clears the block's credit counters while the L2 keeps its own, so a
+       channel stops or the L2 request buffer overflows, and an old fill lands in a new entry.
+     - Serious
+     - ``rst_n`` ends both sides of every credit loop. The texture units and the L2 channel ends
+       share it and drop what is in flight, as the integration notes state.
+     - Bench run reset_core, in mid-traffic with full channel buffers and with an access in the
+       first cycle after the reset. murphi/messages.m, whose one-sided reset variant overruns a
+       request credit.
+   * - A held request keeps a match to a full entry that is freed and reallocated for another
+       sector, then joins it. A request held in M1 keeps an old tag read while a fill replaces
+       the way.
+     - Serious
+     - An entry frees only when no request in T1 to M2 matches it, and the free clears those
+       matches. A held stage reads again, and a request whose set or entry changed looks up
+       again.
+     - murphi/pipeline.m. Bench run fill_race.
+   * - The outline gave 60% utilisation with halos counted, or 74% by sign-off's count, instead
+       of 53%, and the east macro stack needed up to 123.6 um against 120 um.
+     - Serious
+     - Utilisation is the cells and taps over the core less macros and halos. The slice is
+       about 112 x 118 um and the return SRAM stands beside the sector SRAM.
+     - checks/floorplan_check.tcl at every placement. The outline is recomputed at RTL freeze.
+   * - Above 32 entries, 8 waiters per entry need 384 rows, but the waiter macro has 256.
+     - Serious
+     - Above 32 entries the waiters come from a shared pool of 256 rows with a free list, at
+       most 8 per entry, and a merge waits while the pool is empty.
+     - The trial synthesis record in runs/ that sets ``MISS_ENTRIES``. Bench run table_full
+       exhausts the pool if the count is above 32.
+   * - The limits' cell counts are twice the estimates, and sign-off allows 1.5 times that.
+     - Serious
+     - No change. The planned size is set at twice the estimate because synthesis settings alone
+       move the count by half. The placed count is held to 27,000 and 16,000 by the project's
+       own script.
+     - The trial synthesis record in runs/.
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 36 28
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - With a miss at the head and hits behind it, completion waits until all 128 return slots
+       are taken.
+     - Minor
+     - Completion wins the return write port and a hit waits one cycle at R1.
+     - Bench run workload.
+   * - A ninth request to a missing page has nowhere to go.
+     - Minor
+     - It takes a linked overflow entry with the same key, which sends no L2 request.
+     - Bench run table_full, with more than 8 requests to one missing page and to one missing
+       sector. murphi/messages.m and murphi/pipeline.m.
+   * - SRAM outputs and matches go stale through a stall, and the stock models drive X while
+       the enable is low.
+     - Minor
+     - A held stage keeps its SRAM enabled and redoes its match.
+     - murphi/pipeline.m.
+   * - The stock SRAM models OR writes in, one is an empty stub, and the 1R1W register file has
+       a one-port model.
+     - Minor
+     - The project writes its own models behind the wrappers.
+     - Sign-off check macros, on LEF, Liberty and model pins.
+   * - The throughput window could not show merged misses over a long run.
+     - Minor
+     - Two figures, ``requests_per_cycle`` over at least 100 cycles with fills held and
+       ``sustained_requests_per_cycle`` over at least 2,000 cycles with fills at a stated L2
+       latency.
+     - Bench run workload.
+   * - A clock gate can hide a synchronous reset or an invalidate-all from idle entries and sets.
+     - Minor
+     - The enable of every gate includes them.
+     - Bench runs reset_core and invalidate, on idle entries and sets.
+   * - A descriptor can change under requests in flight.
+     - Minor
+     - One 32-bit write per descriptor, and the mode is captured at intake.
+     - Bench run descriptor.
+   * - A core reset clears the descriptors.
+     - Minor
+     - The specification states it, and software writes them again.
+     - Bench run reset_core checks the reset values.
+   * - Four fill credits are fewer than the 6-cycle credit loop needs.
+     - Minor
+     - 8 credits and 8-beat buffers.
+     - Bench run workload, in its sustained window with fills.
+   * - The top's registers could skew against the slices at FF.
+     - Minor
+     - The top's registers take taps at the same tree depth as the slice pins, and skew is
+       measured at SS and FF.
+     - The project's skew script at both corners, not yet run.
+   * - Four scan chains per slice would exceed 1,000 flops each.
+     - Minor
+     - Six chains per slice.
+     - checks/floorplan_check.tcl for the chains, and the scan shift simulation, not yet run.
+   * - The slice's texture-port budgets equalled the top's.
+     - Minor
+     - 560 ps at the slice.
+     - Flat timing across the hierarchy, not yet run.
+   * - The IR-drop split gave the top too little.
+     - Minor
+     - 2.5% for the top and 0.5% for the slice, with bumps modelled as pads on the M9 straps.
+     - Sign-off check ir at both levels.
