@@ -129,21 +129,23 @@ Miss table
 ----------
 
 The miss table has ``MISS_ENTRIES`` entries.
-We plan 32, and trial synthesis may choose any count from 16 to 48.
+The plan allowed any count from 16 to 48, and trial synthesis set it to 24, which brings the slice nearest its 27,000 placed cells.
+With 24 entries the waiter SRAM uses 192 of its 256 rows.
 Each entry holds a key in flops (a page va[47:16] or a metadata sector pa[39:13]), its kind (translation or metadata), a waiter count, an invalidated mark and a chain link.
 A translation entry also keeps the PPN of its fill while it replays its waiters.
 
 The rules are these:
 
 - Both lookups match against every key in the cycle of their SRAM read (T1 and M1).
-  An entry marked invalidated never matches.
+  A match names every live entry of the key, full or not, and an entry marked invalidated never matches.
 - Every miss-table action happens at M2.
   A request that missed in translation at T2 rides on to M2 in its slot, so the waiter SRAM is written at one stage only.
-- At M2 a missing request joins the entry it matched as a waiter, or allocates an entry and queues one L2 request.
-- A request that matches a full entry (8 waiters) takes an overflow entry with the same key, linked to the first.
+- At M2 a missing request joins, as a waiter, the matched entry that has room, or allocates an entry and queues one L2 request.
+- A request whose matched entries are all full (8 waiters each) takes an overflow entry with the same key, linked to the first.
   The overflow entry sends no L2 request and completes with the first entry's fill.
-- A request waits while it would need an entry that is not free, and the stages behind it are held.
-  The slice admits a new request into T2 only while enough entries are free for every allocation ahead of it and for the chained waiters' reserve, so a hit can also wait at T1 while the table is nearly full.
+  A key therefore has at most one live entry with room, and its unmarked entries send one L2 request between them.
+- A new request leaves the skid buffer for T1 only while enough entries are free for every allocation ahead of it and for the chained waiters' reserve, so a hit can also wait in the skid buffer while the table is nearly full.
+  A request that waits there never holds a pipeline stage, so an invalidate enters T1 ahead of it.
 - A request that needs a place in a full channel queue, or (above 32 entries) a waiter row while the pool is empty, waits at M2.
 - Allocations and waiter updates at M2 are forwarded to the younger requests in T1 to M2, so that no page or sector ever has two live entries that are not marked.
 - An entry is freed only when no request in T1 to M2 still matches it, and a free clears any match made in the same cycle.
@@ -156,11 +158,14 @@ Fills
 
 A translation fill is one beat.
 It installs the PPN in the translation cache at once, unless its entry is marked invalidated, and then frees the fill path.
-The entry keeps the PPN in its key flops and replays its waiters into M1 from the waiter SRAM, in cycles in which M2 writes nothing.
+The entry keeps the PPN in its key flops and replays its waiters into M1 from the waiter SRAM.
+The replay reads one waiter per cycle in which neither M2 nor miss completion uses the waiter SRAM, and holds up to two read waiters in a buffer in front of M1.
+It reads ahead of the results at M2 and moves to another entry only when no waiter of the current one is in flight.
 
 - A replayed waiter that hits in the metadata completes through S1 and S2 like a hit.
 - A replayed waiter that misses in the metadata allocates or joins a metadata entry, which chains the two misses.
-- A replayed waiter that finds no free entry stays in the waiter SRAM, and the replay resumes later.
+- A replayed waiter that finds no free entry stays in the waiter SRAM.
+  The younger replays behind it (in M1, entering M1 and in the buffer) are discarded, and the replay starts again from that waiter once an entry frees.
   It holds neither the fill path nor a pipeline slot.
 - Waiters of an uncompressed surface complete with 8 sectors as they replay.
 
@@ -177,7 +182,13 @@ It writes the cache in three steps, in this order:
 
 This order keeps a request that is between its tag read and its sector read from pairing an old tag with new codes.
 The fill then completes its waiters from the fill register into the return SRAM, including waiters that joined while the fill was being written, and the entry frees.
+Completion reads one waiter per cycle in which M2 does not write the waiter SRAM, forms its response in the next cycle and writes it into the return SRAM in the one after.
 The invalidated mark is checked at the install write, so an invalidate applied before that cycle keeps the fill out of the cache.
+
+Fills never wait for an invalidate.
+An invalidate looks up the translation set at T1 and the metadata tags at M1 and applies what it found at M2, so a way installed in between would survive it.
+A translation or metadata install write is therefore skipped while an invalidate of the same page, of the same sector or of everything is between T1 and M2.
+The fill still answers its waiters, and a later request misses and fetches again.
 
 Return order
 ------------
@@ -252,7 +263,7 @@ Invalidate
 
 The top accepts an invalidate of a page, a metadata sector or everything, and broadcasts it to every slice through the spine.
 It keeps ``inv_ready`` low until every slice has reported the invalidate done, so at most one is outstanding and each slice needs a one-entry invalidate register.
-In the slice the invalidate takes one pipeline slot.
+In the slice the invalidate takes one pipeline slot, and it enters T1 ahead of any request that waits in the skid buffer for free miss-table entries.
 It clears the matching valid bits and marks every matching miss-table entry of its kind (every entry for an invalidate-all).
 A marked entry stops matching new requests, so a later miss to the same page or sector allocates a new entry.
 The marked entry's fill answers only the waiters it already has and never installs.

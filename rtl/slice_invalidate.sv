@@ -11,17 +11,15 @@ module slice_invalidate (
   input  logic        inject,
   input  logic        applied,
   output logic        waiting,
-  output logic        busy,
+  output logic        travelling,
   output logic [1:0]  kind,
   output logic [31:0] address
 );
 
-  logic in_flight;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting <= 1'b0;
-      in_flight <= 1'b0;
+      travelling <= 1'b0;
       inv_done <= 1'b0;
     end else begin
       if (inv_valid) begin
@@ -30,9 +28,9 @@ module slice_invalidate (
         waiting <= 1'b0;
       end
       if (inject) begin
-        in_flight <= 1'b1;
+        travelling <= 1'b1;
       end else if (applied) begin
-        in_flight <= 1'b0;
+        travelling <= 1'b0;
       end
       inv_done <= applied;
     end
@@ -44,7 +42,5 @@ module slice_invalidate (
       address <= inv_addr;
     end
   end
-
-  assign busy = waiting || in_flight;
 
 endmodule

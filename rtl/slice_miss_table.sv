@@ -8,12 +8,10 @@ module slice_miss_table #(
 
   // Translation key match at T1
   input  logic [31:0]         t1_page,
-  output logic [ENTRIES-1:0]  t1_match_open,
   output logic [ENTRIES-1:0]  t1_match_any,
 
   // Metadata key match at M1
   input  logic [26:0]         m1_sector,
-  output logic [ENTRIES-1:0]  m1_match_open,
   output logic [ENTRIES-1:0]  m1_match_any,
 
   // Actions at M2
@@ -63,6 +61,7 @@ module slice_miss_table #(
   output logic [23:0]         replay_ppn,
   output logic [7:0]          replay_row,
   input  logic                replay_taken,
+  output logic                replay_flush,
 
   // Miss completion into the return slots
   output logic                completion_valid,
@@ -95,7 +94,9 @@ module slice_miss_table #(
   output logic                m_fill_tag_write,
 
   // Invalidate
-  input  logic                inv_busy,
+  input  logic                inv_travelling,
+  input  logic [1:0]          inv_kind,
+  input  logic [31:0]         inv_address,
   input  logic [1:0]          m2_inv_kind,
   output logic                fill_installing,
 
@@ -105,7 +106,6 @@ module slice_miss_table #(
 );
 
   localparam int WAITERS = 8;
-  localparam int INDEX_BITS = $clog2(ENTRIES);
 
   typedef enum logic [3:0] {
     FILL_IDLE,
@@ -119,13 +119,6 @@ module slice_miss_table #(
     FILL_M_TAG_WRITE,
     FILL_M_COMPLETE
   } fill_state_t;
-
-  typedef enum logic [1:0] {
-    ENGINE_IDLE,
-    ENGINE_READ,
-    ENGINE_DATA,
-    ENGINE_SEND
-  } engine_state_t;
 
   // ENTRY STATE
   logic [ENTRIES-1:0] entry_valid;
@@ -144,13 +137,13 @@ module slice_miss_table #(
   logic               need_metadata;
   logic               need_entry;
   logic [ENTRIES-1:0] target;
+  logic [ENTRIES-1:0] merge_target;
   logic               target_any;
   logic [5:0]         target_index;
   logic [3:0]         target_count;
   logic               target_filled;
   logic [5:0]         target_primary;
   logic [31:0]        target_key;
-  logic               target_full;
   logic               overflow_filled;
   logic [ENTRIES-1:0] free_onehot;
   logic [5:0]         free_index;
@@ -196,9 +189,17 @@ module slice_miss_table #(
   logic               head_marked;
   logic [31:0]        head_key;
   logic               drain_busy;
+  logic               translation_install_blocked;
+  logic               metadata_install_blocked;
 
   // Completion engine
-  engine_state_t      completion_state;
+  logic               completion_active;
+  logic               completion_remaining;
+  logic               completion_entry_ready;
+  logic               completion_issue;
+  logic               completion_switch;
+  logic               completion_read_valid;
+  logic               serial_reads;
   logic [5:0]         completion_entry;
   logic [ENTRIES-1:0] completion_candidates;
   logic [5:0]         completion_pick;
@@ -210,8 +211,18 @@ module slice_miss_table #(
   logic [39:0]        completion_pa;
 
   // Replay engine
-  engine_state_t      replay_state;
-  logic               replay_waiting;
+  logic               replay_active;
+  logic               replay_select;
+  logic               replay_issue;
+  logic               replay_buffer_room;
+  logic               replay_read_valid;
+  logic [1:0]         replay_buffered;
+  logic [2:0]         replay_in_flight;
+  logic [3:0]         replay_issued;
+  logic [3:0]         replay_count;
+  logic [3:0]         replay_done_count;
+  logic [3:0]         replay_pick_done;
+  logic [44:0]        replay_second;
   logic [5:0]         replay_entry;
   logic [ENTRIES-1:0] replay_candidates;
   logic [5:0]         replay_pick;
@@ -234,9 +245,7 @@ module slice_miss_table #(
     assign live = entry_valid[entry] && !entry_marked[entry] && !entry_filled[entry];
     assign entry_open[entry] = entry_count[entry] != 4'(WAITERS);
     assign t1_match_any[entry] = live && !entry_metadata[entry] && entry_key[entry] == t1_page;
-    assign t1_match_open[entry] = t1_match_any[entry] && entry_open[entry];
     assign m1_match_any[entry] = live && entry_metadata[entry] && entry_key[entry] == {5'b0, m1_sector};
-    assign m1_match_open[entry] = m1_match_any[entry] && entry_open[entry];
   end
 
   // M2 DECISION
@@ -244,8 +253,11 @@ module slice_miss_table #(
   assign need_metadata = m2_valid && (m2_is_request || m2_is_replay) && m2_inside && m2_t_hit
                          && m2_mode != 2'd0 && !m2_m_hit;
   assign need_entry = need_translation || need_metadata;
+  // The match names every entry of the key, a primary and its overflow entries, which share the primary, the fill
+  // state and the key. At most one of them has room, so the merge target is one-hot.
   assign target = need_translation ? m2_t_match : m2_m_match;
   assign target_any = |target;
+  assign merge_target = target & entry_open;
 
   always_comb begin
     target_index = 6'b0;
@@ -254,17 +266,17 @@ module slice_miss_table #(
     target_primary = 6'b0;
     target_key = 32'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (target[entry]) begin
+      if (merge_target[entry]) begin
         target_index = target_index | 6'(entry);
         target_count = target_count | entry_count[entry];
+      end
+      if (target[entry]) begin
         target_filled = target_filled | entry_filled[entry];
         target_primary = target_primary | entry_primary[entry];
         target_key = target_key | entry_key[entry];
       end
     end
   end
-
-  assign target_full = target_count == 4'(WAITERS);
 
   always_comb begin
     free_onehot = '0;
@@ -276,18 +288,20 @@ module slice_miss_table #(
       end
     end
     free_any = !(&entry_valid);
-    free_onehot[free_index[INDEX_BITS-1:0]] = free_any;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      free_onehot[entry] = free_any && free_index == 6'(entry);
+    end
   end
 
   // A replayed waiter leaves the last free entries to the new requests behind it, whose admission counted on them.
   assign replay_room = free_count >= {3'b0, new_requests_ahead} + 6'd2;
-  assign merge = need_entry && target_any && !target_full;
+  assign merge = need_entry && |merge_target;
   assign allocate = need_entry && !merge && free_any && (m2_is_request || replay_room);
   assign allocate_primary = allocate && !target_any;
   assign act = m2_advance && m2_valid;
   assign request_channel = need_translation ? m2_page[1:0] : m2_sector[1:0];
   assign m2_queue_block = m2_valid && need_entry && !target_any && queue_full[request_channel];
-  assign m2_may_write = m2_valid && need_entry;
+  assign m2_may_write = m2_valid && need_entry && !m2_queue_block;
 
   // An overflow entry allocated at the edge of its primary's fill joins that fill.
   assign overflow_filled = target_any && (target_filled || (group_fill && target_primary == group_entry));
@@ -334,10 +348,10 @@ module slice_miss_table #(
     waiter_write = act && (merge || allocate);
     waiter_address = m2_row_address;
     waiter_enable = waiter_write;
-    if (!m2_may_write && completion_state == ENGINE_READ) begin
+    if (completion_issue) begin
       waiter_enable = 1'b1;
       waiter_address = completion_row_address;
-    end else if (!m2_may_write && replay_state == ENGINE_READ) begin
+    end else if (replay_issue) begin
       waiter_enable = 1'b1;
       waiter_address = replay_row_address;
     end
@@ -356,26 +370,22 @@ module slice_miss_table #(
   if (ENTRIES <= 32) begin : g_static_rows
     // Entry e owns rows 8e to 8e+7, so waiter w of e sits in row {e, w}.
     logic [2:0] completion_done;
-    logic [2:0] replay_done;
 
     always_comb begin
       completion_done = 3'b0;
-      replay_done = 3'b0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (completion_entry == 6'(entry)) begin
           completion_done = entry_done[entry][2:0];
-        end
-        if (replay_entry == 6'(entry)) begin
-          replay_done = entry_done[entry][2:0];
         end
       end
     end
 
     assign admit_room = free_count >= {3'b0, pending_allocations} + 6'd4;
     assign candidate_ready = '1;
+    assign serial_reads = 1'b0;
     assign m2_row_address = merge ? {target_index[4:0], target_count[2:0]} : {free_index[4:0], 3'b0};
     assign completion_row_address = {completion_entry[4:0], completion_done};
-    assign replay_row_address = {replay_entry[4:0], replay_done};
+    assign replay_row_address = {replay_entry[4:0], replay_issued[2:0]};
     assign waiter_write_data = {19'b0, m2_payload};
     assign replay_row = 8'b0;
 
@@ -419,7 +429,7 @@ module slice_miss_table #(
         if (replay_entry == 6'(entry)) begin
           replay_head = list_head[entry];
         end
-        if (target[entry]) begin
+        if (merge_target[entry]) begin
           target_head = target_head | list_head[entry];
         end
       end
@@ -462,6 +472,8 @@ module slice_miss_table #(
       assign candidate_ready[entry] = !inflight_t_match[entry] && !(need_metadata && m2_m_match[entry]);
     end
 
+    // The next row of a list is known only from the read data, so a list is read every other cycle.
+    assign serial_reads = completion_read_valid;
     assign new_row = m2_is_replay ? m2_row : spare_row;
     assign new_row_taken = waiter_write && !m2_is_replay;
     assign m2_row_address = new_row;
@@ -469,25 +481,25 @@ module slice_miss_table #(
     assign replay_row_address = replay_head;
     assign waiter_write_data = {11'b0, merge ? target_head : 8'b0, m2_payload};
     assign read_next = waiter_read_data[52:45];
-    assign completion_release = completion_state == ENGINE_DATA;
+    assign completion_release = completion_read_valid;
     assign replay_advance = replay_resolved && replay_consumed;
     assign replay_release = replay_advance && !(merge || allocate);
 
     always_ff @(posedge clk) begin
-      if (replay_state == ENGINE_READ) begin
+      if (replay_issue) begin
         replay_row <= replay_head;
       end
-      if (replay_state == ENGINE_DATA) begin
+      if (replay_read_valid) begin
         replay_next <= read_next;
       end
-      if (completion_state == ENGINE_READ) begin
+      if (completion_issue) begin
         completion_row <= completion_head;
       end
     end
 
     always_ff @(posedge clk) begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (waiter_write && ((merge && target[entry]) || (allocate && free_onehot[entry]))) begin
+        if (waiter_write && ((merge && merge_target[entry]) || (allocate && free_onehot[entry]))) begin
           list_head[entry] <= new_row;
         end else if (completion_release && completion_entry == 6'(entry)) begin
           list_head[entry] <= read_next;
@@ -531,6 +543,12 @@ module slice_miss_table #(
   end
   assign group_entry = (fill_state == FILL_IDLE) ? fill_head_tag[5:0] : fill_entry;
 
+  // An invalidate between its lookup and its application at M2 would miss a way installed meanwhile, so a fill
+  // that it covers answers its waiters without installing. Fills never wait for an invalidate.
+  assign translation_install_blocked = inv_travelling && (inv_kind[1] || (inv_kind == 2'd0 && inv_address == fill_key));
+  assign metadata_install_blocked = inv_travelling
+                                    && (inv_kind[1] || (inv_kind == 2'd1 && inv_address[26:0] == fill_key[26:0]));
+
   // A primary can be freed and reused while an overflow that names it still replays, so a fill takes only the
   // entries that are not yet filled.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_group
@@ -558,7 +576,7 @@ module slice_miss_table #(
           group_fill = 1'b1;
           group_ppn_write = 1'b1;
           group_ppn = fill_head_data[23:0];
-        end else if (fill_head_valid && !fill_head_tag[6] && !inv_busy) begin
+        end else if (fill_head_valid && !fill_head_tag[6]) begin
           fill_pop = 1'b1;
         end else if (fill_head_valid && fill_head_tag[6] && fill_second_valid) begin
           fill_pop = 1'b1;
@@ -569,7 +587,7 @@ module slice_miss_table #(
       end
       // The entry stops matching at the edge of the install write, so a request reads the new way or joins the entry.
       FILL_T_WRITE: begin
-        t_install_write = !fill_marked;
+        t_install_write = !fill_marked && !translation_install_blocked;
         group_fill = 1'b1;
         group_ppn_write = 1'b1;
       end
@@ -580,7 +598,7 @@ module slice_miss_table #(
       // The victim's valid bit is cleared first and its sector row is written only once no hit on it is left in
       // M2 or S1. The tag and valid bit follow last, so no request pairs a tag with the wrong sector row.
       FILL_M_WAIT: begin
-        m_fill_clear = !inv_busy;
+        m_fill_clear = 1'b1;
       end
       FILL_M_SECTOR: begin
         m_fill_sector_write = 1'b1;
@@ -589,7 +607,7 @@ module slice_miss_table #(
         m_fill_tag_read = 1'b1;
       end
       FILL_M_TAG_WRITE: begin
-        m_fill_tag_write = !fill_marked;
+        m_fill_tag_write = !fill_marked && !metadata_install_blocked;
         group_fill = 1'b1;
       end
       default: begin
@@ -631,9 +649,7 @@ module slice_miss_table #(
           end
         end
         FILL_M_WAIT: begin
-          if (!inv_busy) begin
-            fill_state <= FILL_M_DRAIN;
-          end
+          fill_state <= FILL_M_DRAIN;
         end
         FILL_M_DRAIN: begin
           if (!drain_busy) begin
@@ -703,31 +719,37 @@ module slice_miss_table #(
     end
   end
 
-  assign group_free = fill_state == FILL_M_COMPLETE && completion_state == ENGINE_IDLE
-                      && !completion_outstanding && !completion_pending_join;
+  always_comb begin
+    completion_remaining = 1'b0;
+    completion_entry_ready = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (completion_entry == 6'(entry)) begin
+        completion_remaining = entry_done[entry] != entry_count[entry];
+        completion_entry_ready = candidate_ready[entry];
+      end
+    end
+  end
+
+  // One waiter is read per cycle while M2 leaves the waiter SRAM free. Its response is formed in the next cycle and
+  // written into the return SRAM in the one after. The entry's done count advances at the read.
+  assign completion_issue = completion_active && completion_remaining && completion_entry_ready && !m2_may_write
+                            && !serial_reads;
+  assign completion_switch = !completion_active || !completion_remaining;
+
+  assign group_free = fill_state == FILL_M_COMPLETE && !completion_outstanding && !completion_read_valid
+                      && !completion_valid && !completion_pending_join;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      completion_state <= ENGINE_IDLE;
+      completion_active <= 1'b0;
+      completion_read_valid <= 1'b0;
+      completion_valid <= 1'b0;
     end else begin
-      unique case (completion_state)
-        ENGINE_IDLE: begin
-          if (fill_state == FILL_M_COMPLETE && completion_candidates != '0) begin
-            completion_state <= ENGINE_READ;
-          end
-        end
-        ENGINE_READ: begin
-          if (!m2_may_write) begin
-            completion_state <= ENGINE_DATA;
-          end
-        end
-        ENGINE_DATA: begin
-          completion_state <= ENGINE_SEND;
-        end
-        default: begin
-          completion_state <= ENGINE_IDLE;
-        end
-      endcase
+      completion_read_valid <= completion_issue;
+      completion_valid <= completion_read_valid;
+      if (completion_switch) begin
+        completion_active <= fill_state == FILL_M_COMPLETE && completion_candidates != '0;
+      end
     end
   end
 
@@ -746,16 +768,14 @@ module slice_miss_table #(
   end
 
   always_ff @(posedge clk) begin
-    if (completion_state == ENGINE_IDLE) begin
+    if (completion_switch) begin
       completion_entry <= completion_pick;
     end
-    if (completion_state == ENGINE_DATA) begin
+    if (completion_read_valid) begin
       completion_slot <= completion_payload[28:22];
       completion_data <= {completion_payload[21:2], completion_size, completion_pa};
     end
   end
-
-  assign completion_valid = completion_state == ENGINE_SEND;
 
   // REPLAY
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_replay
@@ -774,63 +794,92 @@ module slice_miss_table #(
     end
   end
 
+  always_comb begin
+    replay_pick_done = 4'b0;
+    replay_count = 4'b0;
+    replay_done_count = 4'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (replay_pick == 6'(entry)) begin
+        replay_pick_done = entry_done[entry];
+      end
+      if (replay_entry == 6'(entry)) begin
+        replay_count = entry_count[entry];
+        replay_done_count = entry_done[entry];
+      end
+    end
+  end
+
+  // Waiters are read ahead of their result at M2, one per cycle, into a buffer of two. A waiter that finds no
+  // free entry at M2 flushes the younger replays behind it, and the replay starts again from that waiter once an
+  // entry frees. The entry changes only when none of its waiters is in flight.
   assign replay_resolved = act && m2_is_replay;
   assign replay_consumed = !need_metadata || merge || allocate;
+  assign replay_flush = replay_resolved && !replay_consumed;
+  assign replay_select = replay_in_flight == 3'd0 && !replay_stalled && (!replay_active || replay_issued == replay_count);
+  assign replay_buffer_room = {1'b0, replay_buffered} + {2'b0, replay_read_valid} - {2'b0, replay_taken} <= 3'd1;
+  assign replay_issue = replay_active && !replay_stalled && replay_issued != replay_count && !m2_may_write
+                        && !completion_issue && replay_buffer_room && !replay_flush
+                        && !(serial_reads && replay_in_flight != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      replay_state <= ENGINE_IDLE;
-      replay_waiting <= 1'b0;
+      replay_active <= 1'b0;
       replay_stalled <= 1'b0;
+      replay_read_valid <= 1'b0;
+      replay_buffered <= 2'd0;
+      replay_in_flight <= 3'd0;
     end else begin
-      unique case (replay_state)
-        ENGINE_IDLE: begin
-          if (!replay_waiting && !replay_stalled && replay_candidates != '0) begin
-            replay_state <= ENGINE_READ;
-          end
-        end
-        ENGINE_READ: begin
-          if (!m2_may_write && completion_state != ENGINE_READ) begin
-            replay_state <= ENGINE_DATA;
-          end
-        end
-        ENGINE_DATA: begin
-          replay_state <= ENGINE_SEND;
-        end
-        default: begin
-          if (replay_taken) begin
-            replay_state <= ENGINE_IDLE;
-            replay_waiting <= 1'b1;
-          end
-        end
-      endcase
-      if (replay_resolved) begin
-        replay_waiting <= 1'b0;
-        replay_stalled <= !replay_consumed;
+      if (replay_select) begin
+        replay_active <= replay_candidates != '0;
+      end
+      if (replay_flush) begin
+        replay_stalled <= 1'b1;
       end else if (free_now != '0) begin
         replay_stalled <= 1'b0;
+      end
+      replay_read_valid <= replay_issue;
+      if (replay_flush) begin
+        replay_read_valid <= 1'b0;
+        replay_buffered <= 2'd0;
+        replay_in_flight <= 3'd0;
+      end else begin
+        replay_buffered <= replay_buffered + {1'b0, replay_read_valid} - {1'b0, replay_taken};
+        replay_in_flight <= replay_in_flight + {2'b0, replay_issue} - {2'b0, replay_resolved};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (replay_state == ENGINE_IDLE && !replay_waiting) begin
+    if (replay_select) begin
       replay_entry <= replay_pick;
       replay_ppn <= replay_pick_ppn;
-    end
-    if (replay_state == ENGINE_DATA) begin
-      replay_payload <= waiter_payload;
+      replay_issued <= replay_pick_done;
+    end else if (replay_flush) begin
+      replay_issued <= replay_done_count;
+    end else if (replay_issue) begin
+      replay_issued <= replay_issued + 4'd1;
     end
   end
 
-  assign replay_valid = replay_state == ENGINE_SEND;
+  // REPLAY BUFFER
+  always_ff @(posedge clk) begin
+    if (replay_read_valid && (replay_buffered == 2'd0 || (replay_buffered == 2'd1 && replay_taken))) begin
+      replay_payload <= waiter_payload;
+    end else if (replay_taken) begin
+      replay_payload <= replay_second;
+    end
+    if (replay_read_valid) begin
+      replay_second <= waiter_payload;
+    end
+  end
+
+  assign replay_valid = replay_buffered != 2'd0;
 
   // FREEING
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_free
     assign translation_free[entry] = entry_valid[entry] && !entry_metadata[entry] && entry_filled[entry]
                                      && entry_done[entry] == entry_count[entry] && !inflight_t_match[entry]
-                                     && !(replay_waiting && replay_entry == 6'(entry))
-                                     && !(replay_state != ENGINE_IDLE && replay_entry == 6'(entry));
+                                     && !(replay_active && replay_entry == 6'(entry));
     assign free_now[entry] = translation_free[entry]
                              || (group_free && entry_valid[entry] && entry_metadata[entry] && entry_filled[entry]);
   end
@@ -842,7 +891,7 @@ module slice_miss_table #(
     logic key_write;
 
     assign allocate_this = act && allocate && free_onehot[entry];
-    assign join_this = act && merge && target[entry];
+    assign join_this = act && merge && merge_target[entry];
     assign key_write = allocate_this || (group_ppn_write && group[entry] && !entry_metadata[entry]);
 
     always_ff @(posedge clk) begin
@@ -893,7 +942,7 @@ module slice_miss_table #(
     always_ff @(posedge clk) begin
       if (allocate_this) begin
         entry_done[entry] <= 4'd0;
-      end else if (completion_state == ENGINE_SEND && completion_entry == 6'(entry)) begin
+      end else if (completion_issue && completion_entry == 6'(entry)) begin
         entry_done[entry] <= entry_done[entry] + 4'd1;
       end else if (replay_resolved && replay_consumed && replay_entry == 6'(entry)) begin
         entry_done[entry] <= entry_done[entry] + 4'd1;

@@ -47,7 +47,7 @@ module texture_translator (
   localparam int SLICE_CHAINS = 6;
   localparam int TOP_CHAINS = 8;
 
-  localparam int MISS_ENTRIES_PARAM = 32;
+  localparam int MISS_ENTRIES_PARAM = 24;
 
   // RESETS
   logic core_rst_n;

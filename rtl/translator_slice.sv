@@ -1,6 +1,6 @@
 // Texture page translator slice serving one texture unit.
 module translator_slice #(
-  parameter int MISS_ENTRIES = 32
+  parameter int MISS_ENTRIES = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -57,7 +57,7 @@ module translator_slice #(
 
   // Invalidate
   logic        inv_waiting;
-  logic        inv_busy;
+  logic        inv_travelling;
   logic [1:0]  inv_kind_held;
   logic [31:0] inv_address_held;
   logic        inv_inject;
@@ -76,10 +76,9 @@ module translator_slice #(
   logic        t1_go;
   logic [3:0]  t1_ways;
   logic [23:0] t1_ppn;
-  logic [ENTRIES-1:0] t1_match_open;
   logic [ENTRIES-1:0] t1_match_any;
   logic [ENTRIES-1:0] t1_match;
-  logic        t1_admit;
+  logic        in_admit;
   logic        next_t1_valid;
   logic [47:0] next_t1_va;
 
@@ -118,7 +117,6 @@ module translator_slice #(
   logic        m1_hit;
   logic [1:0]  m1_way;
   logic [3:0]  m1_ways;
-  logic [ENTRIES-1:0] m1_match_open;
   logic [ENTRIES-1:0] m1_match_any;
   logic [ENTRIES-1:0] m1_m_match;
   logic        next_m1_valid;
@@ -188,6 +186,7 @@ module translator_slice #(
   logic [44:0] replay_payload;
   logic [23:0] replay_ppn;
   logic        replay_taken;
+  logic        replay_flush;
   logic        completion_valid;
   logic [6:0]  completion_slot;
   logic [63:0] completion_data;
@@ -269,18 +268,18 @@ module translator_slice #(
   );
 
   slice_invalidate u_invalidate (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .inv_valid (inv_valid),
-    .inv_kind  (inv_kind),
-    .inv_addr  (inv_addr),
-    .inv_done  (inv_applied_pulse),
-    .inject    (inv_inject),
-    .applied   (inv_applied),
-    .waiting   (inv_waiting),
-    .busy      (inv_busy),
-    .kind      (inv_kind_held),
-    .address   (inv_address_held)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .inv_valid  (inv_valid),
+    .inv_kind   (inv_kind),
+    .inv_addr   (inv_addr),
+    .inv_done   (inv_applied_pulse),
+    .inject     (inv_inject),
+    .applied    (inv_applied),
+    .waiting    (inv_waiting),
+    .travelling (inv_travelling),
+    .kind       (inv_kind_held),
+    .address    (inv_address_held)
   );
 
   // HOLDS
@@ -293,28 +292,30 @@ module translator_slice #(
   assign t2_go = t2_valid && back_advance && !replay_valid;
   assign t2_free = !t2_valid || t2_go;
 
-  assign pending_allocations = 3'(t2_valid && t2_request && t2_inside)
+  assign pending_allocations = 3'(t1_valid && t1_request && t1_inside)
+                               + 3'(t2_valid && t2_request && t2_inside)
                                + 3'(m1_valid && m1_request && m1_inside)
                                + 3'(m2_valid && m2_request && m2_inside)
                                + 3'(m1_valid && m1_replay)
                                + 3'(m2_valid && m2_replay);
-  assign new_requests_ahead = 3'(t2_valid && t2_request && t2_inside)
+  assign new_requests_ahead = 3'(t1_valid && t1_request && t1_inside)
+                              + 3'(t2_valid && t2_request && t2_inside)
                               + 3'(m1_valid && m1_request && m1_inside);
 
-  // A new request enters T2 only while enough entries stay free for every allocation ahead of it and for two
-  // chained waiters.
-  assign t1_admit = !(t1_request && t1_inside) || admit_room;
-  assign t1_go = t1_valid && t1_read_ok && t2_free && t1_admit;
+  // A new request leaves the skid buffer only while enough entries stay free for every allocation ahead of it and
+  // for two chained waiters. It waits there rather than in T1, so an invalidate never queues behind it.
+  assign in_admit = !in_inside || admit_room;
+  assign t1_go = t1_valid && t1_read_ok && t2_free;
   assign t1_load = !t1_valid || t1_go;
   assign inv_inject = t1_load && inv_waiting && !fill_installing;
-  assign in_pop = t1_load && in_valid && !inv_inject;
+  assign in_pop = t1_load && in_valid && in_admit && !inv_inject;
 
   // T1 STAGE
   always_comb begin
     next_t1_valid = t1_valid;
     next_t1_va = t1_va;
     if (t1_load) begin
-      next_t1_valid = inv_inject || in_valid;
+      next_t1_valid = inv_inject || in_pop;
       next_t1_va = in_va;
       if (inv_inject) begin
         next_t1_va = {inv_address_held, inv_address_held[2:0], 13'b0};
@@ -371,7 +372,7 @@ module translator_slice #(
   assign forward_m1_sector = alloc_valid && alloc_metadata && m1_sector == m2_sector;
 
   always_comb begin
-    t1_match = t1_request ? t1_match_open : t1_match_any;
+    t1_match = t1_match_any;
     if (forward_t1) begin
       t1_match = t1_request ? alloc_onehot : (t1_match_any | alloc_onehot);
     end
@@ -383,7 +384,7 @@ module translator_slice #(
     if (forward_m1_page) begin
       m1_t_match_next = m1_inv ? (m1_t_match | alloc_onehot) : alloc_onehot;
     end
-    m1_m_match = m1_inv ? m1_match_any : m1_match_open;
+    m1_m_match = m1_match_any;
     if (forward_m1_sector) begin
       m1_m_match = m1_inv ? (m1_match_any | alloc_onehot) : alloc_onehot;
     end
@@ -424,12 +425,13 @@ module translator_slice #(
     end
   end
 
+  // A replay that finds no entry at M2 flushes the replays behind it in M1 and the one entering M1.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m1_valid <= 1'b0;
       m1_read_ok <= 1'b0;
     end else begin
-      m1_valid <= next_m1_valid;
+      m1_valid <= next_m1_valid && !(replay_flush && replay_valid);
       m1_read_ok <= !(m_fill_tag_read || m_fill_tag_write);
     end
   end
@@ -503,7 +505,7 @@ module translator_slice #(
     if (!rst_n) begin
       m2_valid <= 1'b0;
     end else if (back_advance) begin
-      m2_valid <= m1_valid;
+      m2_valid <= m1_valid && !(replay_flush && m1_replay);
     end
   end
 
@@ -567,10 +569,8 @@ module translator_slice #(
     .rst_n                  (rst_n),
     .scan_en                (scan_en),
     .t1_page                (t1_va[47:16]),
-    .t1_match_open          (t1_match_open),
     .t1_match_any           (t1_match_any),
     .m1_sector              (m1_sector),
-    .m1_match_open          (m1_match_open),
     .m1_match_any           (m1_match_any),
     .m2_valid               (m2_valid),
     .m2_is_request          (m2_request),
@@ -608,6 +608,7 @@ module translator_slice #(
     .replay_ppn             (replay_ppn),
     .replay_row             (replay_row),
     .replay_taken           (replay_taken),
+    .replay_flush           (replay_flush),
     .completion_valid       (completion_valid),
     .completion_slot        (completion_slot),
     .completion_data        (completion_data),
@@ -630,7 +631,9 @@ module translator_slice #(
     .m_fill_sector_write    (m_fill_sector_write),
     .m_fill_tag_read        (m_fill_tag_read),
     .m_fill_tag_write       (m_fill_tag_write),
-    .inv_busy               (inv_busy),
+    .inv_travelling         (inv_travelling),
+    .inv_kind               (inv_kind_held),
+    .inv_address            (inv_address_held),
     .m2_inv_kind            (m2_mode),
     .fill_installing        (fill_installing),
     .count_translation_miss (count_translation_miss),
