@@ -21,7 +21,8 @@ SLICE_SDC ?= constraints/slice_func.sdc
 SLICE_PARAMETERS ?=
 TRANSLATOR_RTL ?= $(RTL_SOURCES)
 TRANSLATOR_SDC ?= constraints/translator_func.sdc
-TRANSLATOR_BLOCK_LIB ?=
+# Top synthesis times the slice by its placed SS view, so the slice's port timing is seen.
+TRANSLATOR_BLOCK_LIB ?= $(BUILD)/slice/pnr/translator_slice_ss.lib
 
 SYNTH_EFFORT ?= high
 SYNTH_COMMON = tech=$(BUILD)/tech cells=flow/cells threads=$(TOOL_THREADS) effort=$(SYNTH_EFFORT)
@@ -45,7 +46,7 @@ $(eval $(call words_rule,$(BUILD)/slice/synth.words,$(SLICE_WORDS)))
 $(eval $(call words_rule,$(BUILD)/translator/synth.words,$(TRANSLATOR_WORDS)))
 
 $(STAMPS)/synth-slice.sha: $(BUILD)/slice/synth.words
-$(STAMPS)/synth-translator.sha: $(BUILD)/translator/synth.words
+$(STAMPS)/synth-translator.sha: $(BUILD)/translator/synth.words $(TRANSLATOR_BLOCK_LIB)
 
 # SYNTHESIS
 .PHONY: synth-slice synth-translator
