@@ -14,7 +14,9 @@ set dbu [$block getDbUnitsPerMicron]
 array set target {
   slice,max_layer M6
   slice,chains {clk 6}
-  slice,utilisation {53 5}
+  slice,utilisation {53 3}
+  slice,aspect {}
+  slice,fences {}
   slice,halo 2.0
   slice,orientation {fakeram7_64x256 MY fakeram_256x128 R0 fakeregfile_128x64 R0 fakeram_256x64 R0}
   slice,macro_edge {fakeram7_64x256 left fakeram_256x128 right fakeregfile_128x64 top fakeram_256x64 bottom}
@@ -22,6 +24,9 @@ array set target {
   translator,max_layer M7
   translator,chains {clk 7 reg_clk 1}
   translator,utilisation {}
+  translator,aspect {5.5 6.5}
+  translator,fences {register_port register_file spine_edge_0 spine_edge_1 spine_edge_2 spine_edge_3
+    spine_edge_4 spine_edge_5 spine_edge_6 spine_edge_7}
   translator,orientation {translator_slice R0}
   translator,macro_edge {}
   translator,pin_side {tex_* top l2_* bottom inv_* bottom clk left rst_n left reg_* left scan_* left}
@@ -149,6 +154,54 @@ if {$level eq "translator"} {
   pass "slice-row" "[llength $row] slices from west to east in index order"
 }
 
+# OUTLINE
+set die [$block getDieArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+set outline [format "%.1f x %.1f um, %.2f to 1" [microns [$die dx]] [microns [$die dy]] $aspect]
+if {$target($level,aspect) eq ""} {
+  pass "outline" "$outline, set by the utilisation"
+} else {
+  lassign $target($level,aspect) low high
+  if {$aspect < $low || $aspect > $high} {
+    miss "outline" "$outline, target $low to $high to 1"
+  } else {
+    pass "outline" $outline
+  }
+}
+
+# FENCES
+# Every cell of a fenced group lies inside its region.
+foreach name $target($level,fences) {
+  if {[$block findRegion $name] eq "NULL"} {
+    miss "fence $name" "there is no such fence"
+  }
+}
+foreach region [$block getRegions] {
+  set boxes [$region getBoundaries]
+  set outside 0
+  set members 0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      incr members
+      lassign [$inst getLocation] x y
+      set inside 0
+      foreach box $boxes {
+        if {$x >= [$box xMin] && $y >= [$box yMin] && $x < [$box xMax] && $y < [$box yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        incr outside
+      }
+    }
+  }
+  if {$members == 0 || $outside > 0} {
+    miss "fence [$region getName]" "$outside of $members cells lie outside it"
+  } else {
+    pass "fence [$region getName]" "$members cells inside"
+  }
+}
+
 # UTILISATION
 # Utilisation counts standard cells and taps over the core less the macros and their halos.
 proc union_area {boxes} {
@@ -203,7 +256,6 @@ if {$target($level,utilisation) eq ""} {
 }
 
 # PIN SIDES
-set die [$block getDieArea]
 set misplaced 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL"} {

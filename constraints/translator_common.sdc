@@ -8,17 +8,17 @@ set invalidate_outputs [get_ports inv_ready]
 set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]
 
-# Chain 4 is the register block's chain on reg_clk. The other 52 run on clk.
+# Chain 7 is the register block's chain on reg_clk. The other 55 run on clk.
 set core_scan_names {scan_en}
-for {set chain 0} {$chain < 53} {incr chain} {
-    if {$chain != 4} {
+for {set chain 0} {$chain < 56} {incr chain} {
+    if {$chain != 7} {
         lappend core_scan_names "scan_in\[$chain\]" "scan_out\[$chain\]"
     }
 }
 set core_scan_inputs [get_ports -filter "direction == input" $core_scan_names]
 set core_scan_outputs [get_ports -filter "direction == output" $core_scan_names]
-set register_scan_input [get_ports {scan_in[4]}]
-set register_scan_output [get_ports {scan_out[4]}]
+set register_scan_input [get_ports {scan_in[7]}]
+set register_scan_output [get_ports {scan_out[7]}]
 
 # UNCERTAINTY
 set_clock_uncertainty -setup 35 [all_clocks]

@@ -50,14 +50,44 @@ proc read_constraints {{sdc_file ""}} {
   set_dont_use [cell_list dont_use]
 }
 
+# Ports that the constraints' exceptions name, by the constraints as the timer holds them. A port
+# bounded by set_max_delay alone needs no port delay, and a path cut or bounded at a port is
+# excepted there, not left unconstrained.
+proc excepted_ports {} {
+  set file [file join $::results exceptions.sdc]
+  write_sdc $file
+  set channel [open $file]
+  set text [string map [list "\\\n" " "] [read $channel]]
+  close $channel
+  file delete $file
+  set ports [dict create bounded {} cut {}]
+  foreach line [split $text \n] {
+    if {[regexp {^set_max_delay } $line]} {
+      set kind bounded
+    } elseif {[regexp {^set_false_path } $line] && ![regexp { -hold } $line]} {
+      set kind cut
+    } else {
+      continue
+    }
+    foreach {match name} [regexp -all -inline {get_ports \{([^\}]+)\}} $line] {
+      dict lappend ports $kind $name
+    }
+  }
+  return $ports
+}
+
 # Scan inputs stay open from the flop swap to the stitch, and are no endpoints until then.
 proc check_constraints {} {
   sta::redirect_string_begin
   check_setup -verbose
   set report [sta::redirect_string_end]
   set block [ord::get_db_block]
+  set exceptions [excepted_ports]
+  set bounded [dict get $exceptions bounded]
+  set excepted [concat $bounded [dict get $exceptions cut]]
   set faults 0
   set open_scan_inputs 0
+  set excepted_ends 0
   set header ""
   set items 0
   foreach line [split $report \n] {
@@ -74,13 +104,30 @@ proc check_constraints {} {
       continue
     }
     incr items
-    if {[regexp {^\s+(\S+)/SI$} $line -> name]} {
-      set inst [$block findInst $name]
+    set name [string trim $line]
+    if {[regexp {^\s+(\S+)/SI$} $line -> inst_name]} {
+      set inst [$block findInst $inst_name]
       if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
       }
       if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
         incr open_scan_inputs
+        continue
+      }
+    }
+    if {[regexp {missing set_(input|output)_delay} $header] && $name in $bounded} {
+      continue
+    }
+    if {[regexp {unconstrained endpoints} $header] && [$block findBTerm $name] eq "NULL"} {
+      set starts [get_full_name [get_fanin -to [get_pins $name] -startpoints_only -flat]]
+      set timed_starts 0
+      foreach start $starts {
+        if {$start ni $excepted} {
+          incr timed_starts
+        }
+      }
+      if {[llength $starts] > 0 && $timed_starts == 0} {
+        incr excepted_ends
         continue
       }
     }
@@ -97,6 +144,12 @@ proc check_constraints {} {
   }
   if {$open_scan_inputs > 0} {
     puts "$open_scan_inputs open scan inputs wait for the stitch"
+  }
+  if {[llength $bounded] > 0} {
+    puts "ports bounded by set_max_delay: [lsort -unique $bounded]"
+  }
+  if {$excepted_ends > 0} {
+    puts "$excepted_ends endpoints are reached only from ports that the exceptions cut or bound"
   }
   if {$faults > 0} {
     stop_stage "$faults endpoints, clocks or loops are left unchecked"

@@ -1,10 +1,10 @@
 set design_top translator_slice
 
 # OUTLINE
-# The die holds the five macros, their halos and the cells at 53% of what is left.
-# It is recomputed from the measured cell area at RTL freeze.
-set die_width 112.32
-set die_height 118.80
+# The die holds the five macros, their halos and the placed cells (4,450 um2) at 53% of the rest.
+# Width is a multiple of 0.432 um (sites and M5 tracks), height of 2.16 um (rows and M4 tracks).
+set die_width 116.208
+set die_height 129.60
 set core_margin 0.54
 
 # ROUTING

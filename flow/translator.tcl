@@ -4,7 +4,8 @@ set slice_count 8
 
 # OUTLINE
 # The slices stand in one row, slice 0 at the west, over the spine and under a strip of the
-# top's own rows that holds the texture-port buffers.
+# top's own rows that holds the texture-port buffers. With the slice's outline this gives a
+# die of about 987 x 165 um, or 6.0 to 1.
 set core_margin 0.54
 set slice_channel 8.0
 set spine_height 30.0
@@ -30,6 +31,17 @@ set macro_orientation [list $slice_master R0]
 # the slice's pins see one short wire from them.
 set spine_edge_regexp {^g_slice\\?\[([0-9]+)\\?\]\.u_spine_edge\.}
 set spine_edge_band 8.0
+
+# REGISTER FENCES
+# The core-side register file stands at the spine's centre, so that its cfg broadcast reaches
+# both end slices within a cycle. The register port and the request synchroniser stay at the
+# west end by the register pins, so that no long wire lies between the synchroniser's stages.
+# Each fence (width and height in um) sits under the spine-edge bands and holds its flops and
+# their logic at about half density. Other cells may share it.
+set register_port_regexp {^(u_register_port|u_register_file\.u_request_sync)\.}
+set register_port_fence {20.0 10.0}
+set register_file_regexp {^u_register_file\.}
+set register_file_fence {60.0 10.0}
 
 # PINS
 # The texture ports of each slice stand over it in the spans of the slice's own pins, which the

@@ -20,8 +20,12 @@ proc on_slice_grid {value} {
 set slice_pitch [on_slice_grid [expr {$slice_width + $slice_channel}]]
 set slice_left [on_slice_grid $core_margin]
 set slice_bottom [on_slice_grid [expr {$core_margin + $spine_height}]]
-set core_right [expr {$slice_left + ($slice_count - 1) * $slice_pitch + $slice_width}]
-set core_top [expr {$slice_bottom + $slice_height + $port_strip_height}]
+# The core's east and north edges round up to whole sites and rows.
+proc on_core_grid {value pitch} {
+  return [expr {$::core_margin + ceil(($value - $::core_margin) / $pitch - 1e-6) * $pitch}]
+}
+set core_right [on_core_grid [expr {$slice_left + ($slice_count - 1) * $slice_pitch + $slice_width}] $tech_site_width]
+set core_top [on_core_grid [expr {$slice_bottom + $slice_height + $port_strip_height}] $tech_row_height]
 set die_width [expr {$core_right + $core_margin}]
 set die_height [expr {$core_top + $core_margin}]
 
@@ -80,6 +84,35 @@ foreach x $slice_positions {
   }
   incr slice_index
 }
+
+# REGISTER FENCES
+# The port's fence is made first, so that the request synchroniser stays out of the file's.
+proc fence_cells {name pattern left top size} {
+  set block [ord::get_db_block]
+  lassign $size width height
+  set bottom [expr {$top - $height}]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($left * $::dbu)}] [expr {round($bottom * $::dbu)}] \
+    [expr {round(($left + $width) * $::dbu)}] [expr {round(($bottom + $height) * $::dbu)}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]] && [$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    stop_stage "no cell matches $pattern for the fence $name"
+  }
+  puts "fence $name holds $members cells"
+}
+
+set fence_top [expr {$slice_bottom - $spine_edge_band}]
+fence_cells register_port $register_port_regexp $slice_left $fence_top $register_port_fence
+fence_cells register_file $register_file_regexp \
+  [expr {$die_width / 2 - [lindex $register_file_fence 0] / 2}] $fence_top $register_file_fence
 
 # TAPS
 # Rows stop at the slices' sides, where the halo covers the channels, and run on under and over

@@ -15,3 +15,14 @@ set_routing_layers -signal M2-M7
 
 # planted: chain 2
 [[ord::get_db_block] findBTerm {scan_out[2]}] disconnect
+
+# planted: fence planted_fence
+set region [odb::dbRegion_create [ord::get_db_block] planted_fence]
+odb::dbBox_create $region 0 0 1000 1000
+set group [odb::dbGroup_create $region planted_fence]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    $group addInst $inst
+    break
+  }
+}
