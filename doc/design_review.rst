@@ -37,8 +37,8 @@ Serious findings
      - A translation fill installs and frees the fill path at once. The entry keeps the PPN
        and replays its waiters as entries free, and a waiter with no free entry stays in its
        row.
-     - Bench run table_full, at the chosen entry count and at 16. murphi/messages.m, whose
-       held-fill-path variant deadlocks.
+     - Bench run table_full at the chosen count of 24, and the slice bench of ``make
+       slice-bench`` at 16 and 24. murphi/messages.m, whose held-fill-path variant deadlocks.
    * - The one-port waiter SRAM is written at T2 and at M2 in the same cycle, so the pattern
        metadata merge, metadata merge, translation merge, translation merge gives 2 requests in
        3 cycles.

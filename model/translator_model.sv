@@ -223,6 +223,17 @@ package translator_model;
     return 0;
   endfunction
 
+  // True when an invalidate was accepted at or before the cycle given and had not yet completed. A fill for a
+  // request accepted then may be kept out of the cache by it.
+  function automatic bit invalidate_open_at(longint cycle);
+    foreach (invalidate_history[i]) begin
+      invalidate_record record;
+      record = invalidate_history[i];
+      if (record.accept_cycle <= cycle && (record.complete_cycle < 0 || record.complete_cycle >= cycle)) return 1;
+    end
+    return 0;
+  endfunction
+
   // DESCRIPTORS
   // While a descriptor write is in its handshake, a request of that format may use the value
   // before it or the value written. A write cut short by a register reset stays undecided until

@@ -118,6 +118,7 @@ module l2_channel_model
           if (credits >= beats) begin
             sending = waiting[index];
             waiting.delete(index);
+            l2_fill_start[channel] = cycle;
             beats_sent = 0;
             credits -= beats;
           end
@@ -136,6 +137,7 @@ module l2_channel_model
       end
     end
     l2_credits[channel] = credits;
+    l2_buffered[channel] = request_buffer.size();
     l2_pending[channel] = request_buffer.size() + waiting.size() + (sending != null ? 1 : 0);
   end
 

@@ -383,6 +383,48 @@ module texture_translator_tb;
     push_request(unit, address_of(page, sector, 0), format);
   endtask
 
+  // HIT PASS
+  // Every request goes to a page, and in a compressed mode a sector, that the bench knows is cached, so each must be
+  // answered within the hit latency limit.
+  task automatic hit_pass(int per_unit, int format, int minimum);
+    longint checked_before;
+    int pushed;
+    bit compressed;
+    drain(3000);
+    compressed = descriptor_mode(descriptor[format]) != 0;
+    for (int unit = 0; unit < SLICES; unit++) response_ready_percent[unit] = 100;
+    checked_before = fast_checked;
+    pushed = 0;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      bit [23:0] resident[bit [31:0]];
+      bit [47:0] addresses[$];
+      resident = page_resident[unit];
+      foreach (resident[page]) begin
+        if (!page_known(unit, page)) continue;
+        for (int sector = 0; sector < 8; sector++) begin
+          bit [47:0] va;
+          va = address_of(page, sector, 0);
+          if (!compressed) begin
+            addresses.push_back(va);
+            break;
+          end
+          if (sector_known(unit, sector_key(resident[page], va))) addresses.push_back(va);
+        end
+      end
+      if (addresses.size() == 0) continue;
+      for (int index = 0; index < per_unit; index++) begin
+        push_request(unit, addresses[index % addresses.size()] | (48'(index % 32) << 8), format);
+        pushed++;
+      end
+    end
+    drain(3000);
+    $display("hit pass: %0d requests to cached entries, %0d answered as hits (worst %0d cycles)", pushed,
+             fast_checked - checked_before, fast_latency_worst);
+    check(pushed >= minimum, $sformatf("hit pass found %0d cached entries to request, expected %0d", pushed, minimum));
+    check(fast_checked - checked_before == longint'(pushed),
+          $sformatf("hit pass: %0d of %0d requests were timed as hits", fast_checked - checked_before, pushed));
+  endtask
+
   // The first request is presented in the first cycle after rst_n rises and must be taken as soon
   // as the reset has passed the synchroniser and the pipeline to the slices.
   task automatic check_first_access();
@@ -477,6 +519,7 @@ module texture_translator_tb;
     int window_cycles;
     int sustained_cycles;
     int latency;
+    longint checked_before;
 
     read_parameters();
 
@@ -488,14 +531,20 @@ module texture_translator_tb;
     end
     drain(2000);
 
+    // Hits at full rate on every unit
+    hit_pass(200, 1, SLICES * 200);
+
     // Hits and merged misses with fills held
+    // Each unit starts with four hits, which are timed, before the misses that every later request waits behind.
     set_hold(1);
+    checked_before = fast_checked;
     for (int unit = 0; unit < SLICES; unit++) begin
       bit [31:0] missing_page;
       bit [31:0] warm_page;
       missing_page = page_number(1, unit, 100);
       warm_page = page_number(1, unit, 0);
       phase_base[unit] = accepted_count[unit];
+      for (int hit = 0; hit < 4; hit++) push_request(unit, address_of(page_number(1, unit, hit), hit, 20 + hit), 1);
       push_request(unit, address_of(warm_page, 5, 0), 1);
       push_request(unit, address_of(missing_page, 0, 0), 1);
       for (int repeat_index = 0; repeat_index < 14; repeat_index++) begin
@@ -509,7 +558,7 @@ module texture_translator_tb;
       end
     end
     for (int unit = 0; unit < SLICES; unit++) begin
-      while (accepted_count[unit] < phase_base[unit] + 2) @(negedge clk);
+      while (accepted_count[unit] < phase_base[unit] + 6) @(negedge clk);
     end
     window_start_count = total_accepted();
     window_cycles = 100;
@@ -522,6 +571,9 @@ module texture_translator_tb;
                     window_end_count - window_start_count, window_cycles, 8 * window_cycles));
     set_hold(0);
     drain(3000);
+    check(fast_checked - checked_before >= SLICES * 4,
+          $sformatf("%0d hits timed at the start of the held-fill window, expected %0d", fast_checked - checked_before,
+                    SLICES * 4));
 
     // Sustained stream with fills at a fixed L2 latency
     latency = 24;
@@ -616,6 +668,45 @@ module texture_translator_tb;
         push_request(unit, address_of(page_number(1, unit, index % 6), index % 8, index + 40), index % 2 == 0 ? 5 : 3,
                      12'(150 + index), 12'd5);
       end
+    end
+    drain(3000);
+
+    // Reset of one side
+    // A 10-cycle core reset comes while the L2 model keeps four requests of channel 2 without returning their
+    // credits and fills run on the other channels. Pages cached before the reset get new frames, so a cache
+    // entry, credit or fill that outlived the reset shows at the ports.
+    begin
+      longint channel_requests;
+      for (int unit = 0; unit < SLICES; unit++) warm(unit, page_number(2, unit, 0), 0);
+      drain(2000);
+      l2_withhold[2] = 1;
+      for (int unit = 0; unit < SLICES; unit++) begin
+        for (int index = 0; index < 4; index++) begin
+          push_request(unit, address_of(page_number(2, unit, 6 + 4 * index), 0, 0), 1);
+          push_request(unit, address_of(page_number(2, unit, 5 + 4 * index), 0, 0), 1);
+        end
+      end
+      while (l2_buffered[2] < 4) @(negedge clk);
+      wait_cycles(3);
+      for (int unit = 0; unit < SLICES; unit++) bump_page(page_number(2, unit, 0));
+      reset_probe = 1;
+      @(negedge clk);
+      rst_n = 1'b0;
+      wait_cycles(2);
+      for (int unit = 0; unit < SLICES; unit++) begin
+        issue_queue[unit].delete();
+        push_request(unit, address_of(page_number(2, unit, 0), 0, 3), 1);
+        for (int index = 0; index < 6; index++) push_request(unit, address_of(page_number(2, unit, 30 + 4 * index), 1, 0), 1);
+      end
+      wait_cycles(8);
+      reset_probe = 0;
+      rst_n = 1'b1;
+      channel_requests = l2_requests[2];
+      check_first_access();
+      wait_cycles(100);
+      check(l2_requests[2] - channel_requests == 4,
+            $sformatf("channel 2 took %0d requests after the reset, its 4 credits allow exactly 4", l2_requests[2] - channel_requests));
+      l2_withhold[2] = 0;
     end
   endtask
 
@@ -762,6 +853,56 @@ module texture_translator_tb;
     end
     drain(2000);
 
+    // No marks
+    // The L2 reads the old value when it takes the request and holds the fill until the invalidate is done, so
+    // a fill that still installed would answer the later requests with the old value.
+    set_hold(1);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      push_request(unit, address_of(page_number(2, unit, 0), 3, 0), 1);
+      release_fill(unit, 0, {6'd0, page_number(2, unit, 0)});
+      push_request(unit, address_of(page_number(2, unit, 1), 2, 0), 1);
+    end
+    for (int unit = 0; unit < SLICES; unit++) begin
+      wait_key_request(unit, 1, {11'd0, current_key(page_number(2, unit, 0), 3)}, 200);
+      wait_key_request(unit, 0, {6'd0, page_number(2, unit, 1)}, 200);
+    end
+    for (int unit = 0; unit < SLICES; unit++) begin
+      bump_sector(current_key(page_number(2, unit, 0), 3));
+      invalidate(INVALIDATE_SECTOR, {5'd0, current_key(page_number(2, unit, 0), 3)});
+      bump_page(page_number(2, unit, 1));
+      invalidate(INVALIDATE_PAGE, page_number(2, unit, 1));
+    end
+    set_hold(0);
+    drain(2000);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int tile = 0; tile < 8; tile++) push_request(unit, address_of(page_number(2, unit, 0), 3, 4 * tile + 1), 1);
+      push_request(unit, address_of(page_number(2, unit, 1), 2, 5), 1);
+    end
+    drain(2000);
+
+    set_hold(1);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      push_request(unit, address_of(page_number(2, unit, 2), 6, 0), 1);
+      release_fill(unit, 0, {6'd0, page_number(2, unit, 2)});
+      push_request(unit, address_of(page_number(2, unit, 3), 1, 0), 1);
+    end
+    for (int unit = 0; unit < SLICES; unit++) begin
+      wait_key_request(unit, 1, {11'd0, current_key(page_number(2, unit, 2), 6)}, 200);
+      wait_key_request(unit, 0, {6'd0, page_number(2, unit, 3)}, 200);
+    end
+    for (int unit = 0; unit < SLICES; unit++) begin
+      bump_sector(current_key(page_number(2, unit, 2), 6));
+      bump_page(page_number(2, unit, 3));
+    end
+    invalidate(INVALIDATE_ALL, 32'd0);
+    set_hold(0);
+    drain(2000);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int tile = 0; tile < 8; tile++) push_request(unit, address_of(page_number(2, unit, 2), 6, 4 * tile + 2), 1);
+      push_request(unit, address_of(page_number(2, unit, 3), 1, 5), 1);
+    end
+    drain(2000);
+
     // Invalidate-all on idle entries and sets
     for (int unit = 0; unit < SLICES; unit++) begin
       for (int index = 0; index < 16; index++) warm(unit, page_number(1, unit, index * 5), index % 8);
@@ -791,20 +932,33 @@ module texture_translator_tb;
     l2_latency_min = 1;
     l2_latency_max = 1;
 
-    // Four metadata misses of one slice on four channels at once
+    // Split fills
+    // Sectors 4 to 7 of a cached page have keys ending in 0 to 3, so their misses go to channels 0 to 3. The
+    // four two-beat fills leave the L2 in the same cycles, and a crossbar that granted them beat by beat would
+    // hand the slice beats of different fills in a row.
     for (int round = 0; round < 2; round++) begin
       int unit;
+      longint released;
       unit = round == 0 ? 0 : 7;
       warm(unit, page_number(0, unit, round), 0);
       drain(1000);
       set_hold(1);
+      for (int sector = 4; sector < 8; sector++) push_request(unit, address_of(page_number(0, unit, round), sector, sector), 1);
       for (int sector = 4; sector < 8; sector++) begin
-        for (int tile = 0; tile < 3; tile++) push_request(unit, address_of(page_number(0, unit, round), sector, tile), 1);
+        for (int tile = 0; tile < 2; tile++) push_request(unit, address_of(page_number(0, unit, round), sector, 16 + tile), 1);
       end
       wait_l2_requests(unit, 1, 5, 200);
       wait_cycles(5);
+      released = cycle;
       set_hold(0);
       drain(1000);
+      wait_cycles(20);
+      for (int c = 0; c < CHANNELS; c++) begin
+        check(l2_fill_start[c] >= released && l2_fill_start[c] == l2_fill_start[0],
+              $sformatf("unit %0d: the fill on channel %0d started at cycle %0d, on channel 0 at %0d, released at %0d", unit,
+                        c, l2_fill_start[c], l2_fill_start[0], released));
+        check(l2_credits[c] == 8, $sformatf("channel %0d: L2 holds %0d fill credits after four whole fills", c, l2_credits[c]));
+      end
     end
 
     // Sustained fill stream on every channel
@@ -824,12 +978,167 @@ module texture_translator_tb;
   endtask
 
   // TEST: FILL RACE
+  // Each unit keeps one metadata set full and follows which page's sector each way holds and where the
+  // replacement pointer stands.
+  localparam int RACE_SECTOR = 1;
+  localparam int RACE_PAGES = 32;
+  localparam int RACE_STREAM = 48;
+
+  bit [31:0] race_pages[SLICES][RACE_PAGES];
+  int race_way_page[SLICES][4];
+  int race_pointer[SLICES];
+  int race_next_page[SLICES];
+
+  function automatic void race_install(int unit, int page_index);
+    int way;
+    way = race_pointer[unit];
+    for (int w = 3; w >= 0; w--) begin
+      if (race_way_page[unit][w] < 0) way = w;
+    end
+    race_way_page[unit][way] = page_index;
+    race_pointer[unit] = (way + 1) % 4;
+  endfunction
+
+  task automatic race_fresh_sector(int unit);
+    int page_index;
+    page_index = race_next_page[unit];
+    race_next_page[unit]++;
+    warm(unit, race_pages[unit][page_index], RACE_SECTOR);
+    race_install(unit, page_index);
+  endtask
+
+  // Sector B of a new page replaces the way under the pointer while that way's sector A is requested every cycle
+  task automatic race_round();
+    bench_request stream[SLICES][$];
+    int victim[SLICES];
+    int incoming[SLICES];
+    longint victim_requests[SLICES];
+    longint released;
+    bit waiting;
+
+    // Translation of the incoming page cached through another sector
+    for (int unit = 0; unit < SLICES; unit++) begin
+      incoming[unit] = race_next_page[unit];
+      race_next_page[unit]++;
+      warm(unit, race_pages[unit][incoming[unit]], (RACE_SECTOR + 4) % 8);
+    end
+    drain(2000);
+
+    // Miss on sector B with its fill held
+    l2_hold[RACE_SECTOR % 4] = 1;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      victim[unit] = race_way_page[unit][race_pointer[unit]];
+      victim_requests[unit] = key_requests(unit, 1, {11'd0, current_key(race_pages[unit][victim[unit]], RACE_SECTOR)});
+      push_request(unit, address_of(race_pages[unit][incoming[unit]], RACE_SECTOR, 0), 5);
+    end
+    waiting = 1;
+    while (waiting) begin
+      waiting = 0;
+      for (int unit = 0; unit < SLICES; unit++) begin
+        if (key_requests(unit, 1, {11'd0, current_key(race_pages[unit][incoming[unit]], RACE_SECTOR)}) == 0) waiting = 1;
+      end
+      if (waiting) @(negedge clk);
+    end
+
+    // Requests to the victim's sector A from before the fill until after its install
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < RACE_STREAM; index++) begin
+        bench_request request;
+        request = make_request(unit, address_of(race_pages[unit][victim[unit]], RACE_SECTOR, index % 32), 5, 12'd0, 12'd0);
+        issue_queue[unit].push_back(request);
+        stream[unit].push_back(request);
+      end
+    end
+    wait_cycles(10);
+    released = cycle;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      release_fill(unit, 1, {11'd0, current_key(race_pages[unit][incoming[unit]], RACE_SECTOR)});
+    end
+    waiting = 1;
+    while (waiting) begin
+      waiting = 0;
+      for (int unit = 0; unit < SLICES; unit++) begin
+        if (issue_queue[unit].size() > 0 || presenting[unit]) waiting = 1;
+      end
+      if (waiting) @(negedge clk);
+    end
+    wait_cycles(20);
+    set_hold(0);
+    drain(2000);
+
+    // The stream spans the fill, and the way the bench expected was the one replaced
+    for (int unit = 0; unit < SLICES; unit++) begin
+      bit [38:0] incoming_key;
+      longint fill_end;
+      longint refetched;
+      int around;
+      incoming_key = {1'b1, 11'd0, current_key(race_pages[unit][incoming[unit]], RACE_SECTOR)};
+      fill_end = l2_key_fill_end[unit].exists(incoming_key) ? l2_key_fill_end[unit][incoming_key] : -1;
+      around = 0;
+      foreach (stream[unit][i]) begin
+        if (stream[unit][i].accept_cycle >= fill_end - 4 && stream[unit][i].accept_cycle < fill_end + 4) around++;
+      end
+      check(fill_end >= released && stream[unit][0].accept_cycle <= fill_end - 4
+            && stream[unit][RACE_STREAM - 1].accept_cycle >= fill_end + 12,
+            $sformatf("unit %0d: requests to the victim accepted from %0d to %0d, fill sent at %0d", unit,
+                      stream[unit][0].accept_cycle, stream[unit][RACE_STREAM - 1].accept_cycle, fill_end));
+      check(around >= 6, $sformatf("unit %0d: %0d requests to the victim accepted in the 8 cycles around its fill", unit, around));
+      refetched = key_requests(unit, 1, {11'd0, current_key(race_pages[unit][victim[unit]], RACE_SECTOR)}) - victim_requests[unit];
+      check(refetched == 1, $sformatf("unit %0d: the sector in way %0d was fetched %0d times after the fill, expected once", unit,
+                                      race_pointer[unit], refetched));
+      race_install(unit, incoming[unit]);
+      if (refetched > 0) race_install(unit, victim[unit]);
+    end
+  endtask
+
   task automatic test_fill_race();
     bit [31:0] set_pages[SLICES][5];
     read_parameters();
     register_write(8'h00, make_descriptor(0, 12'hFFF, 12'hFFF));
+    register_write(8'h05, make_descriptor(2, 12'hFFF, 12'hFFF));
     l2_latency_min = 1;
     l2_latency_max = 1;
+
+    // Row, tag and valid written together
+    // Pages whose frames end in the unit number put sector RACE_SECTOR in one metadata set. The set is filled way by
+    // way, and before each round extra fills step the pointer to the round's value, so the victim is chosen by
+    // each pointer value in turn.
+    for (int unit = 0; unit < SLICES; unit++) begin
+      int found;
+      found = 0;
+      for (int candidate = 0; candidate < 4096 && found < RACE_PAGES; candidate++) begin
+        bit [31:0] page;
+        bit [23:0] frame;
+        page = page_number(4, unit, candidate);
+        frame = page_frame(page, page_generation(page));
+        if (frame[2:0] == 3'(unit)) begin
+          race_pages[unit][found] = page;
+          found++;
+        end
+      end
+      race_pointer[unit] = 0;
+      race_next_page[unit] = 0;
+      for (int way = 0; way < 4; way++) race_way_page[unit][way] = -1;
+    end
+    for (int way = 0; way < 4; way++) begin
+      for (int unit = 0; unit < SLICES; unit++) race_fresh_sector(unit);
+      drain(2000);
+    end
+    for (int round = 0; round < 4; round++) begin
+      bit stepped;
+      stepped = 1;
+      while (stepped) begin
+        stepped = 0;
+        for (int unit = 0; unit < SLICES; unit++) begin
+          if (race_pointer[unit] != round) begin
+            race_fresh_sector(unit);
+            stepped = 1;
+          end
+        end
+        if (stepped) drain(2000);
+      end
+      race_round();
+    end
 
     // Requests to the sectors of a full set while a fill replaces one of them
     for (int round = 0; round < 2; round++) begin
@@ -899,6 +1208,79 @@ module texture_translator_tb;
     release_fill(0, 0, {6'd0, page_number(0, 0, 0)});
     wait_cycles(100);
     set_hold(0);
+    drain(4000);
+
+    // Held fill path
+    // Eight requests to eight uncached sectors of one missing page and one to a second missing page on the same
+    // channel arrive with only the reserve and two entries free. Both translation fills come back to back and the
+    // metadata fills stay held for 50 cycles, so the first page's waiters must replay while the second's fill waits.
+    fill_table_with_sectors(3, 2, miss_entries - 5);
+    for (int sector = 0; sector < 8; sector++) push_request(3, address_of(page_number(2, 3, 100), sector, sector), 1);
+    push_request(3, address_of(page_number(2, 3, 104), 2, 0), 1);
+    wait_key_request(3, 0, {6'd0, page_number(2, 3, 100)}, 400);
+    wait_key_request(3, 0, {6'd0, page_number(2, 3, 104)}, 400);
+    release_fill(3, 0, {6'd0, page_number(2, 3, 100)});
+    release_fill(3, 0, {6'd0, page_number(2, 3, 104)});
+    wait_cycles(50);
+    set_hold(0);
+    drain(3000);
+
+    // No entry kept for chained waiters
+    // One request to each of MISS_ENTRIES missing pages, each in an uncached sector. Every translation fill is
+    // returned as soon as it is requested and every metadata fill is held until no more translation requests come.
+    begin
+      longint sent_before;
+      set_hold(1);
+      sent_before = l2_requests_by_slice[4][0];
+      for (int index = 0; index < miss_entries; index++) begin
+        push_request(4, address_of(page_number(3, 4, index), index % 8, index % 32), 1);
+        release_fill(4, 0, {6'd0, page_number(3, 4, index)});
+      end
+      wait_cycles(300);
+      $display("%0d of %0d translation fills returned before any metadata fill", l2_requests_by_slice[4][0] - sent_before,
+               miss_entries);
+      check(l2_requests_by_slice[4][0] - sent_before >= longint'(miss_entries - 4),
+            $sformatf("only %0d translation requests were sent with the metadata fills held", l2_requests_by_slice[4][0] - sent_before));
+      set_hold(0);
+      drain(3000);
+    end
+
+    // M2 holds a new miss
+    // Two translation misses take the last entries outside the reserve and a third request to the second page
+    // follows one cycle behind. Both translation fills return as soon as they are requested while the metadata
+    // fills stay held, so the replayed waiters and the third request all need entries when none is free.
+    fill_table_with_sectors(5, 4, miss_entries - 5);
+    release_fill(5, 0, {6'd0, page_number(4, 5, 100)});
+    release_fill(5, 0, {6'd0, page_number(4, 5, 101)});
+    push_request(5, address_of(page_number(4, 5, 100), 3, 0), 1);
+    push_request(5, address_of(page_number(4, 5, 101), 4, 0), 1);
+    push_request(5, address_of(page_number(4, 5, 101), 5, 1), 1);
+    wait_cycles(50);
+    set_hold(0);
+  endtask
+
+  // Metadata misses on cached pages until the given number of entries is taken, with every fill held
+  task automatic fill_table_with_sectors(int unit, int phase, int count);
+    longint sent_before;
+    for (int index = 0; index < (count + 6) / 7; index++) warm(unit, page_number(phase, unit, index), 0);
+    drain(2000);
+    set_hold(1);
+    sent_before = l2_requests_by_slice[unit][1];
+    for (int index = 0; index < count; index++) begin
+      push_request(unit, address_of(page_number(phase, unit, index / 7), 1 + index % 7, index % 32), 1);
+    end
+    wait_l2_requests(unit, 1, sent_before + longint'(count), 400);
+  endtask
+
+  task automatic wait_key_request(int unit, int kind, bit [37:0] address, int limit);
+    int waited;
+    waited = 0;
+    while (key_requests(unit, kind, address) == 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(key_requests(unit, kind, address) > 0,
+          $sformatf("slice %0d sent no L2 request of kind %0d for %010h within %0d cycles", unit, kind, address, limit));
   endtask
 
   // TEST: CREDIT WITHHOLD
@@ -1094,6 +1476,15 @@ module texture_translator_tb;
       "random": test_random();
       default: finish_failed($sformatf("unknown test %s", test_name));
     endcase
+
+    // Hits on what the run left cached
+    if (test_name == "credit_withhold") begin
+      hit_pass(32, 2, SLICES * 32);
+    end else if (test_name == "table_full") begin
+      hit_pass(32, 1, 4 * 32);
+    end else begin
+      hit_pass(32, 1, SLICES * 32);
+    end
     finish_test();
   end
 

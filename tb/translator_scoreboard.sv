@@ -80,6 +80,10 @@ package translator_scoreboard;
   longint l2_requests[CHANNELS] = '{default: 0};
   longint l2_requests_by_slice[SLICES][2] = '{default: '{default: 0}};
   longint l2_beats[CHANNELS] = '{default: 0};
+  longint l2_key_requests[SLICES][bit [38:0]];
+  longint l2_fill_start[CHANNELS] = '{default: -1};
+  longint l2_key_fill_end[SLICES][bit [38:0]];
+  int l2_buffered[CHANNELS] = '{default: 0};
 
   // L2 CONTROL
   bit l2_hold[CHANNELS] = '{default: 0};
@@ -206,6 +210,7 @@ package translator_scoreboard;
     bench_request request;
     bit [31:0] page;
     int latency;
+    bit trusted;
     response = response_t'(data);
     if (pending[unit].size() == 0) begin
       fail($sformatf("unit %0d: response with tag %05h and no request outstanding", unit, response.tag));
@@ -237,17 +242,27 @@ package translator_scoreboard;
     end
     page = page_of(request.fields.va);
     if (response.pa == 40'd0 && response.size == 4'd0) return;
-    if (!invalidated_since(INVALIDATE_PAGE, page, request.accept_cycle)) begin
+
+    // A fill that an open invalidate kept out of the cache still takes a place in its set
+    trusted = !invalidate_open_at(request.accept_cycle);
+    if (trusted && !invalidated_since(INVALIDATE_PAGE, page, request.accept_cycle)) begin
       page_resident[unit][page] = response.pa[39:16];
     end
-    if (all_compressed(request)) begin
+    if (!all_uncompressed(request)) begin
       bit [26:0] key;
       key = response.pa[39:13];
       add_sector_member(unit, key);
-      if (!invalidated_since(INVALIDATE_SECTOR, {5'd0, key}, request.accept_cycle)) begin
+      if (trusted && all_compressed(request) && !invalidated_since(INVALIDATE_SECTOR, {5'd0, key}, request.accept_cycle)) begin
         sector_resident[unit][key] = 1;
       end
     end
+  endfunction
+
+  function automatic bit all_uncompressed(bench_request request);
+    foreach (request.descriptor_choices[i]) begin
+      if (descriptor_mode(request.descriptor_choices[i]) != 0) return 0;
+    end
+    return 1;
   endfunction
 
   // INVALIDATES
@@ -288,6 +303,7 @@ package translator_scoreboard;
     l2_requests[channel]++;
     if (l2_trace) $display("cycle %0d L2 channel %0d request %012h", cycle, channel, word);
     l2_requests_by_slice[unit][kind]++;
+    l2_key_requests[unit][key] = l2_key_requests[unit].exists(key) ? l2_key_requests[unit][key] + 1 : 1;
     if (entry >= miss_entries) begin
       fail($sformatf("L2 channel %0d: request %012h names entry %0d of %0d", channel, word, entry, miss_entries));
     end
@@ -324,6 +340,12 @@ package translator_scoreboard;
     key_live_bound[unit][key] = oldest_pending(unit);
   endfunction
 
+  function automatic longint key_requests(int unit, int kind, bit [37:0] address);
+    bit [38:0] key;
+    key = {kind[0], address};
+    return l2_key_requests[unit].exists(key) ? l2_key_requests[unit][key] : 0;
+  endfunction
+
   function automatic void l2_fill_sent(bit [47:0] word, bit [63:0] first_beat);
     int unit;
     int entry;
@@ -332,6 +354,7 @@ package translator_scoreboard;
     entry = int'(word[43:38]);
     key = {word[47], word[37:0]};
     if (entry < 64) entry_live[unit][entry] = 0;
+    l2_key_fill_end[unit][key] = cycle;
     if (key_live_count[unit].exists(key)) begin
       key_live_count[unit][key] = key_live_count[unit][key] - 1;
       if (key_live_count[unit][key] <= 0) key_live_count[unit].delete(key);
