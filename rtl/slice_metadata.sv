@@ -51,9 +51,14 @@ module slice_metadata (
   assign tag_enable = lookup_read || fill_tag_read || fill_tag_write;
   assign tag_address = (fill_tag_read || fill_tag_write) ? fill_set : lookup_set;
 
+  // Constant way indices, as in the translation cache's merge.
   always_comb begin
     tag_write_data = tag_data;
-    tag_write_data[64*fill_way +: 64] = {43'b0, fill_tag};
+    for (int way = 0; way < 4; way++) begin
+      if (fill_way == 2'(way)) begin
+        tag_write_data[64*way +: 64] = {43'b0, fill_tag};
+      end
+    end
   end
 
   sram_64x256 u_tag_sram (

@@ -72,9 +72,15 @@ module slice_translation (
     end
   end
 
+  // Each way is selected by a constant index, because a part-select written at a variable
+  // offset is read wrongly by the Yosys front end that the mutation runs use.
   always_comb begin
     write_data = read_data;
-    write_data[64*victim +: 64] = {14'b0, install_ppn, install_tag};
+    for (int way = 0; way < 4; way++) begin
+      if (victim == 2'(way)) begin
+        write_data[64*way +: 64] = {14'b0, install_ppn, install_tag};
+      end
+    end
   end
 
   // VALID AND REPLACEMENT
