@@ -30,3 +30,29 @@ FORCE:
 -include constraints/constraints.mk
 -include murphi/models.mk
 -include tb/bench.mk
+
+# CONTINUOUS INTEGRATION
+# The function checks, the slice's layout flow through placement with its equivalence proof
+# and floorplan check, and early sign-off of both levels. Each signoff run has its own folder.
+CI_OUT := $(BUILD)/ci
+SIGNOFF ?= signoff
+
+.PHONY: ci ci-function ci-slice ci-early
+ci: ci-function ci-slice ci-early
+	@echo "ci: every step passed"
+
+ci-function:
+	$(SIGNOFF) lock
+	$(SIGNOFF) run signoff/translator.toml --only lock,design,bench,mutants --out $(CI_OUT)/translator_function
+	$(SIGNOFF) run signoff/slice.toml --only lock,design --out $(CI_OUT)/slice_design
+
+ci-slice:
+	$(MAKE) --no-print-directory place-slice
+	$(MAKE) --no-print-directory eqcheck-slice-placed
+	$(MAKE) --no-print-directory check-floorplan-slice
+	$(MAKE) --no-print-directory check-floorplan-bad
+
+ci-early: ci-slice
+	$(MAKE) --no-print-directory synth-translator
+	$(SIGNOFF) run signoff/slice.toml --early $(BUILD)/slice/pnr/5_detail_place.def --out $(CI_OUT)/slice_early
+	$(SIGNOFF) run signoff/translator.toml --early $(BUILD)/translator/synth.v --out $(CI_OUT)/translator_early
