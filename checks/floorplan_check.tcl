@@ -424,6 +424,50 @@ if {$unscanned != 0} {
   pass "chains" "[llength $scanned] flops on $chain chains"
 }
 
+# SCAN INPUT FAN-OUT
+# The functional SDC cuts the scan inputs, so each must reach scan pins alone: a flop's SI, or a
+# hardened block's scan input, through repeaters at most.
+set stray {}
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in\[*} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set frontier [list [$bterm getNet]]
+  for {set depth 0} {$depth < 64 && $frontier ne ""} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
+          continue
+        }
+        if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+          continue
+        }
+        if {[repeater $inst]} {
+          foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+              lappend next [$term getNet]
+            }
+          }
+          continue
+        }
+        lappend stray "[$bterm getName] to [$inst getName]/$pin"
+      }
+    }
+    set frontier $next
+  }
+}
+if {$stray ne ""} {
+  miss "scan-inputs" "[llength $stray] scan input loads that are no scan pin, such as [lrange $stray 0 2]"
+} else {
+  pass "scan-inputs" "every scan input reaches scan pins alone"
+}
+
 # VERDICT
 if {$misses > 0} {
   puts "FLOORPLAN CHECK FAILED: $misses misses"

@@ -50,6 +50,8 @@ set_output_delay {*}$register_clock -min 0 $register_scan_output
 # SCAN PATHS
 # The chains cross the die to the scan pins on the west edge, which one core cycle can't span. In this mode
 # scan_en is held low, so no scan input reaches a register and no scan output is read. Both are cut here
-# and timed in shift instead.
+# and timed in shift instead. The proof is structural: the floorplan check traces every chain from its
+# scan_in to its scan_out through SI and QN pins alone, so a scan input meets only SI pins, which a low
+# scan_en deselects, and a scan output is driven only by the last flop of its chain.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]

@@ -26,3 +26,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
+
+# planted: scan-inputs
+set stray_flop ""
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set stray_flop $inst
+  }
+}
+set stray_d [$stray_flop findITerm D]
+$stray_d disconnect
+$stray_d connect [[[ord::get_db_block] findBTerm {scan_in[0]}] getNet]
