@@ -10,7 +10,7 @@ EQUIV := eqcheck
 TOOL_THREADS := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
 
 # SOURCES
-RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
+RTL_SOURCES ?= rtl/translator_pkg.sv $(filter-out rtl/translator_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACRO_MODELS ?= $(sort $(wildcard rtl/macros/*.sv))
 MACRO_NAMES := fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 CELL_LISTS := $(sort $(wildcard flow/cells/*.txt))
@@ -114,3 +114,7 @@ eqcheck-slice-placed: eqcheck-slice $(SLICE_PLACED_NETLIST)
 		&& tclsh tools/remove_output.tcl $(SLICE_PLACED_NETLIST) $$work/in/net.v scan_out \
 		&& echo "ignored_cells: [$$(printf "'%s', " $$(cat flow/cells/tap.txt flow/cells/fill.txt) | sed 's/, $$//')]" > $$work/physical.yaml
 	$(call eqcheck_run,$(SLICE_EQCHECK_PLACED),tools/eqcheck_slice_placed.yaml $(SLICE_EQCHECK_PLACED)/physical.yaml)
+
+# The router's tree builder spends skew on setup unless bounded, so the slice's tree is held to
+# 30 ps, inside the slice's 40 ps share of the skew through the hierarchy.
+PNR_TREE_OPTIONS := -max_skew 30
