@@ -129,3 +129,50 @@ doc/images/translator.png: $(TRANSLATOR_PNR)/5_detail_place.odb flow/image.tcl
 		IMAGE_DEF=$(abspath $(TRANSLATOR_PNR)/5_detail_place.def) \
 		IMAGE_WIDTH=1200 IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -gui -no_splash -log $(TRANSLATOR_PNR)/image.log flow/image.tcl > /dev/null
+
+# ROUTED SLICE
+# Each stage after detailed placement times setup at SS and hold at FF in one session.
+SLICE_ROUTED := $(SLICE_PNR)/routed
+SLICE_ROUTED_SETTINGS := $(SLICE_SETTINGS) flow/corners.tcl
+SLICE_ROUTED_VIEWS := $(SLICE_ROUTED)/translator_slice.lef $(foreach corner,ss tt ff,$(SLICE_ROUTED)/translator_slice_$(corner).lib)
+SLICE_GDS := $(SLICE_PNR)/translator_slice.gds
+
+.PHONY: cts-slice global-route-slice detail-route-slice route-slice gds-slice views-slice-routed
+cts-slice: $(SLICE_PNR)/6_cts.odb
+global-route-slice: $(SLICE_PNR)/7_global_route.odb
+detail-route-slice: $(SLICE_PNR)/8_detail_route.odb
+route-slice: $(SLICE_PNR)/10_final.odb
+gds-slice: $(SLICE_GDS)
+views-slice-routed: $(SLICE_ROUTED_VIEWS)
+
+$(SLICE_PNR)/6_cts.odb: $(call stamp,slice-cts,$(SLICE_ROUTED_SETTINGS) flow/clock_tree.tcl tools/tools.mk) $(SLICE_PNR)/5_detail_place.odb
+	$(call run_layout,slice,flow/clock_tree.tcl,6_cts,FLOW_TREE_OPTIONS="$(PNR_TREE_OPTIONS)")
+
+$(SLICE_PNR)/7_global_route.odb: $(call stamp,slice-global-route,$(SLICE_ROUTED_SETTINGS) flow/global_route.tcl) $(SLICE_PNR)/6_cts.odb
+	$(call run_layout,slice,flow/global_route.tcl,7_global_route)
+
+$(SLICE_PNR)/8_detail_route.odb: $(call stamp,slice-detail-route,$(SLICE_ROUTED_SETTINGS) flow/detail_route.tcl) $(SLICE_PNR)/7_global_route.odb
+	$(call run_layout,slice,flow/detail_route.tcl,8_detail_route)
+
+$(SLICE_PNR)/9_fill.odb: $(call stamp,slice-fill,$(SLICE_ROUTED_SETTINGS) flow/fill.tcl) $(SLICE_PNR)/8_detail_route.odb
+	$(call run_layout,slice,flow/fill.tcl,9_fill)
+
+$(SLICE_PNR)/10_final.odb: $(call stamp,slice-final,$(SLICE_ROUTED_SETTINGS) flow/final.tcl) $(SLICE_PNR)/9_fill.odb
+	$(call run_layout,slice,flow/final.tcl,10_final)
+
+# The GDS takes the kit's cell layouts in place of the abstracts. The SRAMs have no layout in the
+# kit and stay empty cells, which sign-off reads as black boxes by their LEF.
+$(SLICE_GDS): flow/gds_merge.py $(SLICE_PNR)/10_final.odb
+	@echo "GDS of slice, log in $(SLICE_PNR)/gds.log"
+	@$(PYTHON_EXE) flow/gds_merge.py --def $(SLICE_PNR)/10_final.def --lef $(BUILD)/tech/merged.lef \
+		--layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--gds "$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)" \
+		--empty "$(MACRO_NAMES)" --out $@ > $(SLICE_PNR)/gds.log 2>&1 || { tail -20 $(SLICE_PNR)/gds.log; exit 1; }
+	@tail -3 $(SLICE_PNR)/gds.log
+
+# Each timing view of the routed slice is written in a session of its own corner, as for the placed views.
+$(SLICE_ROUTED_VIEWS) &: $(call stamp,slice-views-routed,$(SLICE_ROUTED_SETTINGS) flow/slice_views_routed.tcl) $(SLICE_PNR)/10_final.odb
+	$(call run_layout,slice,flow/slice_views_routed.tcl,11_views,FLOW_CORNER=none)
+	$(call run_layout,slice,flow/slice_views_routed.tcl,11_views_ss,FLOW_CORNER=SS)
+	$(call run_layout,slice,flow/slice_views_routed.tcl,11_views_tt,FLOW_CORNER=TT)
+	$(call run_layout,slice,flow/slice_views_routed.tcl,11_views_ff,FLOW_CORNER=FF)
