@@ -1,6 +1,7 @@
 {
   "top": "translator_slice",
   "files": [
+    "rtl/translator_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_64x256.sv",
     "rtl/sram_256x128.sv",
@@ -19,9 +20,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "texture_translator_tb",
     "files": [
@@ -68,13 +77,44 @@
   "spec": "doc/spec.rst",
   "model": "model/translator_model.sv",
   "macros": [
-    {"name": "fakeram7_64x256", "model": ["rtl/macros/fakeram7_64x256.sv"]},
-    {"name": "fakeram_256x128", "model": ["rtl/macros/fakeram_256x128.sv"]},
-    {"name": "fakeram_256x64", "model": ["rtl/macros/fakeram_256x64.sv"]},
-    {"name": "fakeregfile_128x64", "model": ["rtl/macros/fakeregfile_128x64.sv"]}
+    {
+      "name": "fakeram7_64x256",
+      "model": [
+        "rtl/macros/fakeram7_64x256.sv"
+      ]
+    },
+    {
+      "name": "fakeram_256x128",
+      "model": [
+        "rtl/macros/fakeram_256x128.sv"
+      ]
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": [
+        "rtl/macros/fakeram_256x64.sv"
+      ]
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": [
+        "rtl/macros/fakeregfile_128x64.sv"
+      ]
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/slice.tcl", "sdc": ["constraints/slice_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/slice.tcl",
+    "sdc": [
+      "constraints/slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,6 +1,7 @@
 {
   "top": "texture_translator",
   "files": [
+    "rtl/translator_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/synchronizer.sv",
     "rtl/sram_64x256.sv",
@@ -32,12 +33,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "texture_translator_tb",
@@ -71,17 +88,49 @@
   "spec": "doc/spec.rst",
   "model": "model/translator_model.sv",
   "macros": [
-    {"name": "translator_slice"},
-    {"name": "fakeram7_64x256", "model": ["rtl/macros/fakeram7_64x256.sv"]},
-    {"name": "fakeram_256x128", "model": ["rtl/macros/fakeram_256x128.sv"]},
-    {"name": "fakeram_256x64", "model": ["rtl/macros/fakeram_256x64.sv"]},
-    {"name": "fakeregfile_128x64", "model": ["rtl/macros/fakeregfile_128x64.sv"]}
+    {
+      "name": "translator_slice"
+    },
+    {
+      "name": "fakeram7_64x256",
+      "model": [
+        "rtl/macros/fakeram7_64x256.sv"
+      ]
+    },
+    {
+      "name": "fakeram_256x128",
+      "model": [
+        "rtl/macros/fakeram_256x128.sv"
+      ]
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": [
+        "rtl/macros/fakeram_256x64.sv"
+      ]
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": [
+        "rtl/macros/fakeregfile_128x64.sv"
+      ]
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/translator.tcl", "sdc": ["constraints/translator_func.sdc"]},
-  "goal": {"figure": "bench_requests_per_cycle", "claimed": null},
+  "flow": {
+    "config": "flow/translator.tcl",
+    "sdc": [
+      "constraints/translator_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_requests_per_cycle",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
-    "documents": ["M. Nan and D. N. Kim, Well-Regulated Pseudo-request Dual Round-Robin Matching Arbitration Algorithm for High Performance Input-Queued Switches"]
+    "documents": [
+      "M. Nan and D. N. Kim, Well-Regulated Pseudo-request Dual Round-Robin Matching Arbitration Algorithm for High Performance Input-Queued Switches"
+    ]
   }
 }

@@ -47,7 +47,7 @@ module texture_translator (
   localparam int SLICE_CHAINS = 6;
   localparam int TOP_CHAINS = 8;
 
-  localparam int MISS_ENTRIES_PARAM = 24;
+  localparam int MISS_ENTRIES_PARAM = translator_pkg::MISS_ENTRIES;
 
   // RESETS
   logic core_rst_n;
@@ -200,11 +200,6 @@ module texture_translator (
       .scan_in             (scan_in[TOP_CHAINS + SLICE_CHAINS*s +: SLICE_CHAINS]),
       .scan_out            (scan_out[TOP_CHAINS + SLICE_CHAINS*s +: SLICE_CHAINS])
     );
-  end
-
-  // PARAM reports the entry count from this copy, which must follow the slice's default.
-  initial begin
-    assert (g_slice[0].u_slice.MISS_ENTRIES == MISS_ENTRIES_PARAM);
   end
 
   // The top's own chains are stitched after synthesis.

@@ -1,6 +1,6 @@
 // Texture page translator slice serving one texture unit.
 module translator_slice #(
-  parameter int MISS_ENTRIES = 24
+  parameter int MISS_ENTRIES = translator_pkg::MISS_ENTRIES
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -235,13 +235,14 @@ module translator_slice #(
   assign scan_out = 6'b0;
 
   // PORTS IN RESET
-  // Outputs are registered, so they are also gated by the reset input to stay idle in the first cycle of a reset.
-  assign tex_req_ready = intake_ready && rst_n;
-  assign tex_rsp_valid = response_valid && rst_n;
-  assign inv_done = inv_applied_pulse && rst_n;
-  assign alloc_enq_valid = enqueue_pulse && rst_n;
-  assign alloc_req_valid = request_pulse && rst_n;
-  assign fill_credit = credit_pulse && rst_n;
+  // Every output below comes from a register that the synchronous reset clears, so no port has a
+  // path from rst_n alone, which the shift mode's half-period budgets at both ends can't take.
+  assign tex_req_ready = intake_ready;
+  assign tex_rsp_valid = response_valid;
+  assign inv_done = inv_applied_pulse;
+  assign alloc_enq_valid = enqueue_pulse;
+  assign alloc_req_valid = request_pulse;
+  assign fill_credit = credit_pulse;
 
   // INTAKE
   slice_intake u_intake (

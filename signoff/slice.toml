@@ -3,7 +3,7 @@ design = "designs/slice.json"
 
 [files]
 synth = "build/slice/synth.v"
-def = "build/slice/pnr/5_detail_place.def"
+def = "build/slice/pnr/10_final.def"
 gds = "build/slice/pnr/translator_slice.gds"
 
 [[mode]]
@@ -61,3 +61,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement, and the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the configuration bus carries the register port's whole word, and bits 31:26 of a descriptor are reserved"
