@@ -30,10 +30,12 @@ FORCE:
 -include constraints/constraints.mk
 -include murphi/models.mk
 -include tb/bench.mk
+-include tools/sim.mk
 
 # CONTINUOUS INTEGRATION
-# The function checks, the slice's layout flow through placement with its equivalence proof
-# and floorplan check, and early sign-off of both levels. Each signoff run has its own folder.
+# The function checks with coverage and the four-state reset check, the slice's layout flow
+# through placement with its equivalence proof, floorplan check and scan shift, and early
+# sign-off of both levels. Each signoff run has its own folder.
 CI_OUT := $(BUILD)/ci
 SIGNOFF ?= signoff
 
@@ -43,14 +45,18 @@ ci: ci-function ci-slice ci-early
 
 ci-function:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/translator.toml --only lock,design,bench,mutants --out $(CI_OUT)/translator_function
+	$(SIGNOFF) run signoff/translator.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/translator_function
 	$(SIGNOFF) run signoff/slice.toml --only lock,design --out $(CI_OUT)/slice_design
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory xcheck-bad
 
 ci-slice:
 	$(MAKE) --no-print-directory place-slice
 	$(MAKE) --no-print-directory eqcheck-slice-placed
 	$(MAKE) --no-print-directory check-floorplan-slice
 	$(MAKE) --no-print-directory check-floorplan-bad
+	$(MAKE) --no-print-directory scan-sim
+	$(MAKE) --no-print-directory scan-sim-bad
 
 ci-early: ci-slice
 	$(MAKE) --no-print-directory synth-translator

@@ -66,3 +66,13 @@ reason = "the scan chains are stitched by location after global placement, and t
 what = "unread_input"
 names = ["cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "the configuration bus carries the register port's whole word, and bits 31:26 of a descriptor are reserved"
+
+[[coverage.exclude]]
+module = "slice_miss_table"
+text = ["if (fill_head_valid) begin"]
+reason = "the first beat of a metadata fill is popped only when its second beat is already buffered, so the second beat is always there in FILL_M_BEAT1"
+
+[[coverage.exclude]]
+module = "slice_miss_table"
+text = ["default: begin"]
+reason = "the fill state register holds only its ten encoded states, so the case default is never taken"

@@ -70,3 +70,13 @@ reason = "the access is held in reg_clk while the request is high and read in cl
 scheme = "qualified"
 from = ["u_register_file.read_data"]
 reason = "the read data is held in clk while the acknowledge is high and captured in reg_clk only after the synchronised acknowledge"
+
+[[coverage.exclude]]
+module = "slice_miss_table"
+text = ["if (fill_head_valid) begin"]
+reason = "the first beat of a metadata fill is popped only when its second beat is already buffered, so the second beat is always there in FILL_M_BEAT1"
+
+[[coverage.exclude]]
+module = "slice_miss_table"
+text = ["default: begin"]
+reason = "the fill state register holds only its ten encoded states, so the case default is never taken"

@@ -3,7 +3,7 @@ BENCH_BUILD := $(BUILD)/tb
 BENCH_COMMON := model/translator_model.sv tb/translator_scoreboard.sv tb/l2_channel_model.sv tb/texture_unit.sv
 BENCH_FILES := $(BENCH_COMMON) tb/register_port_driver.sv tb/texture_translator_tb.sv
 SLICE_BENCH_FILES := $(BENCH_COMMON) tb/slice_tb.sv
-BENCH_RTL := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/macros/*.sv)) tb/clock_gate_cell.sv
+BENCH_RTL := rtl/translator_pkg.sv $(filter-out rtl/translator_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/macros/*.sv)) tb/clock_gate_cell.sv
 BENCH_RUNS := smoke workload reset_core reset_reg invalidate fill_whole fill_race table_full credit_withhold \
 	descriptor random:1 random:2
 SLICE_BENCH_SIZES := 16 default

@@ -209,9 +209,14 @@ module texture_translator_tb;
 
   function automatic void show_outstanding();
     for (int unit = 0; unit < SLICES; unit++) begin
+      string oldest;
+      oldest = "";
+      if (pending[unit].size() > 0) begin
+        oldest = $sformatf(", oldest tag %05h va %012h accepted at %0d", pending[unit][0].fields.tag,
+                           pending[unit][0].fields.va, pending[unit][0].accept_cycle);
+      end
       $display("unit %0d: %0d queued, %0d waiting for a response%s", unit, issue_queue[unit].size(), pending[unit].size(),
-               pending[unit].size() > 0 ? $sformatf(", oldest tag %05h va %012h accepted at %0d", pending[unit][0].fields.tag,
-                                                    pending[unit][0].fields.va, pending[unit][0].accept_cycle) : "");
+               oldest);
     end
     for (int c = 0; c < CHANNELS; c++) begin
       $display("channel %0d: %0d requests or fills in the L2, %0d fill credits", c, l2_pending[c], l2_credits[c]);
@@ -486,6 +491,22 @@ module texture_translator_tb;
       drain(3000);
     end
 
+    // Every way of one translation set, then the formats left at their reset descriptor
+    // Four pages share translation set 7 in every slice, and each is hit once all four are cached. Formats 5 to 15
+    // are requested after the writes above, so a slice copy that took another format's write shows in the answer.
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int way = 0; way < 4; way++) warm(unit, page_number(0, unit, 7 + 64 * way), 0);
+    end
+    drain(2000);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int way = 0; way < 4; way++) push_request(unit, address_of(page_number(0, unit, 7 + 64 * way), 0, 9), 1);
+      for (int format = 5; format < 16; format++) begin
+        push_request(unit, address_of(page_number(0, unit, 7 + 64 * (format % 4)), 0, format), format, 12'(3 + format),
+                     12'd3);
+      end
+    end
+    drain(2000);
+
     // Counters against the bench's own counts
     for (int unit = 0; unit < SLICES; unit++) begin
       bit [31:0] requests;
@@ -509,6 +530,37 @@ module texture_translator_tb;
                       l2_requests_by_slice[unit][1]));
     end
     check(fast_checked >= 8 * 30, $sformatf("only %0d hit latencies were checked", fast_checked));
+
+    // Counters over a pass of hits
+    // Seven hits on every slice must move the request and hit counters by exactly seven and the miss counters not at
+    // all, so that a counter bit that is stuck shows.
+    expect_counter_steps(7);
+  endtask
+
+  task automatic expect_counter_steps(int hits);
+    bit [31:0] counts_before[SLICES][4];
+    bit [31:0] after;
+    int expected[4];
+    expected = '{hits, hits, 0, 0};
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int counter = 0; counter < 4; counter++) begin
+        register_read(ADDRESS_COUNT + 8'(unit * 4 + counter), counts_before[unit][counter]);
+      end
+    end
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < hits; index++) begin
+        push_request(unit, address_of(page_number(0, unit, 7 + 64 * (index % 4)), 0, index), 1, 12'd3, 12'd3);
+      end
+    end
+    drain(2000);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int counter = 0; counter < 4; counter++) begin
+        register_read(ADDRESS_COUNT + 8'(unit * 4 + counter), after);
+        check(after - counts_before[unit][counter] == 32'(expected[counter]),
+              $sformatf("slice %0d counter %0d moved from %0d to %0d over %0d hits, expected a step of %0d", unit, counter,
+                        counts_before[unit][counter], after, hits, expected[counter]));
+      end
+    end
   endtask
 
   // TEST: WORKLOAD
@@ -708,6 +760,16 @@ module texture_translator_tb;
             $sformatf("channel 2 took %0d requests after the reset, its 4 credits allow exactly 4", l2_requests[2] - channel_requests));
       l2_withhold[2] = 0;
     end
+
+    // Counters cleared by a core reset
+    drain(3000);
+    reset_core(8);
+    wait_cycles(12);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int counter = 0; counter < 4; counter++) register_expect(ADDRESS_COUNT + 8'(unit * 4 + counter), 32'd0);
+    end
+    for (int unit = 0; unit < SLICES; unit++) warm(unit, page_number(2, unit, 0), 0);
+    drain(2000);
   endtask
 
   // TEST: REGISTER RESET
@@ -768,6 +830,37 @@ module texture_translator_tb;
     register_expect(8'h07, second_value);
     wait_cycles(200);
     for (int unit = 0; unit < SLICES; unit++) issue_queue[unit].delete();
+    drain(3000);
+
+    // Register reset as a core reset ends
+    // A read raised while the core is in reset is started by the core in its first cycles after the reset. The
+    // register reset withdraws the request a few cycles later, so the read must end without an acknowledge.
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(8);
+    access_finished = 0;
+    fork
+      begin
+        u_register.access(1'b0, ADDRESS_ID, 32'd0, value, completed);
+        access_finished = 1;
+      end
+    join_none
+    repeat (3) @(negedge reg_clk);
+    check(reg_req === 1'b1, "the register read was not raised in the core reset");
+    wait_cycles(2);
+    reg_rst_n = 1'b0;
+    @(negedge reg_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (6) @(negedge reg_clk);
+    check(access_finished && !completed, "a register read withdrawn by the register reset was acknowledged");
+    reg_rst_n = 1'b1;
+    register_expect(ADDRESS_ID, ID_VALUE);
+    register_expect(8'h07, DESCRIPTOR_RESET);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 16; index++) warm(unit, page_number(1, unit, index / 4), index % 4);
+    end
+    drain(2000);
   endtask
 
   // TEST: INVALIDATE
@@ -902,6 +995,37 @@ module texture_translator_tb;
       push_request(unit, address_of(page_number(2, unit, 3), 1, 5), 1);
     end
     drain(2000);
+
+    // Invalidates meeting an allocation
+    // Every unit misses on the same page, or on the same sector of a cached page, one cycle later than the unit
+    // before it, so that across the units and rounds the invalidate of that page or sector passes the allocation
+    // in each stage of the lookup pipeline.
+    for (int round = 0; round < 4; round++) begin
+      bit [31:0] page;
+      bit [26:0] key;
+      int sector;
+      int start;
+      page = page_number(4, 0, round);
+      sector = 1 + round;
+      if (round >= 2) begin
+        for (int unit = 0; unit < SLICES; unit++) warm(unit, page, 0);
+        drain(2000);
+      end
+      start = int'(cycle) + 4 + 4 * (round % 2);
+      for (int unit = 0; unit < SLICES; unit++) begin
+        push_request(unit, address_of(page, sector, unit), 1, 12'd0, 12'd0, start + unit);
+      end
+      wait_cycles(9);
+      if (round < 2) begin
+        bump_page(page);
+        invalidate(INVALIDATE_PAGE, page);
+      end else begin
+        key = current_key(page, sector);
+        bump_sector(key);
+        invalidate(INVALIDATE_SECTOR, {5'd0, key});
+      end
+      drain(2000);
+    end
 
     // Invalidate-all on idle entries and sets
     for (int unit = 0; unit < SLICES; unit++) begin
@@ -1182,6 +1306,8 @@ module texture_translator_tb;
   // TEST: TABLE FULL
   task automatic test_table_full();
     longint sent;
+    int full_units[4] = '{0, 5, 6, 7};
+    int full_leads[4] = '{0, 3, 7, 12};
     read_parameters();
     l2_latency_min = 5;
     l2_latency_max = 5;
@@ -1190,22 +1316,36 @@ module texture_translator_tb;
     set_hold(1);
 
     // One entry with eight waiters in eight sectors, then the table filled
-    for (int sector = 0; sector < 8; sector++) push_request(0, address_of(page_number(0, 0, 0), sector, sector), 1);
-    for (int index = 1; index < miss_entries + 3; index++) push_request(0, address_of(page_number(0, 0, index), index % 8, 0), 1);
+    // The entry with the waiters is allocated after a different number of other misses on each of these units, so it
+    // sits at a different place in the table.
+    foreach (full_units[i]) begin
+      for (int index = 1; index <= full_leads[i]; index++) begin
+        push_request(full_units[i], address_of(page_number(0, full_units[i], index), index % 8, 0), 1);
+      end
+      for (int sector = 0; sector < 8; sector++) begin
+        push_request(full_units[i], address_of(page_number(0, full_units[i], 0), sector, sector), 1);
+      end
+      for (int index = full_leads[i] + 1; index < miss_entries + 3; index++) begin
+        push_request(full_units[i], address_of(page_number(0, full_units[i], index), index % 8, 0), 1);
+      end
+    end
 
     // More than eight requests to one missing page and to one missing sector
     for (int index = 0; index < 12; index++) push_request(1, address_of(page_number(0, 1, 0), index % 8, index), 1);
     for (int index = 0; index < 12; index++) push_request(2, address_of(page_number(0, 2, 50), 3, index), 1);
     wait_cycles(200);
-    sent = l2_requests_by_slice[0][0];
-    $display("slice 0 holds %0d translation entries with every fill held", sent);
-    check(sent >= miss_entries - 2 && sent <= miss_entries,
-          $sformatf("slice 0 sent %0d translation requests with a table of %0d entries", sent, miss_entries));
+    foreach (full_units[i]) begin
+      sent = l2_requests_by_slice[full_units[i]][0];
+      $display("slice %0d holds %0d translation entries with every fill held", full_units[i], sent);
+      check(sent >= miss_entries - 2 && sent <= miss_entries,
+            $sformatf("slice %0d sent %0d translation requests with a table of %0d entries", full_units[i], sent,
+                      miss_entries));
+    end
     check(l2_requests_by_slice[1][0] == 1, $sformatf("slice 1 sent %0d requests for one missing page", l2_requests_by_slice[1][0]));
     check(l2_requests_by_slice[2][1] == 2, $sformatf("slice 2 sent %0d requests for one missing sector", l2_requests_by_slice[2][1] - 1));
 
     // The page with eight waiters is filled first while the table stays full
-    release_fill(0, 0, {6'd0, page_number(0, 0, 0)});
+    foreach (full_units[i]) release_fill(full_units[i], 0, {6'd0, page_number(0, full_units[i], 0)});
     wait_cycles(100);
     set_hold(0);
     drain(4000);

@@ -66,7 +66,11 @@ module texture_unit
       end
       presenting[unit] = presented != null;
       req_valid <= presented != null;
-      req_data <= presented != null ? presented.fields : 96'd0;
+      if (presented != null) begin
+        req_data <= presented.fields;
+      end else begin
+        req_data <= 96'd0;
+      end
 
       // BACKPRESSURE
       rsp_ready <= random_below(100, STREAM_UNIT + int'(unit)) < response_ready_percent[unit];

@@ -286,7 +286,8 @@ package translator_scoreboard;
 
   // L2 REQUESTS AND FILLS
   function automatic longint oldest_pending(int unit);
-    return pending[unit].size() > 0 ? pending[unit][0].accept_cycle : cycle;
+    if (pending[unit].size() == 0) return cycle;
+    return pending[unit][0].accept_cycle;
   endfunction
 
   function automatic void l2_request_seen(int channel, bit [47:0] word);

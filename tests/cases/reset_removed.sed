@@ -1,0 +1,2 @@
+# planted: inv_ready unknown
+/done_seen <= '1;/d
