@@ -47,14 +47,14 @@ height so that eight slices, seven channels of 8 um, the 4 um north strip and th
 give a die of about 6 to 1. The width is a whole number of 0.432 um steps (sites and M5 tracks)
 and the height of 2.16 um steps (rows and M4 tracks).
 
-======================  ==========================  ============  ===========
-Netlist                 Placed cells (um2)          Die (um)      Utilisation
-======================  ==========================  ============  ===========
-first round             4,882                       112.3 x 118.8 73.0%
-29,655 cells            4,963                       118.4 x 133.9 54.1%
-26,141 cells            4,449                       118.4 x 133.9 48.5%
-26,141 cells            4,452                       116.2 x 129.6 53.1%
-======================  ==========================  ============  ===========
+======================  ==========================  ==============  ===========
+Netlist                 Placed cells (um2)          Die (um)        Utilisation
+======================  ==========================  ==============  ===========
+first round             4,882                       112.3 x 118.8   73.0%
+29,655 cells            4,963                       118.4 x 133.9   54.1%
+26,141 cells            4,449                       118.4 x 133.9   48.5%
+26,141 cells            4,452                       116.2 x 129.6   53.1%
+======================  ==========================  ==============  ===========
 
 The floorplan check now holds the slice to 53% within 3 points and the top to an outline
 between 5.5 and 6.5 to 1.
