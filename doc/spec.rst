@@ -549,7 +549,7 @@ We model-checked them in Murphi before their RTL, in two models at the smallest 
 Both check ownership (no page or sector with two live entries that are not marked, and every waiter in exactly one entry), data (every response carries the current value, or an old one only where the invalidate promise allows it), order (responses of a slice in request order) and deadlock (every request is answered).
 Variants with the faults this plan removed (fills split by beat, reserved entries holding the fill path, no invalidate marks, a tag written before its sector) are checked as well and must fail.
 ``make model`` runs the models outside CI.
-Their findings, the decisions they forced, what each model leaves out and the tests taken from their counterexamples are recorded in *Protocol model findings*.
+Their findings, the decisions they forced, what each model leaves out and the tests taken from their counterexamples are recorded in *Protocol models*.
 
 Verification
 ============
