@@ -91,8 +91,8 @@ define eqcheck_run
 		test $$status -eq 0 || { echo "equivalence: exit $$status, see $$work/eqcheck.out"; exit 1; }; }
 endef
 
-.PHONY: eqcheck-slice eqcheck-slice-placed
-eqcheck-slice: $(BUILD)/slice/synth.v $(BUILD)/tech/tech.tcl
+.PHONY: equivalence-slice equivalence-slice-placed
+equivalence-slice: $(BUILD)/slice/synth.v $(BUILD)/tech/tech.tcl
 	$(call eqcheck_inputs,$(SLICE_EQCHECK))
 	@work=$(SLICE_EQCHECK) && $(SYNTH) ref --top translator_slice \
 		$$(for library in $(STDCELL_LIBS_SS); do echo --lib $$library; done) $(addprefix --blackbox ,$(MACRO_NAMES)) \
@@ -107,7 +107,7 @@ eqcheck-slice: $(BUILD)/slice/synth.v $(BUILD)/tech/tech.tcl
 
 # The placed netlist is proven against the synthesized one, register by
 # register, and through it against the RTL.
-eqcheck-slice-placed: eqcheck-slice $(SLICE_PLACED_NETLIST)
+equivalence-slice-placed: equivalence-slice $(SLICE_PLACED_NETLIST)
 	$(call eqcheck_inputs,$(SLICE_EQCHECK_PLACED))
 	@work=$(SLICE_EQCHECK_PLACED) && cp $(SLICE_EQCHECK)/in/ref.v.boxes $$work/in/ \
 		&& tclsh tools/remove_output.tcl $(BUILD)/slice/synth.v $$work/in/synth.v scan_out \
@@ -118,3 +118,6 @@ eqcheck-slice-placed: eqcheck-slice $(SLICE_PLACED_NETLIST)
 # The router's tree builder spends skew on setup unless bounded, so the slice's tree is held to
 # 30 ps, inside the slice's 40 ps share of the skew through the hierarchy.
 PNR_TREE_OPTIONS := -max_skew 30
+
+# The top's tree is held to the same 30 ps, its share between the slices' clock pins and its own registers.
+PNR_TOP_TREE_OPTIONS := -max_skew 30
