@@ -52,7 +52,7 @@ ci-function:
 
 ci-slice:
 	$(MAKE) --no-print-directory place-slice
-	$(MAKE) --no-print-directory eqcheck-slice-placed
+	$(MAKE) --no-print-directory equivalence-slice-placed
 	$(MAKE) --no-print-directory check-floorplan-slice
 	$(MAKE) --no-print-directory check-floorplan-bad
 	$(MAKE) --no-print-directory scan-sim

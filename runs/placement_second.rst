@@ -141,7 +141,7 @@ Checks run on the final databases
 
 - ``make check-floorplan-slice`` and ``check-floorplan-translator``: passed.
   ``make check-floorplan-bad``: failed on every planted fault, as it should.
-- ``make eqcheck-slice-placed``: equivalent, RTL to synthesis and synthesis to the placed netlist.
+- ``make equivalence-slice-placed``: equivalent, RTL to synthesis and synthesis to the placed netlist.
 - ``signoff run signoff/slice.toml --early build/slice/pnr/5_detail_place.def``: SIGNOFF PARTIAL,
   5 of 5 passed.
 - ``signoff run signoff/translator.toml --early build/translator/pnr/5_detail_place.def``:
