@@ -6,7 +6,7 @@ module texture_translator_tb;
   import translator_model::*;
   import translator_scoreboard::*;
 
-  localparam longint WATCHDOG_CYCLES = 15000;
+  localparam longint WATCHDOG_CYCLES = 20000;
   localparam realtime REG_PERIOD = 10.0;
   localparam int INVALIDATE_LIMIT = 300;
 
@@ -535,6 +535,41 @@ module texture_translator_tb;
     // Seven hits on every slice must move the request and hit counters by exactly seven and the miss counters not at
     // all, so that a counter bit that is stuck shows.
     expect_counter_steps(7);
+
+    // Counters over merged misses
+    // With every fill held, four requests to one missing page make one translation entry and four requests to one
+    // missing sector of a cached page make one metadata entry. The other six requests merge and are not misses.
+    expect_merged_miss_steps();
+  endtask
+
+  task automatic expect_merged_miss_steps();
+    bit [31:0] counts_before[SLICES][4];
+    bit [31:0] after;
+    int expected[4];
+    expected = '{8, 4, 1, 1};
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int counter = 0; counter < 4; counter++) begin
+        register_read(ADDRESS_COUNT + 8'(unit * 4 + counter), counts_before[unit][counter]);
+      end
+    end
+    set_hold(1);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 4; index++) push_request(unit, address_of(page_number(6, unit, 0), index, 3 * index + 1), 0);
+      for (int index = 0; index < 4; index++) begin
+        push_request(unit, address_of(page_number(0, unit, 7), 5, 5 * index + 2), 1, 12'd3, 12'd3);
+      end
+    end
+    wait_cycles(80);
+    set_hold(0);
+    drain(2000);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int counter = 0; counter < 4; counter++) begin
+        register_read(ADDRESS_COUNT + 8'(unit * 4 + counter), after);
+        check(after - counts_before[unit][counter] == 32'(expected[counter]),
+              $sformatf("slice %0d counter %0d moved from %0d to %0d over merged misses, expected a step of %0d", unit,
+                        counter, counts_before[unit][counter], after, expected[counter]));
+      end
+    end
   endtask
 
   task automatic expect_counter_steps(int hits);
@@ -1027,6 +1062,68 @@ module texture_translator_tb;
       drain(2000);
     end
 
+    // Fills that land while an invalidate is applied
+    // Unit 0's held fill is released one cycle later in each round, from 12 cycles before the invalidate of its page or
+    // sector is raised to 11 after, so that in some round the fill reaches the slice in each cycle between the
+    // invalidate's lookup and its application. The L2 took the old value, so a fill that installed in that window
+    // would answer the later request with it. Rounds 0 to 23 hold a translation fill and rounds 24 to 47 a metadata
+    // fill.
+    register_write(8'h00, make_descriptor(0, 12'hFFF, 12'hFFF));
+    l2_latency_min = 1;
+    l2_latency_max = 1;
+    for (int round = 0; round < 48; round++) begin
+      bit [31:0] page;
+      bit [26:0] key;
+      int sector;
+      bit metadata;
+      metadata = round >= 24;
+      sector = 1 + round % 7;
+      page = page_number(6, 0, round);
+      if (metadata) begin
+        warm(0, page, 0);
+        drain(2000);
+      end
+      set_hold(1);
+      translations[0] = l2_requests_by_slice[0][0];
+      sectors[0] = l2_requests_by_slice[0][1];
+      if (metadata) begin
+        key = current_key(page, sector);
+        push_request(0, address_of(page, sector, round), 1);
+        wait_l2_requests(0, 1, sectors[0] + 1, 100);
+        bump_sector(key);
+      end else begin
+        push_request(0, address_of(page, 0, round), 0);
+        wait_l2_requests(0, 0, translations[0] + 1, 100);
+        bump_page(page);
+      end
+      fork
+        automatic int delay = round % 24;
+        automatic bit release_metadata = metadata;
+        automatic bit [37:0] release_address = metadata ? {11'd0, key} : {6'd0, page};
+        begin
+          wait_cycles(delay);
+          release_fill(0, release_metadata ? 1 : 0, release_address);
+        end
+      join_none
+      wait_cycles(12);
+      if (metadata) begin
+        invalidate(INVALIDATE_SECTOR, {5'd0, key});
+      end else begin
+        invalidate(INVALIDATE_PAGE, page);
+      end
+      wait_cycles(12);
+      set_hold(0);
+      drain(2000);
+      if (metadata) begin
+        push_request(0, address_of(page, sector, round + 8), 1);
+      end else begin
+        push_request(0, address_of(page, 0, round + 8), 0);
+      end
+      drain(2000);
+    end
+    l2_latency_min = 2;
+    l2_latency_max = 6;
+
     // Invalidate-all on idle entries and sets
     for (int unit = 0; unit < SLICES; unit++) begin
       for (int index = 0; index < 16; index++) warm(unit, page_number(1, unit, index * 5), index % 8);
@@ -1397,6 +1494,43 @@ module texture_translator_tb;
     push_request(5, address_of(page_number(4, 5, 101), 5, 1), 1);
     wait_cycles(50);
     set_hold(0);
+    drain(3000);
+
+    // A request that meets a full entry at its fill
+    // Seven held misses take the lowest entries, so the next page takes entry 7 and its eight requests fill that
+    // entry. Its fill is then released and one more request follows, one cycle later in each round, so that it takes
+    // an overflow entry just before the fill or reads the installed page just after it. The frames are chosen with
+    // bit 6 set.
+    register_write(8'h00, make_descriptor(0, 12'hFFF, 12'hFFF));
+    for (int round = 0; round < 4; round++) begin
+      bit [31:0] pages[SLICES];
+      for (int unit = 0; unit < SLICES; unit++) begin
+        for (int candidate = 0; candidate < 4096; candidate++) begin
+          bit [31:0] page;
+          bit [23:0] frame;
+          page = page_number(5 + round, unit, 100 + candidate);
+          frame = page_frame(page, page_generation(page));
+          if (frame[6]) begin
+            pages[unit] = page;
+            break;
+          end
+        end
+      end
+      set_hold(1);
+      for (int unit = 0; unit < SLICES; unit++) begin
+        for (int index = 0; index < 7; index++) push_request(unit, address_of(page_number(5 + round, unit, index), 0, index), 0);
+        for (int index = 0; index < 8; index++) push_request(unit, address_of(pages[unit], index, 3 * index), 0);
+      end
+      for (int unit = 0; unit < SLICES; unit++) wait_key_request(unit, 0, {6'd0, pages[unit]}, 400);
+      wait_cycles(20);
+      for (int unit = 0; unit < SLICES; unit++) begin
+        release_fill(unit, 0, {6'd0, pages[unit]});
+        push_request(unit, address_of(pages[unit], 1, 25), 0, 12'd0, 12'd0, int'(cycle) + round);
+      end
+      wait_cycles(60);
+      set_hold(0);
+      drain(3000);
+    end
   endtask
 
   // Metadata misses on cached pages until the given number of entries is taken, with every fill held

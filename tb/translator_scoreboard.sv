@@ -120,12 +120,16 @@ package translator_scoreboard;
     issue_queue[unit].push_back(request);
   endfunction
 
+  // The byte offset inside the tile changes with the tile number, so every low address bit that a stored request
+  // carries shows in its physical address.
   function automatic bit [47:0] address_of(bit [31:0] page, int sector, int tile);
     bit [2:0] sector_bits;
     bit [4:0] tile_bits;
+    bit [7:0] offset;
     sector_bits = sector[2:0];
     tile_bits = tile[4:0];
-    return {page, sector_bits, tile_bits, 8'h40};
+    offset = 8'h40 ^ 8'(tile * 23);
+    return {page, sector_bits, tile_bits, offset};
   endfunction
 
   // ACCEPTANCE
