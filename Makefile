@@ -31,6 +31,7 @@ FORCE:
 -include murphi/models.mk
 -include tb/bench.mk
 -include tools/sim.mk
+-include checks/checks.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks with coverage and the four-state reset check, the slice's layout flow
