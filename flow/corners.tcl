@@ -9,6 +9,9 @@ proc load_stage_corners {name {tree_built 1}} {
     foreach library $::tech_libs($corner) {
       read_liberty -corner $corner $library
     }
+    if {[info exists ::env(FLOW_BLOCK_LIBS)]} {
+      read_liberty -corner $corner [dict get $::env(FLOW_BLOCK_LIBS) $corner]
+    }
   }
   read_db [file join $::results $name.odb]
 

@@ -14,8 +14,8 @@ TRANSLATOR_SETTINGS := $(FLOW_COMMON) flow/translator.tcl $(wildcard constraints
 
 FLOW_ENV_slice = FLOW_NETLIST=$(abspath $(SLICE_NETLIST)) FLOW_SDC=$(abspath $(SLICE_SDC))
 FLOW_ENV_translator = FLOW_NETLIST=$(abspath $(TRANSLATOR_NETLIST)) FLOW_SDC=$(abspath $(TRANSLATOR_SDC)) \
-	FLOW_BLOCK_LEF=$(abspath $(SLICE_PNR)/translator_slice.lef) \
-	FLOW_BLOCK_LIBS="SS $(abspath $(SLICE_PNR)/translator_slice_ss.lib) TT $(abspath $(SLICE_PNR)/translator_slice_tt.lib) FF $(abspath $(SLICE_PNR)/translator_slice_ff.lib)"
+	FLOW_BLOCK_LEF=$(abspath $(TRANSLATOR_SLICE_LEF)) \
+	FLOW_BLOCK_LIBS="SS $(abspath $(TRANSLATOR_SLICE_DIR)/translator_slice_ss.lib) TT $(abspath $(TRANSLATOR_SLICE_DIR)/translator_slice_tt.lib) FF $(abspath $(TRANSLATOR_SLICE_DIR)/translator_slice_ff.lib)"
 
 # level, script, log name, further environment
 define run_layout
@@ -58,13 +58,19 @@ $(SLICE_VIEWS) &: $(call stamp,slice-views,$(SLICE_SETTINGS) flow/slice_views.tc
 	$(call run_layout,slice,flow/slice_views.tcl,6_views_ff,FLOW_CORNER=FF)
 
 # TRANSLATOR
+# The top is laid out around the routed slice, whose abstract and timing views carry the wires and
+# the clock tree that the slice really has.
+TRANSLATOR_SLICE_DIR := $(SLICE_PNR)/routed
+TRANSLATOR_SLICE_LEF := $(TRANSLATOR_SLICE_DIR)/translator_slice.lef
+TRANSLATOR_SLICE_VIEWS := $(TRANSLATOR_SLICE_LEF) $(foreach corner,ss tt ff,$(TRANSLATOR_SLICE_DIR)/translator_slice_$(corner).lib)
+
 .PHONY: floorplan-translator global-place-translator place-translator
 floorplan-translator: $(TRANSLATOR_PNR)/1_floorplan.odb
 global-place-translator: $(TRANSLATOR_PNR)/3_global_place.odb
 place-translator: $(TRANSLATOR_PNR)/5_detail_place.odb
 
 $(TRANSLATOR_PNR)/1_floorplan.odb: $(call stamp,translator-floorplan,$(TRANSLATOR_SETTINGS) flow/translator_floorplan.tcl flow/translator_grid.tcl) \
-		$(TRANSLATOR_NETLIST) $(SLICE_VIEWS) $(BUILD)/tech/tech.tcl
+		$(TRANSLATOR_NETLIST) $(TRANSLATOR_SLICE_VIEWS) $(BUILD)/tech/tech.tcl
 	$(call run_layout,translator,flow/translator_floorplan.tcl,1_floorplan)
 
 $(TRANSLATOR_PNR)/2_scan_swap.odb: $(call stamp,translator-scan-swap,$(TRANSLATOR_SETTINGS) flow/scan_swap.tcl) $(TRANSLATOR_PNR)/1_floorplan.odb
@@ -125,7 +131,7 @@ doc/images/slice.png: $(SLICE_PNR)/5_detail_place.odb flow/image.tcl
 		$(OPENROAD) -gui -no_splash -log $(SLICE_PNR)/image.log flow/image.tcl > /dev/null
 
 doc/images/translator.png: $(TRANSLATOR_PNR)/5_detail_place.odb flow/image.tcl
-	@IMAGE_TECH_LEF=$(abspath $(BUILD)/tech/merged.lef) IMAGE_BLOCK_LEF=$(abspath $(SLICE_PNR)/translator_slice.lef) \
+	@IMAGE_TECH_LEF=$(abspath $(BUILD)/tech/merged.lef) IMAGE_BLOCK_LEF=$(abspath $(TRANSLATOR_SLICE_LEF)) \
 		IMAGE_DEF=$(abspath $(TRANSLATOR_PNR)/5_detail_place.def) \
 		IMAGE_WIDTH=1200 IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -gui -no_splash -log $(TRANSLATOR_PNR)/image.log flow/image.tcl > /dev/null
@@ -176,3 +182,43 @@ $(SLICE_ROUTED_VIEWS) &: $(call stamp,slice-views-routed,$(SLICE_ROUTED_SETTINGS
 	$(call run_layout,slice,flow/slice_views_routed.tcl,11_views_ss,FLOW_CORNER=SS)
 	$(call run_layout,slice,flow/slice_views_routed.tcl,11_views_tt,FLOW_CORNER=TT)
 	$(call run_layout,slice,flow/slice_views_routed.tcl,11_views_ff,FLOW_CORNER=FF)
+
+# ROUTED TRANSLATOR
+# The top takes the slice's stages after placement, but for its own clock tree, which reaches each
+# slice's clock pin ahead of the top's registers by the slice's own insertion delay.
+TRANSLATOR_ROUTED_SETTINGS := $(TRANSLATOR_SETTINGS) flow/corners.tcl
+TRANSLATOR_GDS := $(TRANSLATOR_PNR)/texture_translator.gds
+
+.PHONY: cts-translator global-route-translator detail-route-translator route-translator gds-translator
+cts-translator: $(TRANSLATOR_PNR)/6_cts.odb
+global-route-translator: $(TRANSLATOR_PNR)/7_global_route.odb
+detail-route-translator: $(TRANSLATOR_PNR)/8_detail_route.odb
+route-translator: $(TRANSLATOR_PNR)/10_final.odb
+gds-translator: $(TRANSLATOR_GDS)
+
+$(TRANSLATOR_PNR)/6_cts.odb: $(call stamp,translator-cts,$(TRANSLATOR_ROUTED_SETTINGS) flow/translator_clock_tree.tcl tools/tools.mk) \
+		$(TRANSLATOR_PNR)/5_detail_place.odb
+	$(call run_layout,translator,flow/translator_clock_tree.tcl,6_cts,FLOW_TREE_OPTIONS="$(PNR_TOP_TREE_OPTIONS)")
+
+$(TRANSLATOR_PNR)/7_global_route.odb: $(call stamp,translator-global-route,$(TRANSLATOR_ROUTED_SETTINGS) flow/global_route.tcl) $(TRANSLATOR_PNR)/6_cts.odb
+	$(call run_layout,translator,flow/global_route.tcl,7_global_route)
+
+$(TRANSLATOR_PNR)/8_detail_route.odb: $(call stamp,translator-detail-route,$(TRANSLATOR_ROUTED_SETTINGS) flow/detail_route.tcl) $(TRANSLATOR_PNR)/7_global_route.odb
+	$(call run_layout,translator,flow/detail_route.tcl,8_detail_route)
+
+$(TRANSLATOR_PNR)/9_fill.odb: $(call stamp,translator-fill,$(TRANSLATOR_ROUTED_SETTINGS) flow/fill.tcl) $(TRANSLATOR_PNR)/8_detail_route.odb
+	$(call run_layout,translator,flow/fill.tcl,9_fill)
+
+$(TRANSLATOR_PNR)/10_final.odb: $(call stamp,translator-final,$(TRANSLATOR_ROUTED_SETTINGS) flow/final.tcl) $(TRANSLATOR_PNR)/9_fill.odb
+	$(call run_layout,translator,flow/final.tcl,10_final)
+
+# The slices come from the slice's own GDS, and their SRAMs stay empty cells as there.
+$(TRANSLATOR_GDS): flow/gds_merge.py $(TRANSLATOR_PNR)/10_final.odb $(SLICE_GDS) $(TRANSLATOR_SLICE_LEF)
+	@echo "GDS of translator, log in $(TRANSLATOR_PNR)/gds.log"
+	@$(PYTHON_EXE) flow/gds_merge.py --def $(TRANSLATOR_PNR)/10_final.def \
+		--lef $(BUILD)/tech/merged.lef --lef $(TRANSLATOR_SLICE_LEF) \
+		--layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--gds "$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)" \
+		--blocks $(SLICE_GDS) --empty "$(MACRO_NAMES)" --out $@ > $(TRANSLATOR_PNR)/gds.log 2>&1 \
+		|| { tail -20 $(TRANSLATOR_PNR)/gds.log; exit 1; }
+	@tail -4 $(TRANSLATOR_PNR)/gds.log
