@@ -11,7 +11,7 @@ slice,excepted_endpoints,0
 slice,exceptions,2
 slice,hold_slack_ns,0.010485
 slice,period_ns,1.176
-slice,power_mw,29.4578
+slice,power_mw,29.4621
 slice,setup_slack_ns,0.037655
 slice,synth_cells,26162
 slice,timed_endpoints,24232
