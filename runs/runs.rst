@@ -5,25 +5,34 @@ Table of runs
 Each row is one layout run that decided something. Slack is at SS with scan flops, clock gates,
 OCV and uncertainty in, and hold at FF from the clock tree on. Before the clock tree, clocks are
 ideal. Overflow and DRC count are given once a run reaches global and detailed routing. Area is
-the standard-cell area.
+the standard-cell area, of the top's own cells at the top.
 
-===  ==========  ===============  ========  ========  =========  ========  ===  ==========  ========================
-Run  Level       Stage            WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
-===  ==========  ===============  ========  ========  =========  ========  ===  ==========  ========================
-P1   slice       detailed place   +64       0                                   4,882       placement_first.rst
-P1   translator  detailed place   -517      -15,974                                         placement_first.rst
-P2a  slice       detailed place   +48       0                                   4,963       placement_second.rst
-P2b  slice       global place     +44       0                                               placement_second.rst
-P2b  slice       detailed place   +107      0         +22                       4,452       placement_second.rst
-P2b  translator  global place     -424      -4,639                                          placement_second.rst
-P2b  translator  detailed place   +106      0         +42                                   placement_second.rst
-R1   slice       clock tree       +12       0         +10                       4,481       slice_route_first.rst
-R1   slice       global route     +24       0         +10        0              4,536       slice_route_first.rst
-R1   slice       detailed route   +32       0         +9                   0    4,536       slice_route_first.rst
-R1   slice       sign-off, func   +33       0         +8                   0    4,536       slice_route_first.rst
-R2   slice       sign-off, worst  +37.7     0         +10.5                0    4,557       slice_signoff_second.rst
-===  ==========  ===============  ========  ========  =========  ========  ===  ==========  ========================
+===  ==========  ===============  ========  ========  =========  ==========  ===  ==========  ==========================
+Run  Level       Stage            WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DRC  Area (um2)  Record
+===  ==========  ===============  ========  ========  =========  ==========  ===  ==========  ==========================
+P1   slice       detailed place   +64       0                                     4,882       placement_first.rst
+P1   translator  detailed place   -517      -15,974                                           placement_first.rst
+P2a  slice       detailed place   +48       0                                     4,963       placement_second.rst
+P2b  slice       global place     +44       0                                                 placement_second.rst
+P2b  slice       detailed place   +107      0         +22                         4,452       placement_second.rst
+P2b  translator  global place     -424      -4,639                                            placement_second.rst
+P2b  translator  detailed place   +106      0         +42                                     placement_second.rst
+R1   slice       clock tree       +12       0         +10                         4,481       slice_route_first.rst
+R1   slice       global route     +24       0         +10        0                4,536       slice_route_first.rst
+R1   slice       detailed route   +32       0         +9                     0    4,536       slice_route_first.rst
+R1   slice       sign-off, func   +33       0         +8                     0    4,536       slice_route_first.rst
+R2   slice       sign-off, worst  +37.7     0         +10.5                  0    4,557       slice_signoff_second.rst
+R3   slice       sign-off, PASS   +37.7     0         +10.5                  0    4,557       slice_signoff_pass.rst
+T1   translator  detailed place   -55       -88                                   4,582       translator_route_first.rst
+T1   translator  clock tree       -62       -157      +1.4                        4,729       translator_route_first.rst
+T1   translator  global route     -56       -1,014    +1.1       1,884 [#]_       5,685       translator_route_first.rst
+T1   translator  sign-off, func   -17.8     -47       +9.9                   0    5,685       translator_route_first.rst
+===  ==========  ===============  ========  ========  =========  ==========  ===  ==========  ==========================
+
+.. [#] Tracks above the capacity we set, which is the router's less 25%, on 1,750 gcell edges.
+   Every such edge still had free tracks, and detailed routing ended with no violation.
 
 Other records: trial_synthesis.rst (cell count and ``MISS_ENTRIES``), bench_first.rst (first
-bench run on the RTL), mutants_first.rst (the first mutant runs), murphi.rst (protocol models).
+bench run on the RTL), mutants_first.rst (the first mutant runs), murphi.rst (protocol models),
+flat_first.rst (flat timing and skew through the hierarchy).
 The figures of the last whole sign-off of each level are in signoff.csv.
