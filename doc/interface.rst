@@ -857,6 +857,9 @@ Integration notes
   They drop everything in flight, and their credit counters restart at their reset values with the block's.
   A core reset of the block alone, without its neighbours, breaks the credit loops.
 - The L2 keeps a request buffer of 4 per channel and starts with 8 fill-beat credits per channel.
+- The L2 returns a request credit when it takes the request out of its buffer, whether or not it can send fills at that time.
+  A slice can hold a metadata fill until hits on the victim row leave the pipeline, while a request behind them waits for a queue that needs request credits.
+  An L2 that returned request credits only with the fills could therefore deadlock the block.
 - The L2 returns the request's bits 47:38 as the fill tag, on every beat of the fill.
 - The register master resets with ``reg_rst_n`` and starts with ``reg_req`` low.
 - ``clk`` and ``reg_clk`` are asynchronous to each other.
