@@ -217,8 +217,11 @@ Invalidate port
      - va[47:16] for a page, pa[39:13] in bits 26:0 for a sector, ignored otherwise
 
 The source keeps ``inv_valid``, ``inv_kind`` and ``inv_addr`` stable until the invalidate is accepted.
-After accepting one, the block keeps ``inv_ready`` low until every slice has applied it.
-At most one invalidate is therefore outstanding.
+After accepting one, the block keeps ``inv_ready`` low until every slice has applied it and has answered every request that it accepted up to the invalidate's acceptance.
+The rise of ``inv_ready`` is therefore the invalidate's completion.
+From then on no response can carry the old translation or code, so software may reuse the old physical page.
+At most one invalidate is outstanding.
+A texture unit that holds ``tex_rsp_ready`` low also holds the completion back.
 
 - A page invalidate removes the page's translation from every slice.
 - A sector invalidate removes the sector's metadata from every slice.
@@ -648,7 +651,7 @@ Invalidates
 -----------
 
 A request accepted at a texture-unit port in a cycle after ``inv_ready`` has risen again, following the acceptance of an invalidate, never gets a translation or a code that was cached or in flight before that invalidate.
-A request accepted earlier may get the old value or the new one.
+A request accepted earlier may get the old value or the new one, and it has been answered by the time ``inv_ready`` rises.
 
 - A page invalidate whose translation miss is in flight marks the entry.
   The entry's fill answers only its existing waiters and is not installed.
@@ -810,7 +813,7 @@ The top reaches each slice through two spine flops in each direction, as it does
    * - ``inv_done``
      - out
      - 1
-     - one-cycle pulse once the invalidate is applied
+     - one-cycle pulse once the invalidate is applied and every request accepted up to its arrival is answered
    * - ``cfg_valid``
      - in
      - 1
@@ -848,7 +851,7 @@ While a slice is in reset, ``tex_req_ready`` and ``tex_rsp_valid`` are low and `
 The slice writes its descriptor copy on a ``cfg_`` write of 0x00 to 0x0F.
 Every slice answers a counter read, and the top selects slice ``cfg_addr[4:2]``.
 The top grants a slice only for a queue that holds a request, and sends it a fill only with credits for all its beats.
-The slice's ``tex_`` ports are constrained at 560 ps, as derived in *Asahikawa-TLB specification*, section Sizes and margins.
+The slice's ``tex_`` ports are constrained at 560 ps for setup and at -50 ps for hold, as derived in *Asahikawa-TLB specification*, section Sizes and margins.
 
 Integration notes
 =================

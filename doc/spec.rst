@@ -137,7 +137,9 @@ A translation entry also keeps the PPN of its fill while it replays its waiters.
 The rules are these:
 
 - Both lookups match against every key in the cycle of their SRAM read (T1 and M1).
-  A match names every live entry of the key, full or not, and an entry marked invalidated never matches.
+  A match names every live entry of the key, full or not.
+  An entry marked invalidated never matches, and neither does a filled translation entry, whose key flops then hold its PPN and could equal another page's number.
+  A request that matched the entry before its fill still joins it and takes the PPN from it.
 - Every miss-table action happens at M2.
   A request that missed in translation at T2 rides on to M2 in its slot, so the waiter SRAM is written at one stage only.
 - At M2 a missing request joins, as a waiter, the matched entry that has room, or allocates an entry and queues one L2 request.
@@ -146,6 +148,7 @@ The rules are these:
   A key therefore has at most one live entry with room, and its unmarked entries send one L2 request between them.
 - A new request leaves the skid buffer for T1 only while enough entries are free for every allocation ahead of it and for the chained waiters' reserve, so a hit can also wait in the skid buffer while the table is nearly full.
   A request that waits there never holds a pipeline stage, so an invalidate enters T1 ahead of it.
+  A new request therefore never reaches M2 without an entry, and replays, which free the entries, always find M2 free of it.
 - A request that needs a place in a full channel queue, or (above 32 entries) a waiter row while the pool is empty, waits at M2.
 - Allocations and waiter updates at M2 are forwarded to the younger requests in T1 to M2, so that no page or sector ever has two live entries that are not marked.
 - An entry is freed only when no request in T1 to M2 still matches it, and a free clears any match made in the same cycle.
@@ -244,6 +247,8 @@ Fills are credit-based on both sides, and credits count beats.
 
 - The L2 channel sends a fill only while it holds a credit for every beat of it, and sends the beats of one fill on consecutive cycles.
 - Each channel has an 8-beat buffer in the top, which returns one ``l2_fill_credit`` for every beat that leaves it.
+  A beat is registered beside the south edge and written into the buffer in the next cycle, so that the port's 590 ps budget meets one flop and not the buffer's write enables.
+  The register holds no beat of its own, so the 8 credits still bound the beats between the L2 and the buffer's output.
 - The top holds 8 credits for each slice's fill buffer and starts a fill to a slice only with credits for all its beats.
   It then keeps that slice on that channel until the last beat.
 - Each slice takes one fill at a time, chosen round-robin among the channels whose head fill is for it.
@@ -263,6 +268,8 @@ Invalidate
 
 The top accepts an invalidate of a page, a metadata sector or everything, and broadcasts it to every slice through the spine.
 It keeps ``inv_ready`` low until every slice has reported the invalidate done, so at most one is outstanding and each slice needs a one-entry invalidate register.
+A slice reports done once it has applied the invalidate and has answered every request that it accepted up to the invalidate's arrival.
+It counts the requests it holds, takes that count when the invalidate arrives and counts it down with each response taken, since responses leave in order.
 In the slice the invalidate takes one pipeline slot, and it enters T1 ahead of any request that waits in the skid buffer for free miss-table entries.
 It clears the matching valid bits and marks every matching miss-table entry of its kind (every entry for an invalidate-all).
 A marked entry stops matching new requests, so a later miss to the same page or sector allocates a new entry.
@@ -426,9 +433,18 @@ The wires need about 27 um, and we plan 30 um to leave room for pin access and r
 Texture-port budget of the slice
 --------------------------------
 
+Port budgets at both levels count from the mean clock arrival at the level's registers, not from the clock pin.
+The clock's common insertion delay from the west edge to a slice therefore cancels, and only two items lie between the top's ports and the slice's pins:
+
+- the port buffer in the top's strip with its short wire, about 40 ps;
+- the offset of one slice's register clocks from the top's mean arrival, which we budget at 50 ps either way at every corner.
+
 The top's texture-unit ports have an input and output delay of 470 ps, which leaves 706 ps of the period inside the block.
-Between the top's port and the slice's pin sit the port buffer in the top's strip with its short wire (about 60 ps), and the clock offset between the top's timing reference and the slice's clock pin (the 30 ps share of skew between the levels).
 The slice's ``tex_`` ports are therefore constrained at 560 ps, which leaves the slice 616 ps.
+The offset also moves the hold window.
+A slice whose clocks run 50 ps ahead of the top's mean sees its inputs change up to 50 ps before its own mean, and one that runs late must hold its outputs 50 ps longer.
+The slice's ``tex_`` ports therefore have a minimum input and output delay of -50 ps, so that the slice carries its own hold cells and the top's strip holds only the port buffers.
+The top's clock tree must keep every slice's register clocks within the 50 ps, which the skew check through the hierarchy measures.
 Flat timing across the hierarchy checks that the two levels add up.
 
 Fill-buffer depth

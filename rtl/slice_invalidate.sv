@@ -8,6 +8,9 @@ module slice_invalidate (
   input  logic [31:0] inv_addr,
   output logic        inv_done,
 
+  input  logic        accept,
+  input  logic        response_taken,
+
   input  logic        inject,
   input  logic        applied,
   output logic        waiting,
@@ -16,11 +19,14 @@ module slice_invalidate (
   output logic [31:0] address
 );
 
+  logic [7:0] outstanding;
+  logic [7:0] older;
+  logic       draining;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting <= 1'b0;
       travelling <= 1'b0;
-      inv_done <= 1'b0;
     end else begin
       if (inv_valid) begin
         waiting <= 1'b1;
@@ -32,7 +38,6 @@ module slice_invalidate (
       end else if (applied) begin
         travelling <= 1'b0;
       end
-      inv_done <= applied;
     end
   end
 
@@ -40,6 +45,38 @@ module slice_invalidate (
     if (inv_valid) begin
       kind <= inv_kind;
       address <= inv_addr;
+    end
+  end
+
+  // OLDER REQUESTS
+  // Every request accepted up to the invalidate's arrival must be answered before done, since any of them
+  // may still carry the old translation or code.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= 8'b0;
+      older <= 8'b0;
+    end else begin
+      outstanding <= outstanding + {7'b0, accept} - {7'b0, response_taken};
+      if (inv_valid) begin
+        older <= outstanding + {7'b0, accept} - {7'b0, response_taken};
+      end else if (response_taken && older != 8'b0) begin
+        older <= older - 8'd1;
+      end
+    end
+  end
+
+  // DONE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      draining <= 1'b0;
+      inv_done <= 1'b0;
+    end else begin
+      if (applied) begin
+        draining <= 1'b1;
+      end else if (draining && older == 8'b0) begin
+        draining <= 1'b0;
+      end
+      inv_done <= draining && older == 8'b0;
     end
   end
 

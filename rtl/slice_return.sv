@@ -33,8 +33,9 @@ module slice_return (
   logic [63:0]  buffer_data;
   logic         read_inflight;
   logic [63:0]  read_data;
-  logic [63:0]  out_data [2];
+  logic [63:0]  out_data [3];
   logic [1:0]   out_count;
+  logic [1:0]   out_kept;
   logic         out_pop;
   logic         room;
   logic         head_done;
@@ -54,8 +55,11 @@ module slice_return (
   logic [7:0]   slots_next;
 
   // HEAD AND ROOM
+  // Room counts the output registers without this cycle's pop, so that tex_rsp_ready reaches
+  // only the output registers and not the write port's select. The third output register keeps
+  // one response per cycle with a read in flight.
   assign out_pop = tex_rsp_valid && tex_rsp_ready;
-  assign room = ({1'b0, out_count} + {2'b0, read_inflight} - {2'b0, out_pop}) < 3'd2;
+  assign room = ({1'b0, out_count} + {2'b0, read_inflight}) < 3'd3;
   assign head_done = done[head];
   assign read_issue = head_done && room;
 
@@ -168,14 +172,21 @@ module slice_return (
     end
   end
 
+  assign out_kept = out_count - {1'b0, out_pop};
+
   always_ff @(posedge clk) begin
-    if (out_pop) begin
-      out_data[0] <= (out_count == 2'd2) ? out_data[1] : push_data;
-    end else if (push && out_count == 2'd0) begin
+    if (push && out_kept == 2'd0) begin
       out_data[0] <= push_data;
+    end else if (out_pop) begin
+      out_data[0] <= out_data[1];
     end
-    if (push && (out_count - {1'b0, out_pop}) == 2'd1) begin
+    if (push && out_kept == 2'd1) begin
       out_data[1] <= push_data;
+    end else if (out_pop) begin
+      out_data[1] <= out_data[2];
+    end
+    if (push && out_kept == 2'd2) begin
+      out_data[2] <= push_data;
     end
   end
 

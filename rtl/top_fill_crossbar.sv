@@ -17,6 +17,8 @@ module top_fill_crossbar #(
 
   localparam int SLICE_CREDITS = 8;
 
+  logic [CHANNELS-1:0]             port_valid;
+  logic [CHANNELS-1:0][73:0]       port_beat;
   logic [CHANNELS-1:0]             head_valid;
   logic [CHANNELS-1:0][73:0]       head;
   logic [CHANNELS-1:0]             head_kind;
@@ -45,6 +47,23 @@ module top_fill_crossbar #(
     end
   endfunction
 
+  // PORT REGISTERS
+  // A beat is registered beside the south edge and written into its buffer a cycle later, so that the
+  // port's budget meets one flop and not the buffer's write enables.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= '0;
+    end else begin
+      port_valid <= l2_fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      port_beat[c] <= {l2_fill_tag[c], l2_fill_data[c]};
+    end
+  end
+
   // CHANNEL BUFFERS
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     top_fill_buffer #(
@@ -53,8 +72,8 @@ module top_fill_crossbar #(
     ) u_buffer (
       .clk         (clk),
       .rst_n       (rst_n),
-      .write_valid (l2_fill_valid[c]),
-      .write_data  ({l2_fill_tag[c], l2_fill_data[c]}),
+      .write_valid (port_valid[c]),
+      .write_data  (port_beat[c]),
       .pop         (pop[c]),
       .head_valid  (head_valid[c]),
       .head_data   (head[c])

@@ -269,18 +269,20 @@ module translator_slice #(
   );
 
   slice_invalidate u_invalidate (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .inv_valid  (inv_valid),
-    .inv_kind   (inv_kind),
-    .inv_addr   (inv_addr),
-    .inv_done   (inv_applied_pulse),
-    .inject     (inv_inject),
-    .applied    (inv_applied),
-    .waiting    (inv_waiting),
-    .travelling (inv_travelling),
-    .kind       (inv_kind_held),
-    .address    (inv_address_held)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .inv_valid      (inv_valid),
+    .inv_kind       (inv_kind),
+    .inv_addr       (inv_addr),
+    .inv_done       (inv_applied_pulse),
+    .accept         (accept),
+    .response_taken (response_valid && tex_rsp_ready),
+    .inject         (inv_inject),
+    .applied        (inv_applied),
+    .waiting        (inv_waiting),
+    .travelling     (inv_travelling),
+    .kind           (inv_kind_held),
+    .address        (inv_address_held)
   );
 
   // HOLDS
