@@ -2,6 +2,39 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage 4_scan_stitch
 
+# CELLS OVER MACROS
+# Global placement can leave a few cells over a macro, and legalising takes each to the nearest
+# row, which at the top may be the port strip above the slices, far from the cell's logic. Where
+# the level names a side, such cells go first to the rows on that side of their macro.
+if {[info exists cells_over_macros]} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        if {$cells_over_macros eq "south"} {
+          $inst setLocation $x [expr {[$box yMin] - [[$inst getMaster] getHeight]}]
+        } else {
+          $inst setLocation $x [$box yMax]
+        }
+        incr moved
+        break
+      }
+    }
+  }
+  puts "moved $moved cells from over macros to their $cells_over_macros side"
+}
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports

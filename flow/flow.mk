@@ -15,7 +15,8 @@ TRANSLATOR_SETTINGS := $(FLOW_COMMON) flow/translator.tcl $(wildcard constraints
 FLOW_ENV_slice = FLOW_NETLIST=$(abspath $(SLICE_NETLIST)) FLOW_SDC=$(abspath $(SLICE_SDC))
 FLOW_ENV_translator = FLOW_NETLIST=$(abspath $(TRANSLATOR_NETLIST)) FLOW_SDC=$(abspath $(TRANSLATOR_SDC)) \
 	FLOW_BLOCK_LEF=$(abspath $(TRANSLATOR_SLICE_LEF)) \
-	FLOW_BLOCK_LIBS="SS $(abspath $(TRANSLATOR_SLICE_DIR)/translator_slice_ss.lib) TT $(abspath $(TRANSLATOR_SLICE_DIR)/translator_slice_tt.lib) FF $(abspath $(TRANSLATOR_SLICE_DIR)/translator_slice_ff.lib)"
+	FLOW_BLOCK_LIBS="SS $(abspath $(TRANSLATOR_SLICE_DIR)/translator_slice_ss.lib) TT $(abspath $(TRANSLATOR_SLICE_DIR)/translator_slice_tt.lib) FF $(abspath $(TRANSLATOR_SLICE_DIR)/translator_slice_ff.lib)" \
+	FLOW_BLOCK_CLOCK="$(abspath $(TRANSLATOR_SLICE_CLOCK))"
 
 # level, script, log name, further environment
 define run_layout
@@ -63,6 +64,7 @@ $(SLICE_VIEWS) &: $(call stamp,slice-views,$(SLICE_SETTINGS) flow/slice_views.tc
 TRANSLATOR_SLICE_DIR := $(SLICE_PNR)/routed
 TRANSLATOR_SLICE_LEF := $(TRANSLATOR_SLICE_DIR)/translator_slice.lef
 TRANSLATOR_SLICE_VIEWS := $(TRANSLATOR_SLICE_LEF) $(foreach corner,ss tt ff,$(TRANSLATOR_SLICE_DIR)/translator_slice_$(corner).lib)
+TRANSLATOR_SLICE_CLOCK := $(foreach corner,ss tt ff,$(TRANSLATOR_SLICE_DIR)/translator_slice_clock_$(corner).tcl)
 
 .PHONY: floorplan-translator global-place-translator place-translator
 floorplan-translator: $(TRANSLATOR_PNR)/1_floorplan.odb
@@ -140,7 +142,8 @@ doc/images/translator.png: $(TRANSLATOR_PNR)/5_detail_place.odb flow/image.tcl
 # Each stage after detailed placement times setup at SS and hold at FF in one session.
 SLICE_ROUTED := $(SLICE_PNR)/routed
 SLICE_ROUTED_SETTINGS := $(SLICE_SETTINGS) flow/corners.tcl
-SLICE_ROUTED_VIEWS := $(SLICE_ROUTED)/translator_slice.lef $(foreach corner,ss tt ff,$(SLICE_ROUTED)/translator_slice_$(corner).lib)
+SLICE_ROUTED_VIEWS := $(SLICE_ROUTED)/translator_slice.lef $(foreach corner,ss tt ff,$(SLICE_ROUTED)/translator_slice_$(corner).lib \
+	$(SLICE_ROUTED)/translator_slice_clock_$(corner).tcl)
 SLICE_GDS := $(SLICE_PNR)/translator_slice.gds
 
 .PHONY: cts-slice global-route-slice detail-route-slice route-slice gds-slice views-slice-routed
@@ -196,11 +199,14 @@ detail-route-translator: $(TRANSLATOR_PNR)/8_detail_route.odb
 route-translator: $(TRANSLATOR_PNR)/10_final.odb
 gds-translator: $(TRANSLATOR_GDS)
 
-$(TRANSLATOR_PNR)/6_cts.odb: $(call stamp,translator-cts,$(TRANSLATOR_ROUTED_SETTINGS) flow/translator_clock_tree.tcl tools/tools.mk) \
-		$(TRANSLATOR_PNR)/5_detail_place.odb
+# The tree's stage ends with a hold repair in shift mode on its own database.
+$(TRANSLATOR_PNR)/6_cts.odb: $(call stamp,translator-cts,$(TRANSLATOR_ROUTED_SETTINGS) flow/translator_clock_tree.tcl \
+		flow/slice_clocks.tcl flow/shift_hold.tcl tools/tools.mk) $(TRANSLATOR_PNR)/5_detail_place.odb $(TRANSLATOR_SLICE_CLOCK)
 	$(call run_layout,translator,flow/translator_clock_tree.tcl,6_cts,FLOW_TREE_OPTIONS="$(PNR_TOP_TREE_OPTIONS)")
+	$(call run_layout,translator,flow/shift_hold.tcl,6_cts_shift,FLOW_STAGE=6_cts FLOW_SDC=$(abspath $(TRANSLATOR_SHIFT_SDC)))
 
-$(TRANSLATOR_PNR)/7_global_route.odb: $(call stamp,translator-global-route,$(TRANSLATOR_ROUTED_SETTINGS) flow/global_route.tcl) $(TRANSLATOR_PNR)/6_cts.odb
+$(TRANSLATOR_PNR)/7_global_route.odb: $(call stamp,translator-global-route,$(TRANSLATOR_ROUTED_SETTINGS) flow/global_route.tcl \
+		flow/slice_clocks.tcl) $(TRANSLATOR_PNR)/6_cts.odb
 	$(call run_layout,translator,flow/global_route.tcl,7_global_route)
 
 $(TRANSLATOR_PNR)/8_detail_route.odb: $(call stamp,translator-detail-route,$(TRANSLATOR_ROUTED_SETTINGS) flow/detail_route.tcl) $(TRANSLATOR_PNR)/7_global_route.odb

@@ -44,7 +44,14 @@ report_checks -path_delay max -corner SS -format slack_only
 report_checks -path_delay min -corner FF -format slack_only
 
 # TIMING REPAIR ON GLOBAL ROUTES
+# At the top, the routed tree's delays first move the slices' clocks back to the top's mean.
 global_route -start_incremental
+if {[info exists ::env(FLOW_BLOCK_CLOCK)]} {
+  source [file join $flow_dir slice_clocks.tcl]
+  balance_slice_clocks [check_macros]
+  read_constraints_after_tree
+  estimate_parasitics -global_routing
+}
 repair_design
 repair_timing -setup -skip_buffer_removal
 repair_hold 5

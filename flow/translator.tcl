@@ -72,7 +72,10 @@ set strap_pitch_m8 21.6
 set strap_pitch_m9 43.2
 
 # PLACEMENT
+# A cell that global placement leaves over a slice belongs to the spine's logic, not to the
+# port strip above the slices.
 set place_density 0.55
+set cells_over_macros south
 
 # SCAN
 set scan_chains {clk 7 reg_clk 1}

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir corners.tcl]
+source [file join $flow_dir slice_clocks.tcl]
 
 load_stage_corners 5_detail_place 0
 set block [ord::get_db_block]
@@ -21,6 +22,13 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   {*}$tree_options
 
+# SLICE CLOCK OFFSET
+# The constraints are read again once the slices' clocks move, so that the budgets' reference
+# register is chosen on the balanced tree.
+read_constraints_after_tree
+estimate_parasitics -placement
+balance_slice_clocks $slices
+
 # TIMING REPAIR AFTER THE TREE
 read_constraints_after_tree
 estimate_parasitics -placement
@@ -39,13 +47,13 @@ estimate_parasitics -placement
 report_corner_timing 6_cts
 
 # SLICE CLOCK BALANCE
+set clock_pin [[[[lindex $slices 0] getMaster] findMTerm clk] getName]
 # Each line gives a slice's clock pin arrival and the arrival at its registers, which adds the
 # slice's own insertion delay, against the top registers' latest and earliest latency.
 foreach corner $flow_corners {
   puts "clock latency at $corner, slice trees included"
   report_clock_latency -clock clk -corner $corner -include_internal_latency
 }
-set clock_pin [[[[lindex $slices 0] getMaster] findMTerm clk] getName]
 foreach slice $slices {
   set pin [get_pins [$slice getName]/$clock_pin]
   puts [format "%s clock pin arrival %.1f to %.1f ps" [$slice getName] \

@@ -1,10 +1,14 @@
 include = "signoff/slice.limits.toml"
 design = "designs/slice.json"
 
+# The build folder, which make passes with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/slice/synth.v"
-def = "build/slice/pnr/10_final.def"
-gds = "build/slice/pnr/translator_slice.gds"
+synth = "$build/slice/synth.v"
+def = "$build/slice/pnr/10_final.def"
+gds = "$build/slice/pnr/translator_slice.gds"
 
 [[mode]]
 name = "func"
@@ -15,8 +19,9 @@ name = "shift"
 sdc = ["constraints/slice_shift.sdc"]
 
 # Port budgets of the slice. The texture unit ports give the outside 90 ps more than the top's
-# 470 ps, for the top's port buffer and the clock offset between the levels. Each spine port
-# meets one top flop beside the slice's south edge, which takes 200 ps of the period.
+# 470 ps, for the top's port buffer and the clock offset between the levels, and their -50 ps
+# minimum delays keep the hold cells for that offset inside the slice. Each spine port meets one
+# top flop beside the slice's south edge, which takes 200 ps of the period.
 [[timing.port]]
 name = ["tex_*"]
 modes = ["func"]
