@@ -276,18 +276,43 @@ foreach layer $layers {
 write_file [file join $out tracks.tcl] $tracks
 
 # LAYER RC
-# Signal layers start from the platform's fitted values. M8 and M9 carry only
-# power and have no values there, so they take the sheet resistance per um of
-# the extraction rules at minimum width, which power analysis needs.
+# M2 to M7 and the vias V1 to V6 are fitted to the extraction of each level's routed layout by
+# checks/rc_correlation.tcl, in run C1 of the layer RC correlation record. Each level has its own
+# table, because the top's M6 carries a third more capacitance per um than the slice's. The other
+# layers keep the platform's values, but M8 and M9, which carry only power and have none there,
+# take the sheet resistance per um of the extraction rules at minimum width.
+set fitted_layers {
+    slice {
+        M2 {3.107E-02 1.752E-01}
+        M3 {3.194E-02 1.527E-01}
+        M4 {1.839E-02 1.690E-01}
+        M5 {1.913E-02 1.684E-01}
+        M6 {1.197E-02 1.638E-01}
+        M7 {1.256E-02 1.358E-01}
+    }
+    translator {
+        M2 {2.992E-02 1.851E-01}
+        M3 {3.183E-02 1.476E-01}
+        M4 {1.817E-02 1.958E-01}
+        M5 {1.918E-02 1.526E-01}
+        M6 {1.193E-02 2.159E-01}
+        M7 {1.256E-02 1.358E-01}
+    }
+}
+set fitted_vias {V1 5.632E-04 V2 5.348E-04 V3 5.632E-04 V4 4.329E-04 V5 4.558E-04 V6 3.801E-04}
+
 set rc_source [need_file [file join $platform setRC.tcl]]
-set rc_text "# $stamp\n"
 set layer_rc {}
+set via_rc {}
+set wire_rc {}
 foreach line [split [read_file $rc_source] \n] {
     set line [string trim $line]
     if {[regexp {^set_layer_rc\s+-layer\s+(\S+)} $line -> name]} {
         dict set layer_rc $name $line
-    } elseif {[regexp {^set_(layer|wire)_rc\s} $line]} {
-        lappend other_rc $line
+    } elseif {[regexp {^set_layer_rc\s+-via\s+(\S+)} $line -> name]} {
+        dict set via_rc $name $line
+    } elseif {[regexp {^set_wire_rc\s} $line]} {
+        lappend wire_rc $line
     }
 }
 set rcx_source [need_file [file join $platform rcx_patterns.rules]]
@@ -301,15 +326,33 @@ foreach level {8 9} {
     }
     dict set layer_rc M$level "set_layer_rc -layer M$level -resistance [lindex $values 3]"
 }
-foreach level {1 2 3 4 5 6 7 8 9} {
-    if {![dict exists $layer_rc M$level]} {
-        puts stderr "build_tech: no RC values for M$level"
-        exit 1
-    }
-    append rc_text [dict get $layer_rc M$level] "\n"
+foreach {name values} $fitted_vias {
+    dict set via_rc $name "set_layer_rc -via $name -resistance $values"
 }
-append rc_text [join $other_rc \n] "\n"
-write_file [file join $out layer_rc.tcl] $rc_text
+foreach {flow_level layers} $fitted_layers {
+    set rc_text "# $stamp\n# M2 to M7 and V1 to V6 fitted by checks/rc_correlation.tcl, run C1, on the $flow_level's routed layout.\n"
+    foreach level {1 2 3 4 5 6 7 8 9} {
+        if {[dict exists $layers M$level]} {
+            lassign [dict get $layers M$level] resistance capacitance
+            append rc_text "set_layer_rc -layer M$level -resistance $resistance -capacitance $capacitance\n"
+        } elseif {[dict exists $layer_rc M$level]} {
+            append rc_text [dict get $layer_rc M$level] "\n"
+        } else {
+            puts stderr "build_tech: no RC values for M$level"
+            exit 1
+        }
+    }
+    foreach level {1 2 3 4 5 6 7 8} {
+        if {![dict exists $via_rc V$level]} {
+            puts stderr "build_tech: no resistance for V$level"
+            exit 1
+        }
+        append rc_text [dict get $via_rc V$level] "\n"
+    }
+    append rc_text [join $wire_rc \n] "\n"
+    write_file [file join $out layer_rc_$flow_level.tcl] $rc_text
+}
+file delete [file join $out layer_rc.tcl]
 
 # SETTINGS FOR SCRIPTS
 set folder {[file dirname [file normalize [info script]]]}
@@ -327,14 +370,16 @@ foreach corner $corners {
     append settings "set tech_libs($corner) \[lmap name [list $names] {file join \$tech_folder \$name}\]\n"
 }
 append settings "set tech_tracks \[file join \$tech_folder tracks.tcl\]\n"
-append settings "set tech_layer_rc \[file join \$tech_folder layer_rc.tcl\]\n"
+append settings "set tech_level slice\n"
+append settings "if {\[info exists ::env(FLOW_LEVEL)\]} {\n    set tech_level \$::env(FLOW_LEVEL)\n}\n"
+append settings "set tech_layer_rc \[file join \$tech_folder layer_rc_\$tech_level.tcl\]\n"
 write_file [file join $out tech.tcl] $settings
 
 set make_settings "# $stamp\nTECH_LEF := $out/merged.lef\nTECH_SITE := asap7sc7p5t\n"
 foreach corner $corners {
     append make_settings "TECH_LIBS_$corner := [dict get $lib_lists $corner]\n"
 }
-append make_settings "TECH_TRACKS := $out/tracks.tcl\nTECH_LAYER_RC := $out/layer_rc.tcl\n"
+append make_settings "TECH_TRACKS := $out/tracks.tcl\nTECH_LAYER_RC_SLICE := $out/layer_rc_slice.tcl\nTECH_LAYER_RC_TRANSLATOR := $out/layer_rc_translator.tcl\n"
 write_file [file join $out tech.mk] $make_settings
 
 puts "build_tech: [llength $macro_names] macros, [llength $layers] routing layers, corners $corners in $out"
