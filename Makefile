@@ -32,6 +32,8 @@ FORCE:
 -include tb/bench.mk
 -include tools/sim.mk
 -include checks/checks.mk
+-include checks/correlation.mk
+-include checks/placed_counts.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks with coverage and the four-state reset check, the slice's layout flow
@@ -63,3 +65,32 @@ ci-early: ci-slice
 	$(MAKE) --no-print-directory synth-translator
 	$(SIGNOFF) run signoff/slice.toml --early $(BUILD)/slice/pnr/5_detail_place.def --out $(CI_OUT)/slice_early
 	$(SIGNOFF) run signoff/translator.toml --early $(BUILD)/translator/synth.v --out $(CI_OUT)/translator_early
+
+# SIGN-OFF
+# Every level is built from the committed files to GDS and its views, each level gets its whole
+# sign-off, and then the project's own checks run on the results. A failing step does not stop
+# the ones after it, so that one run gives every figure, and the target fails at the end.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS ?= $(THREADS)
+OWN_CHECKS := check-floorplan scan-sim xcheck flat-timing clock-skew placed-counts rc-correlation stage-margins
+
+.PHONY: signoff signoff-slice signoff-translator
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-translator || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	for check in rc-correlation stage-margins; do \
+	  $(MAKE) --no-print-directory $$check LEVEL=translator || { echo "signoff: $$check of the top failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-slice:
+	$(MAKE) --no-print-directory gds-slice views-slice-routed
+	$(SIGNOFF) run signoff/slice.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/slice_signoff $(SIGNOFF_FLAGS)
+
+signoff-translator:
+	$(MAKE) --no-print-directory gds-translator
+	$(SIGNOFF) run signoff/translator.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/translator_signoff $(SIGNOFF_FLAGS)

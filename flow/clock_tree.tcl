@@ -103,7 +103,7 @@ detailed_placement
 read_constraints_after_tree
 estimate_parasitics -placement
 report_clock_skew -corner SS
-repair_design
+repair_electrical
 repair_timing -setup -skip_buffer_removal
 repair_hold 10
 detailed_placement

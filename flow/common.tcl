@@ -50,6 +50,21 @@ proc read_constraints {{sdc_file ""}} {
   set_dont_use [cell_list dont_use]
 }
 
+# ELECTRICAL REPAIR
+# Case analysis holds scan_en constant in both modes, and the repair passes over a constant net, so
+# its tree would keep the slew and load it had. The enable is freed for this repair alone.
+proc repair_electrical {} {
+  set enable [get_ports -quiet scan_en]
+  if {$enable eq ""} {
+    repair_design
+    return
+  }
+  set value [expr {[string match *shift* [file tail $::env(FLOW_SDC)]] ? 1 : 0}]
+  unset_case_analysis $enable
+  repair_design
+  set_case_analysis $value $enable
+}
+
 # Ports that the constraints' exceptions name, by the constraints as the timer holds them. A port
 # bounded by set_max_delay alone needs no port delay, and a path cut or bounded at a port is
 # excepted there, not left unconstrained.

@@ -63,7 +63,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-repair_design
+repair_electrical
 foreach tie [cell_list tie] {
   set port [expr {[string match TIEHI* $tie] ? "H" : "L"}]
   repair_tie_fanout -separation 1 $tie/$port

@@ -52,7 +52,7 @@ if {[info exists ::env(FLOW_BLOCK_CLOCK)]} {
   read_constraints_after_tree
   estimate_parasitics -global_routing
 }
-repair_design
+repair_electrical
 repair_timing -setup -skip_buffer_removal
 repair_hold 5
 detailed_placement

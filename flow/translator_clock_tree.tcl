@@ -32,7 +32,7 @@ balance_slice_clocks $slices
 # TIMING REPAIR AFTER THE TREE
 read_constraints_after_tree
 estimate_parasitics -placement
-repair_design
+repair_electrical
 repair_timing -setup -skip_buffer_removal
 repair_hold 10
 detailed_placement

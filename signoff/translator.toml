@@ -1,12 +1,17 @@
 include = "signoff/translator.limits.toml"
 design = "designs/translator.json"
+
 # The top's layout holds eight slices in full, so its deck and trace steps get three times the time.
 patience = 3
 
+# The build folder, which make passes with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/translator/synth.v"
-def = "build/translator/pnr/10_final.def"
-gds = "build/translator/pnr/texture_translator.gds"
+synth = "$build/translator/synth.v"
+def = "$build/translator/pnr/10_final.def"
+gds = "$build/translator/pnr/texture_translator.gds"
 
 [[mode]]
 name = "func"
@@ -22,10 +27,10 @@ max_delay_ns = 1.176
 
 [[macro]]
 name = "translator_slice"
-lef = "build/slice/pnr/routed/translator_slice.lef"
-gds = "build/slice/pnr/translator_slice.gds"
-lib = { slow = "build/slice/pnr/routed/translator_slice_ss.lib", typical = "build/slice/pnr/routed/translator_slice_tt.lib", fast = "build/slice/pnr/routed/translator_slice_ff.lib" }
-report = "build/slice_signoff/report.json"
+lef = "$build/slice/pnr/routed/translator_slice.lef"
+gds = "$build/slice/pnr/translator_slice.gds"
+lib = { slow = "$build/slice/pnr/routed/translator_slice_ss.lib", typical = "$build/slice/pnr/routed/translator_slice_tt.lib", fast = "$build/slice/pnr/routed/translator_slice_ff.lib" }
+report = "$build/slice_signoff/report.json"
 
 [[macro]]
 name = "fakeram7_64x256"
