@@ -82,7 +82,7 @@
       "+test=credit_withhold",
       "+test=descriptor",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=review"
     ]
   },
   "spec": "doc/spec.rst",

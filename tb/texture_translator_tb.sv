@@ -8,11 +8,13 @@ module texture_translator_tb;
 
   localparam longint WATCHDOG_CYCLES = 20000;
   localparam realtime REG_PERIOD = 10.0;
-  localparam int INVALIDATE_LIMIT = 300;
+  localparam int INVALIDATE_LIMIT = 2000;
+  localparam int APPLY_CYCLES = 24;
 
   // CLOCKS
   realtime clk_period = 1.176;
   int error_limit = 20;
+  bit error_on_fail = 0;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
   logic rst_n = 1'b0;
@@ -246,30 +248,57 @@ module texture_translator_tb;
     check(value == expected, $sformatf("register %02h reads %08h, expected %08h", address, value, expected));
   endtask
 
-  task automatic invalidate(int kind, bit [31:0] address);
-    longint completed_before;
+  // An invalidate completes only once every request accepted up to its acceptance is answered, so a test that
+  // holds fills releases them between the start and the wait.
+  longint invalidate_completed_before;
+  longint invalidate_accept_cycle;
+  int invalidate_raised_kind;
+  bit [31:0] invalidate_raised_address;
+  bench_request invalidate_older[SLICES][$];
+
+  task automatic invalidate_start(int kind, bit [31:0] address);
     int waited;
-    completed_before = invalidates_completed;
+    invalidate_completed_before = invalidates_completed;
+    invalidate_raised_kind = kind;
+    invalidate_raised_address = address;
     @(negedge clk);
     inv_valid = 1'b1;
     inv_kind = 2'(kind);
     inv_addr = address;
     waited = 0;
-    while (!invalidate_outstanding && invalidates_completed == completed_before && waited < INVALIDATE_LIMIT) begin
+    while (!invalidate_outstanding && invalidates_completed == invalidate_completed_before && waited < INVALIDATE_LIMIT) begin
       @(negedge clk);
       waited++;
     end
     inv_valid = 1'b0;
+    if (!invalidate_outstanding && invalidates_completed == invalidate_completed_before) begin
+      finish_failed($sformatf("invalidate of kind %0d at %08h not accepted after %0d cycles", kind, address, waited));
+    end
+
+    // Requests still unanswered at the first falling edge after the acceptance were all accepted up to it
+    invalidate_accept_cycle = invalidate_history[$].accept_cycle;
+    for (int unit = 0; unit < SLICES; unit++) invalidate_older[unit] = pending[unit];
     @(negedge clk);
-    check(inv_ready === 1'b0 || invalidates_completed != completed_before,
+    check(inv_ready === 1'b0 || invalidates_completed != invalidate_completed_before,
           "inv_ready stayed high after an invalidate was accepted");
-    while (invalidates_completed == completed_before && waited < INVALIDATE_LIMIT) begin
+  endtask
+
+  task automatic invalidate_wait();
+    int waited;
+    waited = 0;
+    while (invalidates_completed == invalidate_completed_before && waited < INVALIDATE_LIMIT) begin
       @(negedge clk);
       waited++;
     end
-    if (invalidates_completed == completed_before) begin
-      finish_failed($sformatf("invalidate of kind %0d at %08h not completed after %0d cycles", kind, address, waited));
+    if (invalidates_completed == invalidate_completed_before) begin
+      finish_failed($sformatf("invalidate of kind %0d at %08h not completed after %0d cycles", invalidate_raised_kind,
+                              invalidate_raised_address, waited));
     end
+  endtask
+
+  task automatic invalidate(int kind, bit [31:0] address);
+    invalidate_start(kind, address);
+    invalidate_wait();
   endtask
 
   task automatic reset_core(int cycles);
@@ -337,6 +366,7 @@ module texture_translator_tb;
     if (error_count > 0) begin
       $display("%0d errors", error_count);
       $display("BENCH FAIL");
+      if (error_on_fail) $error("%0d errors", error_count);
     end else begin
       $display("BENCH PASS");
     end
@@ -907,37 +937,43 @@ module texture_translator_tb;
     l2_latency_max = 6;
 
     // Page invalidate between a miss and its fill
-    set_hold(1);
-    for (int unit = 0; unit < SLICES; unit++) push_request(unit, address_of(page_number(0, unit, 0), 0, 1), 1);
-    for (int unit = 0; unit < SLICES; unit++) wait_l2_requests(unit, 0, 1, 100);
+    // One unit at a time, because the invalidate completes only after the held request is answered. The fills are
+    // released once the invalidate has reached M2, and the request after it must miss again.
     for (int unit = 0; unit < SLICES; unit++) begin
-      bump_page(page_number(0, unit, 0));
-      invalidate(INVALIDATE_PAGE, page_number(0, unit, 0));
+      set_hold(1);
       push_request(unit, address_of(page_number(0, unit, 0), 0, 1), 1);
+      wait_l2_requests(unit, 0, 1, 100);
+      bump_page(page_number(0, unit, 0));
+      invalidate_start(INVALIDATE_PAGE, page_number(0, unit, 0));
+      wait_cycles(APPLY_CYCLES);
+      set_hold(0);
+      invalidate_wait();
+      push_request(unit, address_of(page_number(0, unit, 0), 0, 1), 1);
+      wait_l2_requests(unit, 0, 2, 100);
     end
-    for (int unit = 0; unit < SLICES; unit++) wait_l2_requests(unit, 0, 2, 100);
-    set_hold(0);
     drain(2000);
 
     // Sector invalidate between a miss and its fill
-    set_hold(1);
-    for (int unit = 0; unit < SLICES; unit++) begin
-      sectors[unit] = l2_requests_by_slice[unit][1];
-      push_request(unit, address_of(page_number(0, unit, 0), 3, 2), 1);
-    end
-    for (int unit = 0; unit < SLICES; unit++) wait_l2_requests(unit, 1, sectors[unit] + 1, 100);
     for (int unit = 0; unit < SLICES; unit++) begin
       bit [26:0] key;
+      set_hold(1);
+      sectors[unit] = l2_requests_by_slice[unit][1];
+      push_request(unit, address_of(page_number(0, unit, 0), 3, 2), 1);
+      wait_l2_requests(unit, 1, sectors[unit] + 1, 100);
       key = current_key(page_number(0, unit, 0), 3);
       bump_sector(key);
-      invalidate(INVALIDATE_SECTOR, {5'd0, key});
+      invalidate_start(INVALIDATE_SECTOR, {5'd0, key});
+      wait_cycles(APPLY_CYCLES);
+      set_hold(0);
+      invalidate_wait();
       push_request(unit, address_of(page_number(0, unit, 0), 3, 2), 1);
+      wait_l2_requests(unit, 1, sectors[unit] + 2, 100);
     end
-    for (int unit = 0; unit < SLICES; unit++) wait_l2_requests(unit, 1, sectors[unit] + 2, 100);
-    set_hold(0);
     drain(2000);
 
     // Invalidate-all between misses and their fills
+    // The requests after the invalidate are presented once it has reached M2, so they allocate new entries and send
+    // their L2 requests while the marked entries' fills are still held.
     set_hold(1);
     for (int unit = 0; unit < SLICES; unit++) begin
       translations[unit] = l2_requests_by_slice[unit][0];
@@ -953,13 +989,14 @@ module texture_translator_tb;
       bump_page(page_number(0, unit, 1));
       bump_sector(current_key(page_number(0, unit, 0), 5));
     end
-    invalidate(INVALIDATE_ALL, 32'd0);
+    invalidate_start(INVALIDATE_ALL, 32'd0);
     for (int unit = 0; unit < SLICES; unit++) begin
-      push_request(unit, address_of(page_number(0, unit, 1), 2, 4), 1);
-      push_request(unit, address_of(page_number(0, unit, 0), 5, 4), 1);
+      push_request(unit, address_of(page_number(0, unit, 1), 2, 4), 1, 12'd0, 12'd0, int'(cycle) + APPLY_CYCLES);
+      push_request(unit, address_of(page_number(0, unit, 0), 5, 4), 1, 12'd0, 12'd0, int'(cycle) + APPLY_CYCLES);
     end
     for (int unit = 0; unit < SLICES; unit++) wait_l2_requests(unit, 0, translations[unit] + 3, 100);
     set_hold(0);
+    invalidate_wait();
     drain(2000);
 
     // Page and sector invalidates of cached entries
@@ -982,25 +1019,29 @@ module texture_translator_tb;
     drain(2000);
 
     // No marks
-    // The L2 reads the old value when it takes the request and holds the fill until the invalidate is done, so
-    // a fill that still installed would answer the later requests with the old value.
-    set_hold(1);
+    // The L2 reads the old value when it takes the request and holds the fill until the invalidate has reached M2,
+    // so a fill that still installed would answer the later requests with the old value.
     for (int unit = 0; unit < SLICES; unit++) begin
+      bit [26:0] key;
+      set_hold(1);
       push_request(unit, address_of(page_number(2, unit, 0), 3, 0), 1);
       release_fill(unit, 0, {6'd0, page_number(2, unit, 0)});
+      key = current_key(page_number(2, unit, 0), 3);
+      wait_key_request(unit, 1, {11'd0, key}, 200);
+      bump_sector(key);
+      invalidate_start(INVALIDATE_SECTOR, {5'd0, key});
+      wait_cycles(APPLY_CYCLES);
+      set_hold(0);
+      invalidate_wait();
+      set_hold(1);
       push_request(unit, address_of(page_number(2, unit, 1), 2, 0), 1);
-    end
-    for (int unit = 0; unit < SLICES; unit++) begin
-      wait_key_request(unit, 1, {11'd0, current_key(page_number(2, unit, 0), 3)}, 200);
       wait_key_request(unit, 0, {6'd0, page_number(2, unit, 1)}, 200);
-    end
-    for (int unit = 0; unit < SLICES; unit++) begin
-      bump_sector(current_key(page_number(2, unit, 0), 3));
-      invalidate(INVALIDATE_SECTOR, {5'd0, current_key(page_number(2, unit, 0), 3)});
       bump_page(page_number(2, unit, 1));
-      invalidate(INVALIDATE_PAGE, page_number(2, unit, 1));
+      invalidate_start(INVALIDATE_PAGE, page_number(2, unit, 1));
+      wait_cycles(APPLY_CYCLES);
+      set_hold(0);
+      invalidate_wait();
     end
-    set_hold(0);
     drain(2000);
     for (int unit = 0; unit < SLICES; unit++) begin
       for (int tile = 0; tile < 8; tile++) push_request(unit, address_of(page_number(2, unit, 0), 3, 4 * tile + 1), 1);
@@ -1022,8 +1063,10 @@ module texture_translator_tb;
       bump_sector(current_key(page_number(2, unit, 2), 6));
       bump_page(page_number(2, unit, 3));
     end
-    invalidate(INVALIDATE_ALL, 32'd0);
+    invalidate_start(INVALIDATE_ALL, 32'd0);
+    wait_cycles(APPLY_CYCLES);
     set_hold(0);
+    invalidate_wait();
     drain(2000);
     for (int unit = 0; unit < SLICES; unit++) begin
       for (int tile = 0; tile < 8; tile++) push_request(unit, address_of(page_number(2, unit, 2), 6, 4 * tile + 2), 1);
@@ -1648,13 +1691,36 @@ module texture_translator_tb;
   endfunction
 
   task automatic test_random();
-    int requests;
+    int first_seed;
     read_parameters();
     for (int format = 0; format < 8; format++) register_write(8'(format), random_descriptor());
     l2_latency_min = 2;
     l2_latency_max = 60;
     l2_random_order = 1;
     l2_take_percent = 70;
+
+    // Two rounds, the second drawn from the next seed
+    if (!$value$plusargs("seed=%d", first_seed)) first_seed = 1;
+    for (int round = 0; round < 2; round++) begin
+      if (round > 0) begin
+        drain(6000);
+        seed_random(first_seed + round);
+        $display("random round %0d, seed %0d", round, first_seed + round);
+      end
+      random_round();
+    end
+
+    // Pages touched again after the last invalidate
+    // A response to a request accepted while an invalidate was open does not mark its entry cached, and the
+    // invalidates stay open until the older responses are taken, so the hit pass would otherwise find nothing.
+    drain(6000);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 4; index++) warm(unit, page_number(0, unit, index), index);
+    end
+  endtask
+
+  task automatic random_round();
+    int requests;
     for (int unit = 0; unit < SLICES; unit++) response_ready_percent[unit] = 60 + int'(random_below(35));
     requests = 700;
     for (int unit = 0; unit < SLICES; unit++) begin
@@ -1710,6 +1776,540 @@ module texture_translator_tb;
     end
   endtask
 
+  // TEST: REVIEW
+  function automatic bench_request queue_request(int unit, bit [47:0] va, int format, int not_before = 0);
+    bench_request request;
+    request = make_request(unit, va, format, 12'd0, 12'd0);
+    request.not_before = not_before;
+    issue_queue[unit].push_back(request);
+    return request;
+  endfunction
+
+  function automatic int unanswered(bench_request requests[$]);
+    int count;
+    count = 0;
+    foreach (requests[i]) begin
+      if (!requests[i].answered) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic wait_answered(bench_request requests[$], int limit, string label);
+    int waited;
+    waited = 0;
+    while (unanswered(requests) > 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (unanswered(requests) > 0) begin
+      finish_failed($sformatf("%s: %0d of %0d requests still unanswered after %0d cycles", label, unanswered(requests),
+                              requests.size(), limit));
+    end
+  endtask
+
+  function automatic int live_entries(int unit);
+    int count;
+    count = 0;
+    for (int entry = 0; entry < 64; entry++) count += int'(entry_live[unit][entry]);
+    return count;
+  endfunction
+
+  function automatic int fewest_accepted_since(bench_request requests[$], longint since);
+    int count[SLICES];
+    int fewest;
+    count = '{default: 0};
+    foreach (requests[i]) begin
+      if (requests[i].accept_cycle >= since) count[requests[i].unit]++;
+    end
+    fewest = count[0];
+    for (int unit = 1; unit < SLICES; unit++) begin
+      if (count[unit] < fewest) fewest = count[unit];
+    end
+    return fewest;
+  endfunction
+
+  // Tiles of a sector whose size in mode 1 differs between two generations of its codes
+  function automatic void changed_tiles(bit [26:0] key, int unsigned old_generation, int unsigned new_generation,
+                                        ref int tiles[$]);
+    tiles.delete();
+    for (int tile = 0; tile < 32; tile++) begin
+      bit [39:0] pa;
+      bit [4:0] tile_bits;
+      tile_bits = tile[4:0];
+      pa = {key, tile_bits, 8'd0};
+      if (size_from_code(1, code_of(sector_codes(key, old_generation), pa))
+          != size_from_code(1, code_of(sector_codes(key, new_generation), pa))) begin
+        tiles.push_back(tile);
+      end
+    end
+  endfunction
+
+  // One round of an invalidate against held fills: kind 0 misses on page A, kind 1 on a sector of the cached page B,
+  // kind 2 on both
+  task automatic review_invalidate_round(int kind, int round);
+    bench_request stream[$];
+    bit [31:0] page;
+    bit [31:0] cached_page;
+    bit [26:0] key;
+    bit uses_page;
+    bit uses_sector;
+    int sector;
+    int tiles[$];
+    int unsigned page_old;
+    int unsigned sector_old;
+    longint raise_cycle;
+    longint completed_before;
+    longint complete;
+    longint accepted_at;
+    int old_before;
+    int new_before;
+    int old_after;
+    int new_after;
+    int after_total;
+    int behind;
+    int rule_faults;
+    bit toggle;
+    int next_index;
+    longint stream_begin;
+
+    page = page_number(13, 0, 16 * kind + 2 * round);
+    cached_page = page_number(13, 0, 16 * kind + 2 * round + 1);
+    sector = 1 + round;
+    uses_page = kind != INVALIDATE_SECTOR;
+    uses_sector = kind != INVALIDATE_PAGE;
+    if (uses_sector) begin
+      for (int unit = 0; unit < SLICES; unit++) warm(unit, cached_page, 0);
+      drain(2000);
+    end
+    key = current_key(cached_page, sector);
+    page_old = page_generation(page);
+    sector_old = sector_generation(key);
+    changed_tiles(key, sector_old, sector_old + 1, tiles);
+    check(tiles.size() > 0, $sformatf("invalidate and fill: sector %07h has no tile whose size changes", key));
+    if (tiles.size() == 0) tiles.push_back(0);
+
+    // Misses with their fills held
+    set_hold(1);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      if (uses_page) stream.push_back(queue_request(unit, address_of(page, 0, 0), 0));
+      if (uses_sector) stream.push_back(queue_request(unit, address_of(cached_page, sector, tiles[0]), 1));
+    end
+    for (int unit = 0; unit < SLICES; unit++) begin
+      if (uses_page) wait_key_request(unit, 0, {6'd0, page}, 200);
+      if (uses_sector) wait_key_request(unit, 1, {11'd0, key}, 200);
+    end
+    raise_cycle = cycle + 14;
+
+    // Fill releases, five cycles apart across the units
+    for (int unit = 0; unit < SLICES; unit++) begin
+      fork
+        automatic int release_unit = unit;
+        automatic longint release_cycle = raise_cycle - 14 + round + 5 * unit;
+        automatic bit release_page = uses_page;
+        automatic bit release_sector = uses_sector;
+        automatic bit [31:0] release_address = page;
+        automatic bit [26:0] release_key = key;
+        begin
+          while (cycle < release_cycle) @(negedge clk);
+          if (release_page) release_fill(release_unit, 0, {6'd0, release_address});
+          if (release_sector) release_fill(release_unit, 1, {11'd0, release_key});
+        end
+      join_none
+    end
+
+    // Invalidate with the remap, and requests every cycle until every unit has 8 accepted after the rise
+    completed_before = invalidates_completed;
+    fork
+      begin
+        while (cycle < raise_cycle) @(negedge clk);
+        if (uses_page) bump_page(page);
+        if (uses_sector) bump_sector(key);
+        if (kind == INVALIDATE_PAGE) begin
+          invalidate_start(INVALIDATE_PAGE, page);
+        end else if (kind == INVALIDATE_SECTOR) begin
+          invalidate_start(INVALIDATE_SECTOR, {5'd0, key});
+        end else begin
+          invalidate_start(INVALIDATE_ALL, 32'd0);
+        end
+        invalidate_wait();
+
+        // An invalidate-all also drops B's translation, whose new fill is let through at once
+        if (kind == INVALIDATE_ALL) begin
+          for (int unit = 0; unit < SLICES; unit++) release_fill(unit, 0, {6'd0, cached_page});
+        end
+      end
+      begin
+        toggle = 0;
+        next_index = 1;
+        stream_begin = cycle;
+        while (invalidates_completed == completed_before || fewest_accepted_since(stream, invalidate_history[$].complete_cycle) < 8) begin
+          if (invalidates_completed != completed_before && cycle > invalidate_history[$].complete_cycle + 1000) begin
+            finish_failed($sformatf("invalidate and fill, kind %0d round %0d: fewer than 8 requests per unit accepted in 1000 cycles after the rise",
+                                    kind, round));
+          end
+          for (int unit = 0; unit < SLICES; unit++) begin
+            if (issue_queue[unit].size() == 0 && cycle >= stream_begin + (3 * unit + 5 * round) % 8) begin
+              if (uses_page && (!uses_sector || toggle)) begin
+                stream.push_back(queue_request(unit, address_of(page, next_index % 8, next_index), 0));
+              end else begin
+                stream.push_back(queue_request(unit, address_of(cached_page, sector, tiles[next_index % tiles.size()]), 1));
+              end
+            end
+          end
+          toggle = !toggle;
+          next_index++;
+          @(negedge clk);
+        end
+      end
+    join
+    complete = invalidate_history[$].complete_cycle;
+    accepted_at = invalidate_history[$].accept_cycle;
+    set_hold(0);
+    wait_answered(stream, 2000, $sformatf("invalidate and fill, kind %0d round %0d", kind, round));
+    drain(2000);
+
+    // Old and new values before and after the rise
+    old_before = 0;
+    new_before = 0;
+    old_after = 0;
+    new_after = 0;
+    after_total = 0;
+    behind = 0;
+    rule_faults = 0;
+    foreach (stream[i]) begin
+      bench_request request;
+      response_t response;
+      bit [39:0] old_pa;
+      bit [39:0] new_pa;
+      bit [3:0] old_size;
+      bit [3:0] new_size;
+      bit is_old;
+      bit is_new;
+      bit after;
+      request = stream[i];
+      response = response_t'(request.response);
+      if (page_of(request.fields.va) == page) begin
+        old_pa = {page_frame(page, page_old), request.fields.va[15:0]};
+        new_pa = {page_frame(page, page_old + 1), request.fields.va[15:0]};
+        old_size = 4'd8;
+        new_size = 4'd8;
+      end else begin
+        old_pa = {page_frame(cached_page, page_generation(cached_page)), request.fields.va[15:0]};
+        new_pa = old_pa;
+        old_size = 4'(size_from_code(1, code_of(sector_codes(key, sector_old), old_pa)));
+        new_size = 4'(size_from_code(1, code_of(sector_codes(key, sector_old + 1), old_pa)));
+      end
+      is_old = response.pa == old_pa && response.size == old_size;
+      is_new = response.pa == new_pa && response.size == new_size;
+      after = request.accept_cycle >= complete;
+      if (!after && request.accept_cycle >= accepted_at) behind++;
+      if (after) begin
+        after_total++;
+        old_after += int'(is_old);
+        new_after += int'(is_new);
+      end else begin
+        old_before += int'(is_old);
+        new_before += int'(is_new);
+      end
+
+      // The scoreboard's rule: either value before the rise, only the new one after it
+      if (response_allowed(request.fields, request.descriptor_choices, request.accept_cycle, old_pa, old_size) == after
+          || !response_allowed(request.fields, request.descriptor_choices, request.accept_cycle, new_pa, new_size)) begin
+        rule_faults++;
+      end
+    end
+    $display("invalidate and fill, kind %0d round %0d: invalidate accepted at %0d, inv_ready high again at %0d", kind, round, accepted_at,
+             complete);
+    $display("invalidate and fill, kind %0d round %0d: before the rise %0d old and %0d new (%0d accepted after the acceptance), after it %0d old and %0d new",
+             kind, round, old_before, new_before, behind, old_after, new_after);
+    check(old_after == 0, $sformatf("invalidate and fill, kind %0d round %0d: %0d requests accepted after inv_ready rose got the old value",
+                                    kind, round, old_after));
+    check(after_total >= SLICES * 8, $sformatf("invalidate and fill, kind %0d round %0d: only %0d requests accepted after the rise",
+                                               kind, round, after_total));
+    check(old_before + new_before + old_after + new_after == stream.size(),
+          $sformatf("invalidate and fill, kind %0d round %0d: %0d of %0d responses carry neither the old nor the new value", kind, round,
+                    stream.size() - (old_before + new_before + old_after + new_after), stream.size()));
+    check(rule_faults == 0, $sformatf("invalidate and fill, kind %0d round %0d: the scoreboard's rule failed on %0d requests", kind, round,
+                                      rule_faults));
+  endtask
+
+  task automatic test_review();
+    bench_request stream[$];
+    read_parameters();
+
+    // MISS TABLE FULL AT M2
+    // Forty requests of one slice go to consecutive uncached pages, each in an uncached sector, so that every one
+    // takes a translation entry and its replay then chains a metadata entry. The fills are held until the table
+    // stops taking misses and are then released together. A second pass does the same on every slice with the fills
+    // flowing at an L2 latency of 60.
+    begin
+      longint sent_before;
+      longint sent;
+      longint last_change;
+      longint released;
+      int peak;
+      l2_latency_min = 4;
+      l2_latency_max = 4;
+      set_hold(1);
+      sent_before = l2_requests_by_slice[0][0];
+      for (int index = 0; index < 40; index++) begin
+        stream.push_back(queue_request(0, address_of(page_number(10, 0, index), index % 8, index % 32), 1));
+      end
+      sent = l2_requests_by_slice[0][0];
+      last_change = cycle;
+      while (cycle - last_change < 60) begin
+        @(negedge clk);
+        if (l2_requests_by_slice[0][0] != sent) begin
+          sent = l2_requests_by_slice[0][0];
+          last_change = cycle;
+        end
+      end
+      $display("table full: slice 0 took %0d translation entries for 40 requests with its fills held", sent - sent_before);
+      check(sent - sent_before >= longint'(miss_entries - 4) && sent - sent_before < 40,
+            $sformatf("table full: slice 0 sent %0d translation requests, so its table of %0d entries never filled",
+                      sent - sent_before, miss_entries));
+      released = cycle;
+      set_hold(0);
+      wait_answered(stream, 3000, "table full, fills held until the table was full");
+      $display("table full: the 40 requests were answered within %0d cycles of the release", cycle - released);
+      drain(2000);
+
+      stream.delete();
+      l2_latency_min = 60;
+      l2_latency_max = 60;
+      released = cycle;
+      peak = 0;
+      for (int unit = 0; unit < SLICES; unit++) begin
+        for (int index = 0; index < 40; index++) begin
+          stream.push_back(queue_request(unit, address_of(page_number(11, unit, index), index % 8, index % 32), 1));
+        end
+      end
+      while (unanswered(stream) > 0 && cycle - released < 4000) begin
+        @(negedge clk);
+        if (live_entries(0) > peak) peak = live_entries(0);
+      end
+      if (unanswered(stream) > 0) begin
+        finish_failed($sformatf("table full, fills flowing at an L2 latency of 60: %0d of %0d requests still unanswered after 4000 cycles",
+                                unanswered(stream), stream.size()));
+      end
+      $display("table full: 8 x 40 requests answered in %0d cycles with fills flowing, slice 0 had up to %0d misses on the L2",
+               cycle - released, peak);
+      drain(2000);
+    end
+
+    // FILLED TRANSLATION ENTRY AGAINST ANOTHER PAGE
+    // Page P misses with twelve requests, which fill its entry and one overflow entry. Page Q is the page whose
+    // number equals P's frame, so the key flops of P's entries hold Q's number from the fill until the last waiter
+    // leaves. Q is requested every cycle, or every other cycle in odd rounds, from before P's fill until its replay
+    // is over, and Q's own fill stays held. P's fill is released one cycle later on each unit and eight cycles later
+    // in each round, from 8 cycles before the stream starts to 23 after it.
+    register_write(8'h00, make_descriptor(0, 12'hFFF, 12'hFFF));
+    l2_latency_min = 1;
+    l2_latency_max = 1;
+    stream.delete();
+    for (int round = 0; round < 4; round++) begin
+      bit [31:0] first_pages[SLICES];
+      bit [31:0] second_pages[SLICES];
+      int format;
+      int spacing;
+      longint start;
+      bit waiting;
+      format = round / 2;
+      spacing = 1 + round % 2;
+      for (int unit = 0; unit < SLICES; unit++) begin
+        first_pages[unit] = page_number(12, unit, round);
+        second_pages[unit] = {8'h00, page_frame(first_pages[unit], page_generation(first_pages[unit]))};
+        check(second_pages[unit] != first_pages[unit]
+              && page_frame(second_pages[unit], page_generation(second_pages[unit])) != page_frame(first_pages[unit], 0),
+              $sformatf("filled key: page %08h does not make a collision", first_pages[unit]));
+      end
+      if (round == 0) begin
+        $display("filled key: page %08h has frame %06h, so its entry's key equals page %08h, whose frame is %06h",
+                 first_pages[0], page_frame(first_pages[0], 0), second_pages[0], page_frame(second_pages[0], 0));
+      end
+      set_hold(1);
+      for (int unit = 0; unit < SLICES; unit++) begin
+        for (int index = 0; index < 12; index++) stream.push_back(queue_request(unit, address_of(first_pages[unit], index % 8, index), format));
+      end
+      for (int unit = 0; unit < SLICES; unit++) wait_key_request(unit, 0, {6'd0, first_pages[unit]}, 200);
+      start = cycle + 4;
+      for (int unit = 0; unit < SLICES; unit++) begin
+        for (int index = 0; index < 48; index++) begin
+          stream.push_back(queue_request(unit, address_of(second_pages[unit], index % 8, index % 32), format,
+                                         int'(start) + spacing * index));
+        end
+        fork
+          automatic int release_unit = unit;
+          automatic bit [31:0] release_page = first_pages[unit];
+          automatic longint release_cycle = start - 8 + 8 * round + unit;
+          begin
+            while (cycle < release_cycle) @(negedge clk);
+            release_fill(release_unit, 0, {6'd0, release_page});
+          end
+        join_none
+      end
+      waiting = 1;
+      while (waiting) begin
+        waiting = 0;
+        for (int unit = 0; unit < SLICES; unit++) begin
+          if (issue_queue[unit].size() > 0 || presenting[unit]) waiting = 1;
+        end
+        if (waiting) @(negedge clk);
+      end
+      wait_cycles(30);
+      set_hold(0);
+      drain(3000);
+    end
+    begin
+      int foreign;
+      foreign = 0;
+      foreach (stream[i]) begin
+        response_t response;
+        bit [31:0] page;
+        response = response_t'(stream[i].response);
+        page = page_of(stream[i].fields.va);
+        if (!stream[i].answered || response.pa[39:16] != page_frame(page, page_generation(page))) foreign++;
+      end
+      $display("filled key: %0d responses to the pages and to the pages equal to their frames, %0d without their own frame",
+               stream.size(), foreign);
+      check(foreign == 0, $sformatf("filled key: %0d responses without their own page's frame", foreign));
+    end
+
+    // INVALIDATE AGAINST A FILL IN FLIGHT
+    // Every unit misses on one shared page A (page invalidate), on one uncached sector of a cached page B (sector
+    // invalidate), or on both (invalidate-all), and the fills stay held. The page or sector is remapped in the L2 as
+    // the invalidate is raised, so the held fills carry the old value. Each unit's fills are released at a cycle of
+    // their own, five cycles apart across the units and one cycle later in each round, from 14 cycles before the
+    // invalidate is raised to 25 after. Every unit requests the missing page or sector every cycle, starting 0 to 7
+    // cycles late so that the entries hold different numbers of waiters when the invalidate passes, until it has 8
+    // requests accepted after inv_ready rises again.
+    l2_latency_min = 1;
+    l2_latency_max = 1;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int round = 0; round < 5; round++) review_invalidate_round(kind, round);
+    end
+
+    // INVALIDATE COMPLETION
+    // Unit 3 holds tex_rsp_ready low for 400 cycles with hits and misses outstanding, and channel 2 keeps its request
+    // credits for 250 cycles, so slice 5's queue for channel 2 fills and its pipeline waits at M2. A page whose
+    // translation unit 3's held responses carry is invalidated in between. inv_ready must stay low until every
+    // request accepted up to the invalidate's acceptance has been answered.
+    begin
+      bit [31:0] held_page;
+      longint hold_start;
+      longint credit_cycle;
+      longint ready_cycle;
+      longint complete;
+      int older;
+      int late;
+      l2_latency_min = 4;
+      l2_latency_max = 4;
+      for (int unit = 0; unit < SLICES; unit++) begin
+        for (int index = 0; index < 4; index++) warm(unit, page_number(14, unit, 4 * index + 1), index);
+      end
+      drain(2000);
+      held_page = page_number(14, 3, 1);
+      hold_start = cycle;
+      credit_cycle = -1;
+      ready_cycle = -1;
+      response_ready_percent[3] = 0;
+      l2_withhold[2] = 1;
+      fork
+        begin
+          while (cycle < hold_start + 250) @(negedge clk);
+          l2_withhold[2] = 0;
+          credit_cycle = cycle;
+        end
+        begin
+          while (cycle < hold_start + 400) @(negedge clk);
+          response_ready_percent[3] = 100;
+          ready_cycle = cycle;
+        end
+      join_none
+      for (int index = 0; index < 24; index++) push_request(3, address_of(page_number(14, 3, 4 * (index % 4) + 1), index % 4, index), 1);
+      for (int index = 0; index < 8; index++) push_request(3, address_of(page_number(14, 3, 4 * index + 3), 0, index), 0);
+      for (int index = 0; index < 16; index++) push_request(3, address_of(held_page, 0, index + 8), 1);
+      for (int index = 0; index < 12; index++) push_request(5, address_of(page_number(14, 5, 4 * index + 2), 0, index), 0);
+      for (int unit = 0; unit < SLICES; unit++) begin
+        if (unit == 3 || unit == 5) continue;
+        for (int index = 0; index < 16; index++) push_request(unit, address_of(page_number(14, unit, 4 * (index % 4) + 1), index % 4, index), 1);
+      end
+      wait_cycles(60);
+      check(l2_buffered[2] == 4, $sformatf("invalidate completion: channel 2 holds %0d requests, so its credits are not used up",
+                                           l2_buffered[2]));
+      check(pending[3].size() >= 40, $sformatf("invalidate completion: unit 3 has only %0d responses outstanding", pending[3].size()));
+      bump_page(held_page);
+      invalidate_start(INVALIDATE_PAGE, held_page);
+      invalidate_wait();
+      complete = invalidate_history[$].complete_cycle;
+      older = 0;
+      late = 0;
+      for (int unit = 0; unit < SLICES; unit++) begin
+        int unit_late;
+        unit_late = 0;
+        foreach (invalidate_older[unit][i]) begin
+          older++;
+          if (!invalidate_older[unit][i].answered || invalidate_older[unit][i].response_cycle >= complete) unit_late++;
+        end
+        if (unit_late > 0) begin
+          fail($sformatf("invalidate completion: inv_ready rose at cycle %0d with %0d of unit %0d's requests accepted by cycle %0d still unanswered",
+                         complete, unit_late, unit, invalidate_accept_cycle));
+        end
+        late += unit_late;
+      end
+      $display("invalidate completion: invalidate accepted at %0d with %0d requests outstanding, inv_ready high again at %0d",
+               invalidate_accept_cycle, older, complete);
+      $display("invalidate completion: channel 2 credits back at %0d, unit 3 ready again at %0d (-1 while still low)",
+               credit_cycle, ready_cycle);
+      $display("invalidate completion: %0d of those requests were unanswered when inv_ready rose", late);
+      check(ready_cycle >= 0 && complete > ready_cycle,
+            $sformatf("invalidate completion: inv_ready rose at cycle %0d while unit 3 still held tex_rsp_ready low", complete));
+      for (int unit = 0; unit < SLICES; unit++) begin
+        for (int index = 0; index < 4; index++) push_request(unit, address_of(held_page, 0, 20 + index), 1);
+      end
+      drain(2000);
+    end
+  endtask
+
+  // TEST: MERGED MISSES WITH FILLS FLOWING
+  // Every unit requests new metadata sectors of cached pages in groups of eight, so that one request of each group
+  // allocates an entry and seven merge, while the fills return at an L2 latency of 60.
+  task automatic test_merged_fills();
+    int window_cycles;
+    longint window_start_count;
+    longint window_end_count;
+    real rate;
+    read_parameters();
+    error_on_fail = 1;
+    register_write(8'h00, make_descriptor(0, 12'hFFF, 12'hFFF));
+
+    // Translations of 48 pages per unit, cached without their metadata
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 48; index++) warm(unit, page_number(1, unit, index), 0, 0);
+    end
+    drain(3000);
+
+    // Groups of eight requests per new sector
+    l2_latency_min = 60;
+    l2_latency_max = 60;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int group = 0; group < 384; group++) begin
+        for (int tile = 0; tile < 8; tile++) push_request(unit, address_of(page_number(1, unit, group / 8), group % 8, 4 * tile + group % 4), 1);
+      end
+    end
+    wait_cycles(200);
+    window_cycles = 2000;
+    window_start_count = total_accepted();
+    wait_cycles(window_cycles);
+    window_end_count = total_accepted();
+    rate = real'(window_end_count - window_start_count) / real'(window_cycles);
+    $display("Every unit requests new metadata sectors of cached pages, eight requests per sector, with fills at an L2 latency of 60.");
+    $display("merged_fill_requests_per_cycle %0.3f", rate);
+    check(rate >= 8.0, $sformatf("%0.3f requests accepted per cycle on merged misses with fills flowing, the specification's rate is 8",
+                                 rate));
+    for (int unit = 0; unit < SLICES; unit++) issue_queue[unit].delete();
+  endtask
+
   // RUN
   initial begin
     string test_name;
@@ -1748,6 +2348,8 @@ module texture_translator_tb;
       "credit_withhold": test_credit_withhold();
       "descriptor": test_descriptor();
       "random": test_random();
+      "review": test_review();
+      "merged_fills": test_merged_fills();
       default: finish_failed($sformatf("unknown test %s", test_name));
     endcase
 

@@ -42,11 +42,15 @@ package translator_scoreboard;
 
   // REQUEST RECORD
   class bench_request;
+    int unit;
     request_t fields;
     int not_before;
     longint accept_cycle;
     bit [31:0] descriptor_choices[$];
     bit expect_fast;
+    bit answered;
+    bit [63:0] response;
+    longint response_cycle;
   endclass
 
   bench_request issue_queue[SLICES][$];
@@ -102,6 +106,7 @@ package translator_scoreboard;
                                                 bit [11:0] tile_y);
     bench_request request;
     request = new();
+    request.unit = unit;
     request.fields.va = va;
     request.fields.format = format[3:0];
     request.fields.tile_x = tile_x;
@@ -221,6 +226,9 @@ package translator_scoreboard;
       return;
     end
     request = pending[unit].pop_front();
+    request.answered = 1;
+    request.response = data;
+    request.response_cycle = cycle;
     response_count[unit]++;
     if (response.tag != request.fields.tag) begin
       fail($sformatf("unit %0d: response tag %05h, expected %05h (order lost)", unit, response.tag, request.fields.tag));
