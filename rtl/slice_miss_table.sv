@@ -142,6 +142,8 @@ module slice_miss_table #(
   logic [5:0]         target_index;
   logic [3:0]         target_count;
   logic               target_filled;
+  logic               target_marked;
+  logic               overflow_marked;
   logic [5:0]         target_primary;
   logic [31:0]        target_key;
   logic               overflow_filled;
@@ -263,6 +265,7 @@ module slice_miss_table #(
     target_index = 6'b0;
     target_count = 4'b0;
     target_filled = 1'b0;
+    target_marked = 1'b0;
     target_primary = 6'b0;
     target_key = 32'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -272,6 +275,7 @@ module slice_miss_table #(
       end
       if (target[entry]) begin
         target_filled = target_filled | entry_filled[entry];
+        target_marked = target_marked | entry_marked[entry];
         target_primary = target_primary | entry_primary[entry];
         target_key = target_key | entry_key[entry];
       end
@@ -305,6 +309,10 @@ module slice_miss_table #(
 
   // An overflow entry allocated at the edge of its primary's fill joins that fill.
   assign overflow_filled = target_any && (target_filled || (group_fill && target_primary == group_entry));
+
+  // A request that matched before an invalidate marked its key may still overflow the marked entries. The overflow
+  // entry takes the mark, so that no request after the invalidate can join the old key's fill through it.
+  assign overflow_marked = target_any && target_marked;
 
   always_comb begin
     new_key = {5'b0, m2_sector};
@@ -913,7 +921,7 @@ module slice_miss_table #(
 
     always_ff @(posedge clk) begin
       if (allocate_this) begin
-        entry_marked[entry] <= 1'b0;
+        entry_marked[entry] <= overflow_marked;
       end else if (act && m2_is_inv) begin
         unique case (m2_inv_kind)
           2'd0: entry_marked[entry] <= entry_marked[entry] || m2_t_match[entry];
