@@ -164,3 +164,68 @@ Minor findings
      - Minor
      - 2.5% for the top and 0.5% for the slice, with bumps modelled as pads on the M9 straps.
      - Sign-off check ir at both levels.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave six more cases. Each got a directed
+test or a timing check on the design as it stood. Sections 1, 2, 3 and 5 of the bench run review
+cover the first, second, third and fifth, and the bench run merged_fills covers the fourth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 34 28
+
+   * - Failing case
+     - Outcome
+     - Fix or reason for none
+     - Covered by
+   * - A new request that finds the miss table full holds M2, so the replays that would free
+       entries can't pass, and the slice hangs.
+     - Held already
+     - A new request leaves the skid buffer only while enough entries are free for every
+       allocation ahead of it and the chained waiters' reserve. It never reaches M2 without an
+       entry, so replays always find M2 free of it.
+     - Bench run review, section 1: 40 uncached pages with uncached metadata in one slice, with
+       fills held until the table is full and with fills flowing at an L2 latency of 60.
+   * - A filled translation entry keeps its PPN in its key flops, which can equal another page's
+       number, so a request for that page joins it and gets the wrong PPN.
+     - Held already
+     - A filled translation entry is left out of the key match. A request that matched it before
+       the fill still joins it.
+     - Bench run review, section 2: page 0x00001000 maps to PPN 0x002000 and page 0x00002000 to
+       PPN 0x003000, with requests for the second page around the first page's fill.
+   * - An invalidate reads the set before a fill installs and marks the entry after, so the old
+       translation survives. A request just behind the invalidate matches the entry before the
+       mark and joins it.
+     - Held already
+     - An install write is skipped while an invalidate of the same page, sector or everything is
+       between T1 and M2. The request behind the invalidate was accepted before ``inv_ready``
+       rose again, and the interface allows it the old value.
+     - Bench run review, section 3, with the fill's release swept around the invalidate for
+       page, sector and all invalidates, counting old and new values before and after the rise.
+   * - The one-port waiter SRAM takes a write and a read for every merged waiter, so merged
+       metadata misses with fills flowing reach about half a request per cycle, and the
+       throughput window holds its fills.
+     - Open
+     - No fix yet. Meeting the rate needs waiter writes and reads packed several to a row, or a
+       second port, which the plan's single 256x64 does not give.
+     - Bench run merged_fills, run by ``make bench-listed``: 2.724 requests per cycle for the
+       block against 8. It fails and is listed.
+   * - The invalidate handshake only accepts. A request accepted after it can still hit the
+       old entry while the invalidate waits for a pipeline slot, and older waiters return the
+       old PPN later, so no port tells software when the old page is out of use.
+     - Fixed
+     - ``inv_ready`` rises again only after every slice has applied the invalidate and answered
+       every request it accepted up to the invalidate's arrival.
+     - Bench run review, section 5: responses held back on one unit and a full request queue
+       on another, and no earlier request unanswered at the rise.
+   * - The 90 ps between the top's and the slice's texture-port budgets can't hold the clock's
+       delay to a slice, and the slices' hold checks don't see the same offset.
+     - Partly wrong
+     - Budgets at both levels count from the mean clock arrival at the registers, so the common
+       delay to a slice cancels. The offset of a slice's registers from the top's mean was real
+       (up to 150 ps). Delay buffers on each slice's clock pin now bring it within 15 ps, and
+       the slice's texture ports take a -50 ps minimum delay so that its own hold cells cover
+       the offset.
+     - The top's sign-off timing in both modes, and the skew check through the hierarchy.

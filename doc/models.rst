@@ -111,6 +111,12 @@ Properties
 Deadlock freedom is a rumur ``liveness`` property. It shows that the block can always drain when
 the texture unit stops sending, and it does not show fairness under unbroken traffic.
 
+The message model completes an invalidate once every slice has applied it. The block's
+``inv_ready`` now also waits until every request accepted before the invalidate is answered,
+which only moves the completion later. A request that the model counts as accepted after the
+completion is therefore also one in the block, so the model's data property is the stronger one
+and the model was not changed.
+
 Results
 -------
 

@@ -125,7 +125,18 @@ check-floorplan-bad: $(SLICE_PNR)/5_detail_place.odb
 
 # PICTURES
 .PHONY: images
-images: doc/images/slice.png doc/images/translator.png
+images: doc/images/slice.png doc/images/translator.png doc/images/slice_routed.png doc/images/translator_routed.png
+
+doc/images/slice_routed.png: $(SLICE_PNR)/10_final.odb flow/image.tcl
+	@IMAGE_TECH_LEF=$(abspath $(BUILD)/tech/merged.lef) IMAGE_DEF=$(abspath $(SLICE_PNR)/10_final.def) \
+		IMAGE_LAYERS="M4 M5 M6" IMAGE_WIDTH=500 IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -no_splash -log $(SLICE_PNR)/image_routed.log flow/image.tcl > /dev/null
+
+doc/images/translator_routed.png: $(TRANSLATOR_PNR)/10_final.odb flow/image.tcl
+	@IMAGE_TECH_LEF=$(abspath $(BUILD)/tech/merged.lef) IMAGE_BLOCK_LEF=$(abspath $(TRANSLATOR_SLICE_LEF)) \
+		IMAGE_DEF=$(abspath $(TRANSLATOR_PNR)/10_final.def) \
+		IMAGE_LAYERS="M4 M5 M6 M7" IMAGE_WIDTH=1200 IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -no_splash -log $(TRANSLATOR_PNR)/image_routed.log flow/image.tcl > /dev/null
 
 doc/images/slice.png: $(SLICE_PNR)/5_detail_place.odb flow/image.tcl
 	@IMAGE_TECH_LEF=$(abspath $(BUILD)/tech/merged.lef) IMAGE_DEF=$(abspath $(SLICE_PNR)/5_detail_place.def) \
