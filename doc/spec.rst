@@ -357,6 +357,8 @@ The static IR drop limit of 3% per rail is shared between the levels, since thei
 The top gets 2.5% and the slice 0.5%, because the slice is fed over its whole area from its M6 pins while the top is fed from bump sites on M9.
 Each bump is modelled as a pad on the M9 straps under it, not as a single point.
 Each SRAM is taken as 1.5 mW and the 256x128 as 2.5 mW.
+Sign-off adds these figures, 8.5 mW a slice, to the macros' own power from their typical Liberty views at the workload's activity, and the drop analysis draws the sum at each macro's supply pins.
+In the slice's last whole sign-off the macros took 22.9 mW of the slice's 29.4 mW, so 14.4 mW came from the views, and both the power and the drop figures count the SRAMs twice over and are estimates on the high side.
 
 Clock tree
 ----------
@@ -366,6 +368,10 @@ From there a balanced binary tree reaches the 8 slice clock pins on the slices' 
 The top's own registers take their clock from taps at the same depth of that tree.
 The centre logic uses the leaves beside slices 3 and 4, and the register block uses the leaf beside slice 0.
 Buffer and wire delay then scale alike at SS and at FF.
+
+This planned tree is not built yet.
+The top's tree is the tree builder's, held to 30 ps of skew, and delay buffers on each slice's clock pin then bring the mean arrival at the slice's registers to within 15 ps of the top registers' mean at SS, once after the tree and again on global routes.
+The slice's routed views carry that mean for each corner.
 Each slice builds its own tree, with its SRAM clock pins on the register tree.
 ``reg_clk`` enters at the west edge and serves the register block only.
 

@@ -27,6 +27,18 @@ T1   translator  detailed place   -55       -88                                 
 T1   translator  clock tree       -62       -157      +1.4                        4,729       translator_route_first.rst
 T1   translator  global route     -56       -1,014    +1.1       1,884 [#]_       5,685       translator_route_first.rst
 T1   translator  sign-off, func   -17.8     -47       +9.9                   0    5,685       translator_route_first.rst
+S1   slice       final            +2.5      0         +6.9                   0                translator_route_second.rst
+S1   slice       sign-off timing  +6.4      0         +6.9                   0                translator_route_second.rst
+S2   slice       final            +17.7     0         +8.6                   0                translator_route_second.rst
+T2   translator  global route     -65.7     -486      +11.1                                   translator_route_second.rst
+T3   translator  global route     -14.1                                                       translator_route_second.rst
+T4   translator  global route     -0.3      -0.4      +11.7      1,566                        translator_route_second.rst
+T4   translator  final            +1.1      0         +11.8                  0    5,687       translator_route_second.rst
+T4   translator  sign-off timing  +5.7      0         +9.1                   0    5,687       translator_route_second.rst
+T5   translator  final            +26.2     0         +9.4                   0                translator_route_second.rst
+R4   slice       sign-off, PASS   +21.5     0         +4.6                   0    4,595       signoff_release.rst
+R4   translator  sign-off, FAIL   +26.9     0         +4.9                   0    5,767       signoff_release.rst
+R5   translator  ir check                                                                     signoff_release.rst
 ===  ==========  ===============  ========  ========  =========  ==========  ===  ==========  ==========================
 
 .. [#] Tracks above the capacity we set, which is the router's less 25%, on 1,750 gcell edges.
@@ -35,4 +47,7 @@ T1   translator  sign-off, func   -17.8     -47       +9.9                   0  
 Other records: trial_synthesis.rst (cell count and ``MISS_ENTRIES``), bench_first.rst (first
 bench run on the RTL), mutants_first.rst (the first mutant runs), murphi.rst (protocol models),
 flat_first.rst (flat timing and skew through the hierarchy).
-The figures of the last whole sign-off of each level are in signoff.csv.
+The figures of the last whole sign-off of each level are in signoff.csv, from run R4, the release
+build at commit 856f660 (rtl_freeze.rst, signoff_release.rst). Other records of R4: rc_correlation.rst,
+stage_margins.rst and placed_counts.rst hold the first figures of their checks, and R4's own checks are
+in signoff_release.rst.
