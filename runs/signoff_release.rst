@@ -47,6 +47,42 @@ resistance is 0.4 ohm, so the current spreads over too little metal between bump
 points lie inside slice 3 near the middle row, and at the east end of the port strip, the
 furthest from a VSS bump.
 
+Own checks
+==========
+
+``make signoff`` ran the own checks after both sign-off runs. The correlation and margin checks
+also ran by hand on the same layouts while the skew check was still going.
+
+=====================  ==============================  =================================================
+Check                  Result on R4                    Figures
+=====================  ==============================  =================================================
+check-floorplan        pass                            slice 53.6% placed, chains, pins, layers
+scan-sim               pass                            every chain of the placed slice flushed
+xcheck                 pass                            no unknown control output after either reset
+flat-timing            pass                            setup +14.1 ps (func SS), hold +0.4 ps (shift FF)
+clock-skew             running at the time of writing  see the README
+placed-counts          pass                            SLVT 2.9% slice, 11.5% top, 4.2% block, routed
+rc-correlation, slice  pass                            worst layer M5 -2.1%, wire delay +3.3%
+rc-correlation, top    fail                            M7 -5.9%, wire delay -7.5%
+stage-margins, slice   fail                            global place 12 and global route 14 of 200 over
+stage-margins, top     fail                            placement 63, clock tree 5 of 200 over
+=====================  ==============================  =================================================
+
+Flat timing by session, from ``build/flat/flat_timing.txt``::
+
+    mode   corner   setup_ps    hold_ps  endpoints  violating  result
+    func   SS           14.1       23.5     111528          0  PASS
+    func   FF          283.0        9.7     111528          0  PASS
+    shift  SS          198.2       30.3     111528          0  PASS
+    shift  FF          654.2        0.4     111528          0  PASS
+
+The stage margins came from run C1's layouts, and R4's stages needed more: at the slice 256 ps
+at global placement and -5 ps at global route, at the top 478 ps and 453 ps at global and
+detailed placement and 138 ps after the tree. At the top the largest gaps are the L2 fill port
+flops, whose hold cells arrive only after the tree. The margins now take the larger of the two
+runs' needs. The top's M7 carries only 742 nets over 5 um, and its fitted capacitance is 6% under
+R4's extraction there.
+
 Grid trial, R5
 ==============
 
