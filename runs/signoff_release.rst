@@ -52,21 +52,24 @@ Own checks
 
 ``make signoff`` ran the own checks after both sign-off runs. The correlation and margin checks
 also ran by hand on the same layouts while the skew check was still going.
+The skew at SS spans 614.0 ps (a fill crossbar flop of the top) to 732.6 ps (the return register
+file's clock in slice 4). Within a slice the spread is up to 63.0 ps, between the slice clock pins
+16.2 ps, and the top's own registers lie 50.8 ps from the slices' mean.
 
-=====================  ==============================  =================================================
-Check                  Result on R4                    Figures
-=====================  ==============================  =================================================
-check-floorplan        pass                            slice 53.6% placed, chains, pins, layers
-scan-sim               pass                            every chain of the placed slice flushed
-xcheck                 pass                            no unknown control output after either reset
-flat-timing            pass                            setup +14.1 ps (func SS), hold +0.4 ps (shift FF)
-clock-skew             running at the time of writing  see the README
-placed-counts          pass                            SLVT 2.9% slice, 11.5% top, 4.2% block, routed
-rc-correlation, slice  pass                            worst layer M5 -2.1%, wire delay +3.3%
-rc-correlation, top    fail                            M7 -5.9%, wire delay -7.5%
-stage-margins, slice   fail                            global place 12 and global route 14 of 200 over
-stage-margins, top     fail                            placement 63, clock tree 5 of 200 over
-=====================  ==============================  =================================================
+=====================  ============  =================================================
+Check                  Result on R4  Figures
+=====================  ============  =================================================
+check-floorplan        pass          slice 53.6% placed, chains, pins, layers
+scan-sim               pass          every chain of the placed slice flushed
+xcheck                 pass          no unknown control output after either reset
+flat-timing            pass          setup +14.1 ps (func SS), hold +0.4 ps (shift FF)
+clock-skew             fail at SS    118.6 ps at SS, 76.0 ps at FF, against 100 ps
+placed-counts          pass          SLVT 2.9% slice, 11.5% top, 4.2% block, routed
+rc-correlation, slice  pass          worst layer M5 -2.1%, wire delay +3.3%
+rc-correlation, top    fail          M7 -5.9%, wire delay -7.5%
+stage-margins, slice   fail          global place 12 and global route 14 of 200 over
+stage-margins, top     fail          placement 63, clock tree 5 of 200 over
+=====================  ============  =================================================
 
 Flat timing by session, from ``build/flat/flat_timing.txt``::
 
