@@ -17,8 +17,8 @@ S1          slice       final           +2.5      +6.9                   0
 S1          slice       sign-off        +6.4      +6.9                   0
 S2          slice       final           +17.7     +8.6                   0
 S3          slice       final           +25.1     +11.1                  0
-T2          translator  global route    -65.7     +11.1      2,673
-T3          translator  global route    -14.1     +11.0      
+T2          translator  global route    -65.7     +11.1
+T3          translator  global route    -14.1
 T4          translator  global route    -0.3      +11.7      1,566
 T4          translator  final           +1.1      +11.8                  0
 T4          translator  sign-off        +5.7      +9.1                   0
@@ -38,8 +38,9 @@ T2 used that slice. At global route the texture inputs of every slice missed, by
 The slice's clock pin took its clock at 522 ps and the top's registers at about 850 ps, and the
 slice's own tree adds 187 ps, so the slice's registers ran 130 ps ahead of the top's mean and
 its inputs lost that much of the 90 ps between the two budgets. The tree builder takes a slice's
-insertion from the timing view and underrates the top's long wires. The second worst path ran
-from slice 1's spine edge to ``u_spine_centre.req_data[83]`` through 35 buffers (-59.8 ps).
+insertion from the timing view and underrates the top's long wires. Among the next paths, one ran
+from slice 1's spine edge to ``u_spine_centre.req_data[83]`` (-48.3 ps, and -59.8 ps through 35
+buffers in a run between T2 and T3 that balanced the slices only after the tree).
 That flop had been left over a slice by global placement at (557, 96) um, and legalising took it
 to the nearest row, which was the port strip at y = 160 um, 130 um above its logic.
 
