@@ -60,3 +60,11 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_requests_per_cycle"
 min = 8.0
+
+[[goal]]
+figure = "bench_merged_requests_per_cycle"
+min = 7.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 162810.0
