@@ -119,5 +119,8 @@ equivalence-slice-placed: equivalence-slice $(SLICE_PLACED_NETLIST)
 # 30 ps, inside the slice's 40 ps share of the skew through the hierarchy.
 PNR_TREE_OPTIONS := -max_skew 30
 
+# Router settings of the top, read by the floorplan stage and kept in its database.
+PNR_SETTINGS_translator := tools/pnr_translator.tcl
+
 # The top's tree is held to the same 30 ps, its share between the slices' clock pins and its own registers.
 PNR_TOP_TREE_OPTIONS := -max_skew 30
