@@ -10,13 +10,14 @@ SLICE_VIEWS := $(SLICE_PNR)/translator_slice.lef $(foreach corner,ss tt ff,$(SLI
 
 FLOW_COMMON := flow/common.tcl $(wildcard flow/cells/*.txt)
 SLICE_SETTINGS := $(FLOW_COMMON) flow/slice.tcl $(wildcard constraints/slice_*.sdc)
-TRANSLATOR_SETTINGS := $(FLOW_COMMON) flow/translator.tcl $(wildcard constraints/translator_*.sdc)
+TRANSLATOR_SETTINGS := $(FLOW_COMMON) flow/translator.tcl $(wildcard constraints/translator_*.sdc) $(PNR_SETTINGS_translator)
 
 FLOW_ENV_slice = FLOW_NETLIST=$(abspath $(SLICE_NETLIST)) FLOW_SDC=$(abspath $(SLICE_SDC))
 FLOW_ENV_translator = FLOW_NETLIST=$(abspath $(TRANSLATOR_NETLIST)) FLOW_SDC=$(abspath $(TRANSLATOR_SDC)) \
 	FLOW_BLOCK_LEF=$(abspath $(TRANSLATOR_SLICE_LEF)) \
 	FLOW_BLOCK_LIBS="SS $(abspath $(TRANSLATOR_SLICE_DIR)/translator_slice_ss.lib) TT $(abspath $(TRANSLATOR_SLICE_DIR)/translator_slice_tt.lib) FF $(abspath $(TRANSLATOR_SLICE_DIR)/translator_slice_ff.lib)" \
-	FLOW_BLOCK_CLOCK="$(abspath $(TRANSLATOR_SLICE_CLOCK))"
+	FLOW_BLOCK_CLOCK="$(abspath $(TRANSLATOR_SLICE_CLOCK))" \
+	$(if $(PNR_SETTINGS_translator),FLOW_PNR_SETTINGS=$(abspath $(PNR_SETTINGS_translator)))
 
 # level, script, log name, further environment
 define run_layout

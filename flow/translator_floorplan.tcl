@@ -3,6 +3,12 @@ source [file join [file dirname [info script]] common.tcl]
 load_netlist
 check_constraints
 
+# ROUTER SETTINGS
+# The router's own settings for this level are kept in the database from here on.
+if {[info exists ::env(FLOW_PNR_SETTINGS)]} {
+  source $::env(FLOW_PNR_SETTINGS)
+}
+
 set db [ord::get_db]
 set slices [macros_of $slice_master]
 if {[llength $slices] != $slice_count} {
