@@ -34,6 +34,7 @@ FORCE:
 -include checks/checks.mk
 -include checks/correlation.mk
 -include checks/placed_counts.mk
+-include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks with coverage and the four-state reset check, the slice's layout flow
