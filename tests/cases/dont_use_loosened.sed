@@ -1,0 +1,2 @@
+# planted: don't-use
+/^ICG\*$/d
