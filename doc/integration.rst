@@ -217,6 +217,11 @@ arrival lies closest to the mean, named by ``-reference_pin``. The chip therefor
 as if the block's registers were clocked at its ``clk`` pin plus the block's mean insertion delay,
 which the timing views carry.
 
+Measured from the ``clk`` pin, the inputs therefore need a long hold and a negative setup time. In
+the SS view ``tex_req_valid[0]`` has a hold requirement of about 490 ps and a setup requirement of
+about -88 ps. The chip's tree must reach the block's ``clk`` pin earlier than the registers that
+talk to it by about the block's insertion delay, or the chip must carry that hold itself.
+
 ==============================  ======================  ===========  =====  ============
 Ports                           Clock                   Max delay    Min    Mode
 ==============================  ======================  ===========  =====  ============
