@@ -5,8 +5,8 @@ Technology set-up against the platform
 The flow takes its technology from the installed ASAP7 platform of OpenROAD-flow-scripts, and the
 requirements allow the set-up and the cell lists only to remove or tighten what the platform sets.
 We held both against the platform's own settings, item by item, on the set-up of the build at
-commit 1f7bba2. Every item equals, removes or tightens but one: the hold list frees delay cells
-that the platform's don't-use list bars. That item fails and stands in the pending list.
+commit 1f7bba2. Every item equals, removes or tightens except the hold list, which frees delay
+cells that the platform's don't-use list bars. That item fails and stands in the pending list.
 
 What the set-up builds
 ======================
