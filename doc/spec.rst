@@ -210,7 +210,7 @@ The channel follows the L2's address interleave, which is va[17:16] for a transl
 The slice reports every enqueue to the allocator and pops the head of a queue when it is granted.
 The top inserts the slice number into the 48-bit L2 request word.
 
-The slice's fill buffer holds 8 beats, and the slice returns one fill credit for each beat that leaves it.
+The slice's fill buffer holds 8 beats, sized under `Fill-buffer depth`_, and the slice returns one fill credit for each beat that leaves it.
 
 Top
 ===
@@ -248,6 +248,7 @@ Fills are credit-based on both sides, and credits count beats.
 - The L2 channel sends a fill only while it holds a credit for every beat of it, and sends the beats of one fill on consecutive cycles.
 - Each channel has an 8-beat buffer in the top, which returns one ``l2_fill_credit`` for every beat that leaves it.
   A beat is registered beside the south edge and written into the buffer in the next cycle, so that the port's 590 ps budget meets one flop and not the buffer's write enables.
+  While the buffer is empty, the registered beat is also offered to the crossbar in that cycle, and a beat taken at once is not kept.
   The register holds no beat of its own, so the 8 credits still bound the beats between the L2 and the buffer's output.
 - The top holds 8 credits for each slice's fill buffer and starts a fill to a slice only with credits for all its beats.
   It then keeps that slice on that channel until the last beat.
@@ -456,11 +457,53 @@ Flat timing across the hierarchy checks that the two levels add up.
 Fill-buffer depth
 -----------------
 
-The slice's fill credit loop is 7 cycles, from the cycle in which the top spends a credit to the first cycle in which it can spend it again.
-The beat passes the crossbar's output register and the spine flop at the slice's edge and is written into the fill buffer, which takes 3 cycles.
-If the fill path takes the beat at once, its credit returns through the slice's output flop and the two spine flops in 3 more, and the counter takes it in the next cycle.
-One beat per cycle therefore needs at least 7 credits.
-We use 8, which leaves one beat of slack for a cycle in which the fill path holds a beat.
+Two credit loops carry the fills, and each must hold at least as many credits as it takes cycles to turn one round, so that a beat per cycle can flow.
+Edges are counted from the edge at which the credit is spent, with the beat taken at once at every stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Channel loop (the L2 to the top's channel buffer)
+     - Slice loop (the top to the slice's fill buffer)
+   * - 0
+     - the L2 drives the beat
+     - crossbar output register
+   * - 1
+     - port register, and the beat is offered to the crossbar from an empty buffer
+     - spine flop at the slice's edge
+   * - 2
+     - crossbar output register, and ``l2_fill_credit`` is driven
+     - beat written into the fill buffer
+   * - 3
+     - the L2 samples the credit
+     - fill path pops the beat, and the slice's credit flop is set
+   * - 4
+     -
+     - spine flop at the slice's edge
+   * - 5
+     -
+     - spine flop beside the centre
+   * - 6
+     -
+     - the crossbar's credit counter is incremented
+   * - 7
+     -
+     - the credit can be spent again
+
+The slice loop is 7 cycles, and the port registers are not in it.
+We keep 8 slice credits and an 8-beat fill buffer, which leaves one beat of slack for a cycle in which the fill path holds a beat.
+
+The channel loop is 3 cycles plus the L2's own turnaround, which is 0 cycles in the testbench's L2 and 1 cycle for an L2 that registers the credit before spending it.
+The port register adds a cycle to it only when the buffer already holds a beat.
+A beat that finds its buffer empty is offered to the crossbar in the cycle after the port register, as it was when the L2 wrote the buffer directly, so the register costs the fill no latency.
+At most 4 cycles against 8 credits leaves 4 beats to absorb cycles in which the buffer's head waits for slice credits.
+
+Neither loop binds the sustained workload.
+With a metadata miss in 64 requests and a translation miss in 512, even 8 requests per cycle bring only about 0.07 beats per channel and cycle.
+The rate there is set by the fill latency instead, which decides how many requests merge into a pending metadata miss and pass through the one-port waiter SRAM.
+A cycle of latency can cost more than 10% of it, so the port register must not delay a fill that meets an empty buffer.
 
 Return-slot count
 -----------------

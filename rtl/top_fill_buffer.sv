@@ -1,4 +1,4 @@
-// Eight-beat fill buffer of one L2 channel.
+// Fill buffer of one L2 channel that offers an incoming beat at once while it is empty.
 module top_fill_buffer #(
   parameter int WIDTH = 74,
   parameter int DEPTH = 8
@@ -19,8 +19,11 @@ module top_fill_buffer #(
   logic [POINTER_BITS-1:0]     read_pointer;
   logic [POINTER_BITS:0]       count;
 
-  assign head_valid = count != '0;
-  assign head_data = entry[read_pointer];
+  // HEAD
+  // A beat that arrives at an empty buffer is offered in its write cycle, which takes back the cycle of the
+  // port register. If it is popped at once, both pointers step and the count stays at zero.
+  assign head_valid = count != '0 || write_valid;
+  assign head_data = (count != '0) ? entry[read_pointer] : write_data;
 
   // STORAGE
   always_ff @(posedge clk) begin
