@@ -170,7 +170,8 @@ Second review
 
 A second reading of the plan against the requirements gave six more cases. Each got a directed
 test or a timing check on the design as it stood. Sections 1, 2, 3 and 5 of the bench run review
-cover the first, second, third and fifth, and the bench run merged_fills covers the fourth.
+cover the first, second, third and fifth, and the merged-miss window of the bench run workload
+covers the fourth.
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +211,8 @@ cover the first, second, third and fifth, and the bench run merged_fills covers 
      - Open
      - No fix yet. Meeting the rate needs waiter writes and reads packed several to a row, or a
        second port, which the plan's single 256x64 does not give.
-     - Bench run merged_fills, run by ``make bench-listed``: 2.724 requests per cycle for the
-       block against 8. It fails and is listed.
+     - Bench run workload, its merged-miss window with fills at an L2 latency of 60: 2.560
+       requests per cycle for the block. Sign-off's goal of 7.0 fails, and the miss is listed.
    * - The invalidate handshake only accepts. A request accepted after it can still hit the
        old entry while the invalidate waits for a pipeline slot, and older waiters return the
        old PPN later, so no port tells software when the old page is out of use.

@@ -578,7 +578,13 @@ Verification
 
 The reference model and this specification come before the RTL.
 The self-checking testbench is written from the specification, and it builds and runs in the simulator and in Verilator.
-Its workload run keeps every texture unit busy and prints two figures:
+Its workload run keeps every texture unit busy and prints four figures:
 
 - ``FIGURE requests_per_cycle X`` over a window of at least 100 cycles of hits and merged misses, during which the L2 model holds its fills.
 - ``sustained_requests_per_cycle`` over at least 2,000 cycles that include fills, at an L2 latency and miss mix that the run states.
+- ``merged_requests_per_cycle`` over at least 1,000 cycles in which every unit sends 8 consecutive requests to each new metadata sector of a cached page, with fills returning at an L2 latency of 60 cycles.
+- ``merged_translation_requests_per_cycle`` in the same way, with 8 requests to each page not yet translated.
+  Every replayed waiter takes a pipeline slot, so this figure has no limit.
+
+Both merged-miss windows start after a warm-up, and every response in them is checked.
+The run fails on a wrong or missing response, never on a low figure, and sign-off holds the figures to their limits.

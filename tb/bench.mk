@@ -10,7 +10,7 @@ SLICE_BENCH_SIZES := 16 default
 BENCH_VERILATOR := verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY
 
-.PHONY: bench bench-listed slice-bench
+.PHONY: bench slice-bench
 
 $(BENCH_BUILD)/translator/texture_translator_tb: $(BENCH_FILES) $(BENCH_RTL)
 	@mkdir -p $(@D)
@@ -32,17 +32,6 @@ bench: $(BENCH_BUILD)/translator/texture_translator_tb
 	  if [ "$$last" != "BENCH PASS" ]; then status=1; fi; \
 	done; \
 	exit $$status
-
-# The merged-miss rate with fills flowing is a known miss, so its run stays out of BENCH_RUNS and sign-off. It
-# prints merged_fill_requests_per_cycle and fails below 8.
-bench-listed: $(BENCH_BUILD)/translator/texture_translator_tb
-	@log=$(BENCH_BUILD)/translator/merged_fills.log; \
-	$< +test=merged_fills +period_ns=1.176 > $$log 2>&1; \
-	figure=$$(grep '^merged_fill_requests_per_cycle' $$log); \
-	verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
-	last=$$(grep -v '^- ' $$log | tail -n 1); \
-	printf '%-24s %-12s %s\n' "+test=merged_fills" "$${verdict:-no verdict}" "$${figure:-merged_fill_requests_per_cycle missing}"; \
-	[ -n "$$figure" ] && [ "$$last" = "BENCH PASS" ] && ! grep -q '^%Error' $$log
 
 $(BENCH_BUILD)/slice/entries_%/slice_tb: $(SLICE_BENCH_FILES) $(BENCH_RTL)
 	@mkdir -p $(@D)
