@@ -14,7 +14,6 @@ module texture_translator_tb;
   // CLOCKS
   realtime clk_period = 1.176;
   int error_limit = 20;
-  bit error_on_fail = 0;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
   logic rst_n = 1'b0;
@@ -366,7 +365,6 @@ module texture_translator_tb;
     if (error_count > 0) begin
       $display("%0d errors", error_count);
       $display("BENCH FAIL");
-      if (error_on_fail) $error("%0d errors", error_count);
     end else begin
       $display("BENCH PASS");
     end
