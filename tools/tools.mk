@@ -115,9 +115,6 @@ equivalence-slice-placed: equivalence-slice $(SLICE_PLACED_NETLIST)
 		&& echo "ignored_cells: [$$(printf "'%s', " $$(cat flow/cells/tap.txt flow/cells/fill.txt) | sed 's/, $$//')]" > $$work/physical.yaml
 	$(call eqcheck_run,$(SLICE_EQCHECK_PLACED),tools/eqcheck_slice_placed.yaml $(SLICE_EQCHECK_PLACED)/physical.yaml)
 
-# The router's tree builder spends skew on setup unless bounded, so the slice's tree is held to
-# 30 ps, inside the slice's 40 ps share of the skew through the hierarchy.
-PNR_TREE_OPTIONS := -max_skew 30
-
-# The top's tree is held to the same 30 ps, its share between the slices' clock pins and its own registers.
-PNR_TOP_TREE_OPTIONS := -max_skew 30
+# The tree builder's own options for each level, read by the tree stage from these files.
+PNR_TREE_OPTIONS_SLICE := tools/tree_options_slice.txt
+PNR_TREE_OPTIONS_TRANSLATOR := tools/tree_options_translator.txt
