@@ -31,16 +31,12 @@ puts "[llength $sram_clock_pins] SRAM clock pins wait for the register tree"
 
 # CLOCK TREE
 set clock_cells [lsort -unique [lmap cell [get_lib_cells [cell_list clock]] {get_name $cell}]]
-set tree_options {}
-if {[info exists ::env(FLOW_TREE_OPTIONS)]} {
-  set tree_options $::env(FLOW_TREE_OPTIONS)
-}
 clock_tree_synthesis \
   -buf_list $clock_cells \
   -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
-  {*}$tree_options
+  {*}[tree_options]
 
 # Each SRAM gets a clock buffer of its own beside its clock pin, driven from the same net as the
 # leaf buffer of its nearest register, so that it is clocked at the depth of the registers that
@@ -48,6 +44,7 @@ clock_tree_synthesis \
 set dbu [$block getDbUnitsPerMicron]
 set buffer_gap [expr {round(($macro_halo + 1.0) * $dbu)}]
 set macros_with_pins [lsort -unique [lmap iterm $sram_clock_pins {$iterm getInst}]]
+set sram_buffers {}
 foreach macro $macros_with_pins {
   set pins {}
   foreach iterm $sram_clock_pins {
@@ -95,7 +92,36 @@ foreach macro $macros_with_pins {
   }
   $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
+  lappend sram_buffers $buffer
   puts "[$macro getName] takes its clock from [$buffer getName], beside [$leaf_buffer getName]"
+}
+
+# SRAM CLOCK BALANCE
+# An SRAM clock pin loads its buffer two to five times as much as a leaf cluster does, so a copy
+# of the leaf buffer clocks the SRAM 20 to 50 ps after the registers. Each SRAM buffer takes the
+# size that brings its pins nearest the registers' mean arrival at SS.
+read_constraints_after_tree
+estimate_parasitics -placement
+set register_mean [dict create]
+foreach corner $flow_corners {
+  dict set register_mean $corner [mean_clock_arrival clk $corner]
+}
+set buffer_sizes [lsearch -all -inline -glob $clock_cells BUF*]
+foreach buffer $sram_buffers {
+  set pin [get_pins -of_objects [get_nets [[$buffer findITerm Y] getNet]] -filter "direction == input"]
+  set pin [lindex $pin 0]
+  set best ""
+  foreach size $buffer_sizes {
+    replace_cell [$buffer getName] $size
+    set offset [expr {[clock_pin_arrival $pin SS] - [dict get $register_mean SS]}]
+    if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
+      set best [list $size $offset]
+    }
+  }
+  replace_cell [$buffer getName] [lindex $best 0]
+  set offset_ff [expr {[clock_pin_arrival $pin FF] - [dict get $register_mean FF]}]
+  puts [format "%s: %s, %+.1f ps from the registers' mean at SS and %+.1f ps at FF" \
+    [get_full_name $pin] [lindex $best 0] [lindex $best 1] $offset_ff]
 }
 detailed_placement
 

@@ -23,6 +23,27 @@ proc cell_list {name} {
   return $patterns
 }
 
+# The tree builder's own options for this level come from a committed file, which is one of the
+# tree stage's inputs, so that a new option redoes the stage.
+proc tree_options {} {
+  if {![info exists ::env(FLOW_TREE_OPTIONS)]} {
+    return {}
+  }
+  set file $::env(FLOW_TREE_OPTIONS)
+  if {![file readable $file]} {
+    stop_stage "the tree options file $file can't be read"
+  }
+  set channel [open $file]
+  set options {}
+  foreach line [split [read $channel] \n] {
+    if {![string match #* [string trim $line]]} {
+      lappend options {*}$line
+    }
+  }
+  close $channel
+  return $options
+}
+
 # LIBRARIES AND CONSTRAINTS
 proc read_libraries {corner} {
   foreach library $::tech_libs($corner) {

@@ -41,6 +41,17 @@ proc read_constraints_after_tree {} {
   set_propagated_clock [all_clocks]
 }
 
+# CLOCK ARRIVAL AT ONE PIN
+# Midway between the early and late arrival of the rising edge at one corner, as the port budgets
+# count it.
+proc clock_pin_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    stop_stage "no rising clock arrival at [get_full_name $pin] at $corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
 # HOLD CELLS
 # The delay cells are barred everywhere else and freed for hold repair alone.
 proc repair_hold {margin} {

@@ -165,8 +165,9 @@ route-slice: $(SLICE_PNR)/10_final.odb
 gds-slice: $(SLICE_GDS)
 views-slice-routed: $(SLICE_ROUTED_VIEWS)
 
-$(SLICE_PNR)/6_cts.odb: $(call stamp,slice-cts,$(SLICE_ROUTED_SETTINGS) flow/clock_tree.tcl tools/tools.mk) $(SLICE_PNR)/5_detail_place.odb
-	$(call run_layout,slice,flow/clock_tree.tcl,6_cts,FLOW_TREE_OPTIONS="$(PNR_TREE_OPTIONS)")
+$(SLICE_PNR)/6_cts.odb: $(call stamp,slice-cts,$(SLICE_ROUTED_SETTINGS) flow/clock_tree.tcl $(PNR_TREE_OPTIONS_SLICE)) \
+		$(SLICE_PNR)/5_detail_place.odb
+	$(call run_layout,slice,flow/clock_tree.tcl,6_cts,FLOW_TREE_OPTIONS=$(abspath $(PNR_TREE_OPTIONS_SLICE)))
 
 $(SLICE_PNR)/7_global_route.odb: $(call stamp,slice-global-route,$(SLICE_ROUTED_SETTINGS) flow/global_route.tcl) $(SLICE_PNR)/6_cts.odb
 	$(call run_layout,slice,flow/global_route.tcl,7_global_route)
@@ -212,8 +213,9 @@ gds-translator: $(TRANSLATOR_GDS)
 
 # The tree's stage ends with a hold repair in shift mode on its own database.
 $(TRANSLATOR_PNR)/6_cts.odb: $(call stamp,translator-cts,$(TRANSLATOR_ROUTED_SETTINGS) flow/translator_clock_tree.tcl \
-		flow/slice_clocks.tcl flow/shift_hold.tcl tools/tools.mk) $(TRANSLATOR_PNR)/5_detail_place.odb $(TRANSLATOR_SLICE_CLOCK)
-	$(call run_layout,translator,flow/translator_clock_tree.tcl,6_cts,FLOW_TREE_OPTIONS="$(PNR_TOP_TREE_OPTIONS)")
+		flow/translator_trunk.tcl flow/slice_clocks.tcl flow/shift_hold.tcl $(PNR_TREE_OPTIONS_TRANSLATOR)) \
+		$(TRANSLATOR_PNR)/5_detail_place.odb $(TRANSLATOR_SLICE_CLOCK)
+	$(call run_layout,translator,flow/translator_clock_tree.tcl,6_cts,FLOW_TREE_OPTIONS=$(abspath $(PNR_TREE_OPTIONS_TRANSLATOR)))
 	$(call run_layout,translator,flow/shift_hold.tcl,6_cts_shift,FLOW_STAGE=6_cts FLOW_SDC=$(abspath $(TRANSLATOR_SHIFT_SDC)))
 
 $(TRANSLATOR_PNR)/7_global_route.odb: $(call stamp,translator-global-route,$(TRANSLATOR_ROUTED_SETTINGS) flow/global_route.tcl \

@@ -4,8 +4,11 @@ source [file join $flow_dir corners.tcl]
 load_stage_corners 6_cts
 
 # ROUTING LAYERS
-# The tree's nets start on M4, so that their long runs stay off the crowded M2 and M3.
-set min_clock_routing_layer M4
+# The tree's nets start on M4, so that their long runs stay off the crowded M2 and M3, unless the
+# level's settings start them higher.
+if {![info exists min_clock_routing_layer]} {
+  set min_clock_routing_layer M4
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
@@ -44,10 +47,14 @@ report_checks -path_delay max -corner SS -format slack_only
 report_checks -path_delay min -corner FF -format slack_only
 
 # TIMING REPAIR ON GLOBAL ROUTES
-# At the top, the routed tree's delays first move the slices' clocks back to the top's mean.
+# At the top, the routed tree's delays first move the taps and the slices' clocks back to one
+# mean.
 global_route -start_incremental
 if {[info exists ::env(FLOW_BLOCK_CLOCK)]} {
   source [file join $flow_dir slice_clocks.tcl]
+  balance_tap_clocks [check_macros]
+  read_constraints_after_tree
+  estimate_parasitics -global_routing
   balance_slice_clocks [check_macros]
   read_constraints_after_tree
   estimate_parasitics -global_routing
@@ -75,4 +82,7 @@ check_supplies 1
 
 estimate_parasitics -global_routing
 report_corner_timing 7_global_route
+if {[info exists ::env(FLOW_BLOCK_CLOCK)]} {
+  report_clock_balance [check_macros]
+}
 save_stage 7_global_route

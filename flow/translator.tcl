@@ -20,6 +20,17 @@ set min_routing_layer M2
 set max_routing_layer M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# The trunk and the upper tree route on M6 and M7 alone. Left free to use M4, the router put one
+# branch of the trunk on M4 and its slices took their clock 60 ps after the others.
+set min_clock_routing_layer M6
+
+# CLOCK TREE
+# The trunk and the tree to the slice pins are built of one strong cell. Repeaters stand at most
+# one slice pitch apart, and each tap stands 3 um east of its slice's leaf buffer.
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
+set clock_repeater_spacing 125.0
+set clock_tap_offset 3.0
+set clock_delay_cell BUFx4_ASAP7_75t_L
 
 # MACROS
 # The channels between slices carry wires only, so the halo takes their rows away.

@@ -7,24 +7,25 @@ set block [ord::get_db_block]
 set slices [check_macros]
 
 # CLOCK TREE
-# Each slice's clock pin is a sink whose own tree the slice's timing view gives as insertion
-# delay. The tree builder reaches each pin that much earlier than the top's registers, so that
-# the slices' registers and the top's are clocked together at SS and at FF alike.
+# The trunk, the tree to the slice pins and the taps are placed by the trunk script. The tree
+# builder adds the leaf levels under each tap, and the register clock's tree.
+source [file join $flow_dir translator_trunk.tcl]
 set clock_cells [lsort -unique [lmap cell [get_lib_cells [cell_list clock]] {get_name $cell}]]
-set tree_options {}
-if {[info exists ::env(FLOW_TREE_OPTIONS)]} {
-  set tree_options $::env(FLOW_TREE_OPTIONS)
-}
+set register_clock_net [[$block findBTerm reg_clk] getNet]
 clock_tree_synthesis \
+  -clk_nets [lmap net [concat $tap_nets $register_clock_net] {$net getName}] \
   -buf_list $clock_cells \
   -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
-  {*}$tree_options
+  {*}[tree_options]
 
-# SLICE CLOCK OFFSET
-# The constraints are read again once the slices' clocks move, so that the budgets' reference
-# register is chosen on the balanced tree.
+# CLOCK OFFSETS
+# The constraints are read again once the clocks move, so that the budgets' reference register
+# is chosen on the balanced tree.
+read_constraints_after_tree
+estimate_parasitics -placement
+balance_tap_clocks $slices
 read_constraints_after_tree
 estimate_parasitics -placement
 balance_slice_clocks $slices
@@ -46,18 +47,11 @@ check_supplies 1
 estimate_parasitics -placement
 report_corner_timing 6_cts
 
-# SLICE CLOCK BALANCE
-set clock_pin [[[[lindex $slices 0] getMaster] findMTerm clk] getName]
-# Each line gives a slice's clock pin arrival and the arrival at its registers, which adds the
-# slice's own insertion delay, against the top registers' latest and earliest latency.
+# CLOCK BALANCE
 foreach corner $flow_corners {
   puts "clock latency at $corner, slice trees included"
   report_clock_latency -clock clk -corner $corner -include_internal_latency
 }
-foreach slice $slices {
-  set pin [get_pins [$slice getName]/$clock_pin]
-  puts [format "%s clock pin arrival %.1f to %.1f ps" [$slice getName] \
-    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
-}
+report_clock_balance $slices
 
 save_stage 6_cts
