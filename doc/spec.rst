@@ -363,16 +363,29 @@ In the slice's last whole sign-off the macros took 22.9 mW of the slice's 29.4 m
 Clock tree
 ----------
 
-``clk`` enters at the west edge and runs along a trunk to the centre of the die.
-From there a balanced binary tree reaches the 8 slice clock pins on the slices' south edges.
-The top's own registers take their clock from taps at the same depth of that tree.
-The centre logic uses the leaves beside slices 3 and 4, and the register block uses the leaf beside slice 0.
-Buffer and wire delay then scale alike at SS and at FF.
+``clk`` enters at the west edge, at the height of the spine, and a trunk runs east along the spine to a point midway between the clock pins of slices 3 and 4.
+From there a binary tree on the same line splits at the midpoint of each half, each quarter and each pair of slices, and every leaf stands just under the spine-edge band below its slice's clock pin.
+The pins share one x offset within their slices, so every path from the root to a slice pin has the same length and the same cells.
+In this row of slices a trunk to the centre is no longer than the straight run to the farthest slice, so no balanced tree could reach the slices earlier.
 
-This planned tree is not built yet.
-The top's tree is the tree builder's, held to 30 ps of skew, and delay buffers on each slice's clock pin then bring the mean arrival at the slice's registers to within 15 ps of the top registers' mean at SS, once after the tree and again on global routes.
-The slice's routed views carry that mean for each corner.
-Each slice builds its own tree, with its SRAM clock pins on the register tree.
+- Every buffer of the trunk and the tree is a BUFx16f, and repeaters stand at most 125 um apart, one slice pitch.
+  This gives 9 buffers from the port to each slice pin.
+- The trunk's wires take a non-default rule of five times the minimum width on M4 to M7, a width that the layers' width tables allow, and twice the spacing.
+  At the minimum width the resistance of a 125 um run doubled its delay.
+  The trunk and the upper levels of the tree route on M6 and M7 alone, so that every branch runs on the same layers.
+- Each leaf drives one slice pin and, from the same net, a tap beside it.
+  Every register of the top joins the tap of the slice whose pin lies nearest along the spine, so the tap of a centre slice takes up to about 1,750 registers and an end slice about 240.
+- The tree builder grows the leaf levels under each tap, held to 30 ps, and the tree of ``reg_clk``.
+- A slice's own tree takes about 200 ps at SS and the builder's tree under a tap 65 to 130 ps.
+  After the tree, delay buffers after each tap bring the mean of its registers nearest the slices' registers' mean at SS, which takes 3 to 5 buffers a tap.
+  The global-route stage balances the taps again on its own estimate, and adds or removes a delay buffer where a tap has moved.
+- A slice pin takes delay buffers only where its slice's registers run more than 15 ps ahead of the top's registers' mean at SS.
+  None were needed after the tree, and global route added one, on slice 7.
+
+The slice's routed views carry the mean arrival at the slice's registers for each corner, which the top's balance reads.
+Each slice builds its own tree with its SRAM clock pins on the register tree.
+Every SRAM takes a clock buffer beside its clock pin, driven from the net of its nearest register's leaf buffer, and sized so that the SRAM's pins come nearest the registers' mean at SS.
+An SRAM clock pin loads its buffer two to five times as much as a leaf cluster, and a copy of the leaf buffer clocked the return register file 50 ps after the registers.
 ``reg_clk`` enters at the west edge and serves the register block only.
 
 Skew through the hierarchy stays within 100 ps at SS and at FF.

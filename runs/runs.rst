@@ -39,6 +39,13 @@ T5   translator  final            +26.2     0         +9.4                   0  
 R4   slice       sign-off, PASS   +21.5     0         +4.6                   0    4,595       signoff_release.rst
 R4   translator  sign-off, FAIL   +26.9     0         +4.9                   0    5,767       signoff_release.rst
 R5   translator  ir check                                                                     signoff_release.rst
+K0   translator  final            +24.6     0         +11.0                  0                translator_clock_tree.rst
+K1   slice       final            +14.8     0         +8.5                   0                translator_clock_tree.rst
+K1   translator  final            +37.6     0         +3.9                   0                translator_clock_tree.rst
+K2   translator  final            +21.3     0         +8.6                   0                translator_clock_tree.rst
+K3   translator  final            -6.0      -23       +8.6                   0                translator_clock_tree.rst
+K4   translator  final            -10.1     -148      +1.4                   0                translator_clock_tree.rst
+K6   translator  final            -29.9     -2,506    +9.7                   0                translator_clock_tree.rst
 ===  ==========  ===============  ========  ========  =========  ==========  ===  ==========  ==========================
 
 .. [#] Tracks above the capacity we set, which is the router's less 25%, on 1,750 gcell edges.
@@ -46,7 +53,8 @@ R5   translator  ir check                                                       
 
 Other records: trial_synthesis.rst (cell count and ``MISS_ENTRIES``), bench_first.rst (first
 bench run on the RTL), mutants_first.rst (the first mutant runs), murphi.rst (protocol models),
-flat_first.rst (flat timing and skew through the hierarchy).
+flat_first.rst (flat timing and skew through the hierarchy), translator_clock_tree.rst (the top's
+designed clock tree, with the skew of each K run).
 The figures of the last whole sign-off of each level are in signoff.csv, from run R4, the release
 build at commit 856f660 (rtl_freeze.rst, signoff_release.rst). Other records of R4: rc_correlation.rst,
 stage_margins.rst and placed_counts.rst hold the first figures of their checks, and R4's own checks are
