@@ -2,6 +2,9 @@
 # Layout scripts run as $(PNR) -log LOG SCRIPT.tcl, and the session ends with the script.
 SYNTH := gatesyn
 PNR := laypnr -no_init -no_splash -exit -threads $(THREADS)
+# The own checks' timing sessions (flat timing, clock skew) run in the router's timer, which
+# reads the flat netlists and parasitics in under a minute a corner where sta took over thirty.
+TIMER := laypnr -no_init -no_splash -exit -threads $(THREADS)
 SIM := poppy sim
 SIM_VERILATE := poppy verilate
 EQUIV := eqcheck
