@@ -19,14 +19,14 @@ flat-timing: $(addprefix $(FLAT)/,$(addsuffix .row,$(FLAT_SESSIONS)))
 $(FLAT)/%.row: FORCE
 	@mkdir -p $(FLAT)
 	-$(FLAT_INPUTS) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-		sta -exit -threads $(THREADS) checks/flat_timing.tcl > $(FLAT)/$*.log 2>&1
+		$(TIMER) checks/flat_timing.tcl > $(FLAT)/$*.log 2>&1
 
 # Slice 5's parasitics are left out, so the session must stop with exit 1 and name that copy.
 .PHONY: flat-timing-bad
 flat-timing-bad:
 	@mkdir -p $(FLAT)/bad
 	$(FLAT_INPUTS) FLAT_OUT=$(FLAT)/bad FLAT_MODE=func FLAT_CORNER=SS FLAT_SPEF_COPIES="0 1 2 3 4 6 7" \
-		sta -exit -threads $(THREADS) checks/flat_timing.tcl > $(FLAT)/bad/flat_timing.log 2>&1; \
+		$(TIMER) checks/flat_timing.tcl > $(FLAT)/bad/flat_timing.log 2>&1; \
 		test $$? -eq 1
 	grep 'FAIL func SS: drivers without parasitics in .*g_slice\[5\].u_slice [0-9]*' $(FLAT)/bad/flat_timing.log
 
@@ -46,7 +46,7 @@ $(FLAT)/clock_skew_%.status: FORCE
 	@mkdir -p $(FLAT)
 	@rm -f $@
 	$(SKEW_INPUTS) SKEW_CORNER=$* SKEW_LIMIT=$(SKEW_LIMIT) \
-		sta -exit -threads $(THREADS) checks/clock_skew.tcl > $(FLAT)/clock_skew_$*.log 2>&1; \
+		$(TIMER) checks/clock_skew.tcl > $(FLAT)/clock_skew_$*.log 2>&1; \
 		echo $$? > $@
 
 # A limit of 10 ps lies below any measured skew, so the session must stop with exit 1 over the limit.
@@ -54,6 +54,6 @@ $(FLAT)/clock_skew_%.status: FORCE
 clock-skew-bad:
 	@mkdir -p $(FLAT)/bad
 	$(SKEW_INPUTS) SKEW_OUT=$(FLAT)/bad SKEW_CORNER=FF SKEW_LIMIT=10 \
-		sta -exit -threads $(THREADS) checks/clock_skew.tcl > $(FLAT)/bad/clock_skew.log 2>&1; \
+		$(TIMER) checks/clock_skew.tcl > $(FLAT)/bad/clock_skew.log 2>&1; \
 		test $$? -eq 1
 	grep 'FAIL FF: skew [0-9.]* ps over the limit of 10.0 ps' $(FLAT)/bad/clock_skew.log
