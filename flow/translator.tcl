@@ -64,12 +64,13 @@ set pin_plan {
 
 # POWER
 # The top's rows get rails and M5 and M6 straps like the slice. An M7, M8 and M9 mesh covers the
-# whole die and joins the slices' M6 pins through M7. M8 and M9 run at half the first pitches,
-# which took the static drop from 3.6% to 2.7% with the same bump sites.
+# whole die and joins the slices' M6 pins through M7. The M9 straps are 2 um wide, the deck's
+# maximum, on the bump sites' lines. The M8 straps are 1.6 um wide at 5.4 um, the closest pitch at
+# which a pair keeps the 1 um wide-metal spacing.
 set strap_pitch_m5 2.16
 set strap_pitch_m6 4.32
 set strap_pitch_m7 10.88
-set strap_pitch_m8 10.8
+set strap_pitch_m8 5.4
 set strap_pitch_m9 21.6
 
 # PLACEMENT

@@ -62,6 +62,20 @@ foreach inst $slices {
 }
 check_macros
 
+# PORT STRIP ROWS
+# The strip's first row is removed. Its lower rail would lie 0.06 um above the slices' north
+# edge, where no M5 strap can reach it past the slices' obstructions, so its cells would hang on
+# a rail fed only in the channels.
+set slice_top [expr {round(($slice_bottom + $slice_height) * $dbu)}]
+set row_height [expr {round($tech_row_height * $dbu)}]
+foreach row [$block getRows] {
+  set row_bottom [[$row getBBox] yMin]
+  if {$row_bottom >= $slice_top && $row_bottom < $slice_top + $row_height} {
+    puts "removed row [$row getName] at [expr {$row_bottom / double($dbu)}] um"
+    odb::dbRow_destroy $row
+  }
+}
+
 # SPINE EDGE FENCES
 array set edge_cells {}
 foreach inst [$block getInsts] {

@@ -96,10 +96,11 @@ module = "slice_miss_table"
 text = ["default: begin"]
 reason = "the fill state register holds only its ten encoded states, so the case default is never taken"
 
-# Bumps stand in a checkerboard at the M9 strap pitch of 43.2 um, in four rows 43.2 um apart about
-# the die's middle line, VDD and VSS alternating along each row and from row to row. Each rail's
-# bumps are then 86.4 um apart along a row and 61 um apart diagonally, 46 a rail. A bump is a 16 um
-# pad over one M9 strap of its rail and feeds the strap at the pad's middle and at its two edges.
+# Bumps stand in a checkerboard 43.2 um apart, on every second pair of M9 straps, in four rows
+# 43.2 um apart about the die's middle line, VDD and VSS alternating along each row and from row
+# to row. Each rail's bumps are then 86.4 um apart along a row and 61 um apart diagonally, 46 a
+# rail. A bump is a 16 um pad over one M9 strap of its rail and feeds the strap at the pad's middle
+# and at its two edges.
 [power]
 sources.VDD = [
   ["M9", 11.74, 9.69], ["M9", 11.74, 17.69], ["M9", 11.74, 25.69], ["M9", 98.14, 9.69], ["M9", 98.14, 17.69], ["M9", 98.14, 25.69],
