@@ -57,9 +57,12 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
-# Each SRAM counts as 1.5 mW in the power and drop analysis, and the sector SRAM as 2.5 mW.
+# Each SRAM must count as at least 1.5 mW, and the sector SRAM as 2.5 mW. Sign-off adds macro_mw
+# to the power of the SRAM's own view, so only what a view falls short is added. The sector SRAM's
+# view gives 2.42 mW and gets 0.1 mW, and every other view gives more than 2.4 mW. The shortfall
+# must be read again from power/instances.tsv when the views or the workload change.
 [power]
-macro_mw = { fakeram7_64x256 = 1.5, fakeram_256x128 = 2.5, fakeram_256x64 = 1.5, fakeregfile_128x64 = 1.5 }
+macro_mw = { fakeram_256x128 = 0.1 }
 
 [[inserted]]
 hold = { scan_en = 0 }
