@@ -351,14 +351,63 @@ M8 and M9 carry power only.
 
 The slice's grid has M1 and M2 rails and M5 and M6 straps.
 It joins the SRAMs' M4 supply pins with M5 and brings its supply pins out on M6.
-The top has the same lower grid in its own rows, and an M8 and M9 mesh over the whole die that joins the slices' M6 pins.
+The top has the same lower grid in its own rows, and an M7, M8 and M9 mesh over the whole die that joins the slices' M6 pins through M7.
+
+=====  ==========  ==========  ==========  ==============
+Layer  Direction   Width (um)  Pitch (um)  Extent
+=====  ==========  ==========  ==========  ==============
+M5     vertical    0.12        2.16        the top's rows
+M6     horizontal  0.288       4.32        the top's rows
+M7     vertical    0.544       10.88       whole die
+M8     horizontal  1.6         5.4         whole die
+M9     vertical    2.0         21.6        whole die
+=====  ==========  ==========  ==========  ==============
+
+Each pitch holds one VDD and one VSS strap.
+The deck allows M8 and M9 at most 2 um wide, so the mesh gains metal by pitch.
+M8 runs at 5.4 um, the closest pitch at which a pair of 1.6 um straps keeps the 1 um wide-metal spacing.
+
+The bumps stand in four rows 43.2 um apart, VDD and VSS alternating every 43.2 um along a row and from row to row.
+Each rail has 46 bumps, 86.4 um apart along a row, on every second pair of M9 straps.
+Each bump is a 16 um pad over one M9 strap of its rail, and is modelled as three feed points on that strap (the pad's middle and both edges), not as a single point.
+
+The port strip has no row directly on the slices' north edge.
+That row's lower rail lay 0.06 um above the slices, where no M5 strap can reach it past the slices' obstructions, so it was fed only in the channels between slices.
 
 The static IR drop limit of 3% per rail is shared between the levels, since their drops add.
 The top gets 2.5% and the slice 0.5%, because the slice is fed over its whole area from its M6 pins while the top is fed from bump sites on M9.
-Each bump is modelled as a pad on the M9 straps under it, not as a single point.
-Each SRAM is taken as 1.5 mW and the 256x128 as 2.5 mW.
-Sign-off adds these figures, 8.5 mW a slice, to the macros' own power from their typical Liberty views at the workload's activity, and the drop analysis draws the sum at each macro's supply pins.
-In the slice's last whole sign-off the macros took 22.9 mW of the slice's 29.4 mW, so 14.4 mW came from the views, and both the power and the drop figures count the SRAMs twice over and are estimates on the high side.
+
+Each SRAM must count as at least its stated power, 1.5 mW, and 2.5 mW for the 256x128.
+Sign-off adds ``macro_mw`` to the power of each SRAM's own view at the workload's activity.
+We add only what a view falls short of its stated power, and no SRAM is counted twice.
+The views are typical only, so the power and drop figures are estimates.
+
+The views' power below is the slice's power check at the workload (``power/instances.tsv``).
+
+=======================================  ==================  ==========  ==========  ==========  ==========
+Instance                                 Macro               View (mW)   Stated      Added       Counted
+=======================================  ==================  ==========  ==========  ==========  ==========
+``u_translation.u_sram.u_macro``         fakeram7_64x256     2.42        1.5         0           2.42
+``u_metadata.u_tag_sram.u_macro``        fakeram7_64x256     2.43        1.5         0           2.43
+``u_metadata.u_sector_sram.u_macro``     fakeram_256x128     2.42        2.5         0.1         2.52
+``u_miss_table.u_waiter_sram.u_macro``   fakeram_256x64      2.43        1.5         0           2.43
+``u_return.u_regfile.u_macro``           fakeregfile_128x64  4.71        1.5         0           4.71
+Slice                                                        14.41       8.5         0.1         14.51
+=======================================  ==================  ==========  ==========  ==========  ==========
+
+The shortfall is rounded up from 0.08 mW, and must be read again when the views or the workload change.
+Adding the stated figures on top of the views instead, as earlier runs did, puts 8.4 mW more in every slice.
+The drop under both models shows the margin.
+
+=======================  ===========  ===========  ==============  ==============
+SRAM power model         Slice (mW)   Slice drop   Top drop, VDD   Top drop, VSS
+=======================  ===========  ===========  ==============  ==============
+Shortfall only (used)    21.03        0.18%        1.08%           0.98%
+Stated added to views    29.43        0.23%        1.51%           1.36%
+=======================  ===========  ===========  ==============  ==============
+
+The top's figures come from runs G4 and G3 of *Top power grid and static drop*, on the same routed top, and the slice's from its own power and drop checks on the routed slice.
+Under either model the sum of the two levels stays under 3% on both rails.
 
 Clock tree
 ----------

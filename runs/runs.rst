@@ -39,6 +39,10 @@ T5   translator  final            +26.2     0         +9.4                   0  
 R4   slice       sign-off, PASS   +21.5     0         +4.6                   0    4,595       signoff_release.rst
 R4   translator  sign-off, FAIL   +26.9     0         +4.9                   0    5,767       signoff_release.rst
 R5   translator  ir check                                                                     signoff_release.rst
+G1   translator  ir check                                                                     translator_grid.rst
+G2   translator  ir check                                                                     translator_grid.rst
+G3   translator  ir check                                                                     translator_grid.rst
+G4   translator  ir check                                                                     translator_grid.rst
 ===  ==========  ===============  ========  ========  =========  ==========  ===  ==========  ==========================
 
 .. [#] Tracks above the capacity we set, which is the router's less 25%, on 1,750 gcell edges.
@@ -46,7 +50,8 @@ R5   translator  ir check                                                       
 
 Other records: trial_synthesis.rst (cell count and ``MISS_ENTRIES``), bench_first.rst (first
 bench run on the RTL), mutants_first.rst (the first mutant runs), murphi.rst (protocol models),
-flat_first.rst (flat timing and skew through the hierarchy).
+flat_first.rst (flat timing and skew through the hierarchy), translator_grid.rst (the top's power
+grid and static drop, runs G1 to G4).
 The figures of the last whole sign-off of each level are in signoff.csv, from run R4, the release
 build at commit 856f660 (rtl_freeze.rst, signoff_release.rst). Other records of R4: rc_correlation.rst,
 stage_margins.rst and placed_counts.rst hold the first figures of their checks, and R4's own checks are
