@@ -43,6 +43,7 @@ G1   translator  ir check                                                       
 G2   translator  ir check                                                                     translator_grid.rst
 G3   translator  ir check                                                                     translator_grid.rst
 G4   translator  ir check                                                                     translator_grid.rst
+G5   translator  ir check                                                                     translator_grid.rst
 ===  ==========  ===============  ========  ========  =========  ==========  ===  ==========  ==========================
 
 .. [#] Tracks above the capacity we set, which is the router's less 25%, on 1,750 gcell edges.
@@ -51,7 +52,7 @@ G4   translator  ir check                                                       
 Other records: trial_synthesis.rst (cell count and ``MISS_ENTRIES``), bench_first.rst (first
 bench run on the RTL), mutants_first.rst (the first mutant runs), murphi.rst (protocol models),
 flat_first.rst (flat timing and skew through the hierarchy), translator_grid.rst (the top's power
-grid and static drop, runs G1 to G4).
+grid and static drop, runs G1 to G5).
 The figures of the last whole sign-off of each level are in signoff.csv, from run R4, the release
 build at commit 856f660 (rtl_freeze.rst, signoff_release.rst). Other records of R4: rc_correlation.rst,
 stage_margins.rst and placed_counts.rst hold the first figures of their checks, and R4's own checks are

@@ -15,12 +15,13 @@ R4                M8 at 21.6 um, M9 at 43.2 um      29.4        3.64%     3.56% 
 R5                M8 at 10.8 um, M9 at 21.6 um      29.4        2.09%     2.69%     VSS at ``output8874`` (972.6, 160.4)
 G1                R5's                              0           0.46%     2.40%     VSS at ``rebuffer2543`` (976.6, 160.4)
 G2                new                               0           0.27%     0.25%     VDD at a clock buffer in the spine
+G5                R5's                              29.43       2.09%     2.69%     VSS at ``output8874`` (972.6, 160.4)
 G3                new                               29.43       1.51%     1.36%     VDD at slice 6 (804.0, 95.3)
 G4                new, shortfall SRAM power         21.03       1.08%     0.98%     VDD at slice 6 (804.0, 95.3)
 ================  ================================  ==========  ========  ========  ======================================
 
 The new grid has M8 straps at 5.4 um and M9 straps 2 um wide, and no row on the slices' north
-edge. G3 counts each SRAM at its view's power plus the stated figure, as R4 and R5 did. G4
+edge. G3 and G5 count each SRAM at its view's power plus the stated figure, as R4 and R5 did. G4
 counts only the views' shortfall (*Asahikawa-TLB specification*, section Routing layers and
 power grid). The slice's own power and drop checks gave 0.23% (0.18% with the shortfall model),
 so the two levels stay under 3% on both rails in every case.
@@ -30,9 +31,11 @@ Slice power in these runs
 
 The top takes a slice's power from the slice's own sign-off report. R5 read R4's whole-run
 report, but a report of ``signoff run signoff/slice.toml --only power,ir`` left every slice at
-0 W in G1 and G2, which therefore show the top's own 12.1 mW alone. For G3 and G4 a trial copy of the top's
-configuration, not committed, gave each slice its power by ``macro_mw``, equal to the slice's
-power figure under each SRAM model (29.43 and 21.03 mW). The total came to 247 and 180 mW.
+0 W in G1 and G2, which therefore show the top's own 12.1 mW alone. For G3 to G5 a trial copy of
+the top's configuration, not committed, gave each slice its power by ``macro_mw``, equal to the
+slice's power figure under each SRAM model (29.43 and 21.03 mW). The total came to 247 and
+180 mW. G5 gave R5's figures to the last digit on the committed flow's top, so the trial copy
+stands in for a whole slice report.
 
 Cause
 =====
@@ -50,11 +53,12 @@ channels, and for about 110 um east of the last one, the port buffers on that ro
 18 nm M1 and M2 rail. In the map
 the rail is a single line that peaks halfway between channels and at both ends of the die.
 
-With the slices drawing their power (R5, G3), the rest of the drop lies in the mesh between the
-bumps. In G3 the slices' supply points dropped 5.8 to 10.6 mV on VDD, the end slices least, while
-the spine's rows stayed under 4.0 mV and the strip's under 4.5 mV. The via stacks from M9 down to
-the rails and the strip's M5 and M6 straps add little once every rail is fed. Each rail's bumps
-are 86.4 um apart along a row, and M9 at 0.4 ohm a square carries the current between them.
+In G5, with the slices drawing their power, VSS still peaked on that rail at 18.8 mV, while VDD
+peaked at slice 6 at 14.6 mV, which is the mesh between the bumps. In G3 the slices' supply
+points dropped 5.8 to 10.6 mV on VDD, the end slices least, while the spine's rows stayed under
+4.0 mV and the strip's under 4.5 mV. The via stacks from M9 down to the rails and the strip's M5
+and M6 straps add little once every rail is fed. Each rail's bumps are 86.4 um apart along a row,
+and the M8 and M9 straps at 0.4 ohm a square carry the current between them.
 
 Fix
 ===
@@ -87,5 +91,6 @@ Not run
   committed slice configuration uses the shortfall model, so that run should give G4's figures.
 - Whole sign-off of either level with the new grid or the new SRAM model, timing included. The
   record check will see lower power figures than runs/signoff.csv until the next ``--record``.
-- DRC and LVS of the G3 layout were started with ``--only drc,lvs`` and had not ended when this
+- DRC of the G3 layout. ``--only drc,lvs`` on it passed LVS (7 of 7 items, the GDS's metal and
+  vias traced to the cells' pins, the slices not checked inside), and DRC had not ended when this
   record was written.
