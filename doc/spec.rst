@@ -382,7 +382,7 @@ Sign-off adds ``macro_mw`` to the power of each SRAM's own view at the workload'
 We add only what a view falls short of its stated power, and no SRAM is counted twice.
 The views are typical only, so the power and drop figures are estimates.
 
-The views' power below is the slice's power check at the workload (``power/instances.tsv``).
+The views' power below is from the slice's power check on the committed flow's routed slice, at the workload (``power/instances.tsv``), and is an estimate.
 
 =======================================  ==================  ==========  ==========  ==========  ==========
 Instance                                 Macro               View (mW)   Stated      Added       Counted
