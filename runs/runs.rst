@@ -46,6 +46,11 @@ K2   translator  final            +21.3     0         +8.6                   0  
 K3   translator  final            -6.0      -23       +8.6                   0                translator_clock_tree.rst
 K4   translator  final            -10.1     -148      +1.4                   0                translator_clock_tree.rst
 K6   translator  final            -29.9     -2,506    +9.7                   0                translator_clock_tree.rst
+G1   translator  ir check                                                                     translator_grid.rst
+G2   translator  ir check                                                                     translator_grid.rst
+G3   translator  ir check                                                                     translator_grid.rst
+G4   translator  ir check                                                                     translator_grid.rst
+G5   translator  ir check                                                                     translator_grid.rst
 ===  ==========  ===============  ========  ========  =========  ==========  ===  ==========  ==========================
 
 .. [#] Tracks above the capacity we set, which is the router's less 25%, on 1,750 gcell edges.
@@ -54,7 +59,9 @@ K6   translator  final            -29.9     -2,506    +9.7                   0  
 Other records: trial_synthesis.rst (cell count and ``MISS_ENTRIES``), bench_first.rst (first
 bench run on the RTL), mutants_first.rst (the first mutant runs), murphi.rst (protocol models),
 flat_first.rst (flat timing and skew through the hierarchy), translator_clock_tree.rst (the top's
-designed clock tree, with the skew of each K run).
+designed clock tree, with the skew of each K run), translator_grid.rst (the top's power grid and
+static drop, runs G1 to G5), translator_repair_growth.rst (the top's cells by stage, B0 and N1),
+fill_credit_loop.rst (the fill credit loops).
 The figures of the last whole sign-off of each level are in signoff.csv, from run R4, the release
 build at commit 856f660 (rtl_freeze.rst, signoff_release.rst). Other records of R4: rc_correlation.rst,
 stage_margins.rst and placed_counts.rst hold the first figures of their checks, and R4's own checks are
