@@ -569,10 +569,11 @@ Hit latency is at most 11 cycles.
 It is counted from the edge at which ``tex_req_valid`` and ``tex_req_ready`` are both high to the edge at which ``tex_rsp_valid`` and ``tex_rsp_ready`` are both high, with ``tex_rsp_ready`` held high and without contention.
 A hit takes 8 cycles when no older response of its slice is waiting, because it then bypasses the return SRAM, and 10 when it goes through the return SRAM.
 A request outside its extent is answered within the same limit.
-Contention here means a miss completion that takes the return write port, a fill that writes the set of the request or a miss that waits for a free entry, and each adds cycles.
+Contention here means a fill that writes the set of the request or a miss that waits for a free entry, and each adds cycles.
 
 Each slice accepts one request per cycle on hits and merged misses, so the block takes 8 per cycle.
 This holds while ``tex_rsp_ready`` is high, the miss table has free entries and every miss completes within the 128 return slots of its slice.
+A slice may refuse a request in the one cycle in which a metadata fill writes its tag, so a stream in which every 8 requests bring a new metadata sector is taken at no less than 8 requests in 9 cycles per slice, 7.1 per cycle for the block.
 
 Credits
 =======
@@ -623,7 +624,7 @@ The outcome of requests that meet on one address or resource is as follows:
      - They join the live entry as waiters, and the slice sends one L2 request for that page or sector.
    * - A ninth and further request to one missing page or sector
      - It takes an overflow entry with the same key and no L2 request, and is answered when the first entry's fill arrives.
-   * - Requests while the miss table is nearly full, or while a channel's queue or the waiter rows are full
+   * - Requests while the miss table is nearly full, or while a channel's queue is full
      - Requests wait in the slice's pipeline, hits included, and intake stops once the skid buffer is full.
        No request is dropped.
    * - Requests of several slices to one page or sector
@@ -637,8 +638,8 @@ The outcome of requests that meet on one address or resource is as follows:
        Which one is free, and the response is the same.
    * - A request to the sector that a metadata fill evicts
      - It misses and allocates a new entry, or joins one.
-   * - Miss completion and a hit for the return write port
-     - Completion goes first and the hit waits one cycle.
+   * - Miss completion and a hit in the same cycle
+     - Neither waits, since completion does not use the return write port.
        Responses stay in request order.
    * - Requests of several slices for one L2 channel
      - Each channel grants one slice per cycle, round-robin.
@@ -717,7 +718,7 @@ The first access after each reset is handled as follows:
 Slice ports
 ===========
 
-``translator_slice`` has the parameter ``MISS_ENTRIES`` (16 to 48), which the top never overrides.
+``translator_slice`` has the parameter ``MISS_ENTRIES`` (16 to 32), which the top never overrides.
 Its ``tex_`` ports are those of one texture unit, on its north edge.
 Every other port is on its south edge and runs on ``clk``.
 The top reaches each slice through two spine flops in each direction, as it does with the slice's reset.

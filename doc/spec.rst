@@ -48,7 +48,7 @@ A fill replaces an invalid way if the set has one, and otherwise the next way of
      - row {set, way}, 32 codes of 4 bits
    * - Waiter payload
      - fakeram_256x64 (``sram_256x64``)
-     - row {entry, waiter}, 32 entries of 8 waiters
+     - row {entry, row}, up to 32 entries of 8 rows, each row one translation waiter or up to four metadata waiters
    * - In-order return
      - fakeregfile_128x64 (``regfile_128x64``)
      - 1R1W, one 64-bit response per slot
@@ -121,6 +121,7 @@ Three dependent SRAM reads (translation, metadata tag, sector) sit on the hit pa
 Each read gets one cycle for its address and one for its output, as shown under `SRAM read paths`_.
 
 A stage that is held keeps its SRAM enabled and reads again, and redoes its match in the cycle it moves on.
+A metadata miss that joins or allocates an entry at M2 also goes on through S1 and S2, without a sector read, and writes its response without its size at R1 (see `Return order`_).
 A fill never changes a set under a request that has read it and not yet used the result.
 Such a request reads the set again, or the fill waits until the request has passed.
 A fill takes an SRAM port from the pipeline, and a stage that loses its read this way is held and reads again.
@@ -130,7 +131,7 @@ Miss table
 
 The miss table has ``MISS_ENTRIES`` entries.
 The plan allowed any count from 16 to 48, and trial synthesis set it to 24, which brings the slice nearest its 27,000 placed cells.
-With 24 entries the waiter SRAM uses 192 of its 256 rows.
+Entry e owns rows 8e to 8e+7 of the waiter SRAM, so the parameter ranges from 16 to 32, and 24 entries use 192 of the 256 rows.
 Each entry holds a key in flops (a page va[47:16] or a metadata sector pa[39:13]), its kind (translation or metadata), a waiter count, an invalidated mark and a chain link.
 A translation entry also keeps the PPN of its fill while it replays its waiters.
 
@@ -149,12 +150,29 @@ The rules are these:
 - A new request leaves the skid buffer for T1 only while enough entries are free for every allocation ahead of it and for the chained waiters' reserve, so a hit can also wait in the skid buffer while the table is nearly full.
   A request that waits there never holds a pipeline stage, so an invalidate enters T1 ahead of it.
   A new request therefore never reaches M2 without an entry, and replays, which free the entries, always find M2 free of it.
-- A request that needs a place in a full channel queue, or (above 32 entries) a waiter row while the pool is empty, waits at M2.
+- A request that needs a place in a full channel queue waits at M2.
 - Allocations and waiter updates at M2 are forwarded to the younger requests in T1 to M2, so that no page or sector ever has two live entries that are not marked.
 - An entry is freed only when no request in T1 to M2 still matches it, and a free clears any match made in the same cycle.
 
-With 32 entries or fewer, the waiter SRAM is addressed statically by {entry, waiter}.
-Above 32 entries the 256 rows become a shared pool with a free list, at most 8 rows per entry, and a merge waits while the pool is empty.
+Waiters
+-------
+
+A waiter's row depends on its entry's kind:
+
+- A translation waiter keeps its whole replay payload (va[15:0], return slot, tag and mode, 45 bits) in a row of its own, row {entry, waiter}.
+- A metadata waiter keeps only its return slot, its tile pa[12:8] and its mode (14 bits), since its physical address and tag are already in its return slot.
+  Up to four metadata waiters of one entry share a row, which also holds their count less one in bits 57:56.
+
+Metadata waiters are gathered in a staging register that holds up to three waiters of one entry.
+A waiter that joins or allocates at M2 is added to it, and the next row of the staged entry, {entry, rows written}, is written in two cases:
+
+- with the three staged waiters and the new one, when the new waiter is the fourth;
+- with the staged waiters alone, when the new waiter belongs to another entry, which then starts the staging register anew.
+
+An entry therefore takes one row per four waiters when its waiters arrive together, and one row per waiter at worst, so its 8 rows always suffice.
+A translation waiter is written straight to its row and leaves the staging register as it is.
+Completion takes a staged row straight from the register (see `Fills`_).
+The SRAM thus sees one write per four merged metadata misses, where it saw a write and a read for every one.
 
 Fills
 -----
@@ -184,9 +202,33 @@ It writes the cache in three steps, in this order:
 3. Write the tag and set the valid flop, unless the entry is marked invalidated.
 
 This order keeps a request that is between its tag read and its sector read from pairing an old tag with new codes.
-The fill then completes its waiters from the fill register into the return SRAM, including waiters that joined while the fill was being written, and the entry frees.
-Completion reads one waiter per cycle in which M2 does not write the waiter SRAM, forms its response in the next cycle and writes it into the return SRAM in the one after.
 The invalidated mark is checked at the install write, so an invalidate applied before that cycle keeps the fill out of the cache.
+
+The tag SRAM has no write mask, so the tag write needs the other three tags of the set.
+From the cycle after it takes its first beat, the fill reads its set into an 84-bit tag register in any cycle in which the pipeline does not need the tag read.
+That is the case when no request enters M1, or when the request entering M1 is one of these:
+
+- a translation miss, a request outside its extent or a request to an uncompressed surface, none of which uses the result;
+- a request to the same sector as the request in M1, which has missed in the tags or was itself known to miss.
+
+A request whose read went to the fill passes M1 as a miss.
+It cannot hit, since its sector was missing at the last read and only the fill engine writes the tags.
+A fill that reaches its tag write without the set takes one cycle for the read first.
+The register stays current until the write for the same reason.
+The tag write itself takes the port for one cycle, and a request entering M1 in that cycle passes as a miss under the same rules, unless its sector is the one being installed.
+Otherwise M1 loses its read and the slice refuses one request.
+
+Completion starts with the second beat and overlaps the install.
+It works through the entries of the fill (the first entry and its overflow entries) in turn, and through the rows of each in order:
+
+- It reads a row in a cycle in which M2 does not write the waiter SRAM, and registers it in the next cycle.
+  Once the written rows are done, it takes the staging register instead, in a cycle in which M2 adds no metadata waiter.
+- It completes two waiters of the registered row per cycle.
+  It selects each waiter's code from the fill register, forms the size from the code and the waiter's mode, and registers the slot and size for the return (see `Return order`_).
+- It reads no row of an entry while a waiter of that entry is in S1 or S2, so that a completion flag is never set before the waiter's response is written.
+
+The entries of the fill free once every waiter is completed and no request in M2 still joins them.
+A request that matched the entry before the install may still join after it, and completion then takes it from the staging register.
 
 Fills never wait for an invalidate.
 An invalidate looks up the translation set at T1 and the metadata tags at M1 and applies what it found at M2, so a way installed in between would survive it.
@@ -197,10 +239,17 @@ Return order
 ------------
 
 The return SRAM has 128 slots, allocated at intake in request order.
-Each slot has a completion flag in a flop, and the head slot is read as soon as its flag is set.
-The SRAM's single write port serves both the hit pipeline and miss completion.
-Completion wins, and a hit then waits one cycle in a one-entry buffer at R1.
-Without that priority a miss at the head would wait behind hits until every slot was taken.
+Each slot has a completion flag, a size-valid flag and a 4-bit size in flops, and the head slot is read as soon as its completion flag is set.
+The SRAM's single write port serves the pipeline alone, so every request that passes R1 is written in that cycle:
+
+- A hit, a request outside its extent or a replayed waiter that hits writes its whole response and sets the completion flag.
+- A metadata miss writes its response with a size of zero and leaves the completion flag clear.
+
+Miss completion writes only flops.
+It writes the size of up to two slots per cycle, and sets their size-valid and completion flags.
+When the head slot is read with its size-valid flag set, the size from the flops replaces the size field of the read data on the way to the output register.
+Every flag of the head slot clears at its read.
+A core reset clears every flag, so a completion cut by the reset leaves nothing behind.
 
 Request queues and fill buffer
 ------------------------------
@@ -502,6 +551,21 @@ The figures below rest on the SRAMs' typical views and are estimates.
 An SRAM output therefore feeds at most a compare and a select before a flop.
 The miss-table matches run in the same cycle as the SRAM reads, against keys in flops, and are where the SLVT cap is expected to bite.
 
+Merged-miss rate
+----------------
+
+In the workload that measures it, every texture unit sends 8 consecutive requests to each new metadata sector of a cached page, and fills return after an L2 latency of 60 cycles.
+Each sector costs a slice one L2 request, one fill and 8 waiters.
+
+- The waiter SRAM takes two row writes and two row reads for the 8 waiters, 4 of the 9 cycles that the sector takes.
+- The fill engine spends 7 cycles on a fill (the two beats, the victim clear, the sector write, the tag write and the last cycle of completion), and completion needs 4 cycles for 8 waiters within them.
+- Only the tag write takes a pipeline resource, the tag SRAM's port, which M1 loses for one cycle.
+
+A slice may therefore refuse one request per fill and no more, which bounds the rate at 8 requests in 9 cycles.
+The block then takes 8 x 8/9 = 7.1 requests per cycle, and the sign-off goal is 7.0.
+When the request entering M1 in the cycle of the tag write needs no read, the slice loses nothing, so the figure can lie above the bound.
+With the 60-cycle latency, about 8 entries per slice are in flight, well within 24.
+
 Budgets and targets
 ===================
 
@@ -552,7 +616,9 @@ Budgets and targets
    * - Hit latency
      - at most 11 cycles (8 by bypass, 10 through the return SRAM)
    * - Throughput
-     - 1 request per cycle per slice on hits and merged misses, 8 per block
+     - 1 request per cycle per slice on hits and merged misses, 8 per block, less one request per metadata install
+   * - Merged metadata misses with fills flowing
+     - at least 7.0 requests per cycle for the block
 
 The limits' planned sizes are twice the estimates, because synthesis settings alone move the cell count by half, and sign-off allows 1.5 times the planned size.
 The placed counts against 27,000 and 16,000 are measured by the project's own script.
