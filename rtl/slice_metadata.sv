@@ -38,6 +38,8 @@ module slice_metadata (
 
   logic [255:0] tag_data;
   logic [255:0] tag_write_data;
+  logic         fill_read_done;
+  logic [20:0]  fill_set_tags [4];
   logic         tag_enable;
   logic [5:0]   tag_address;
   logic [127:0] sector_data;
@@ -51,13 +53,28 @@ module slice_metadata (
   assign tag_enable = lookup_read || fill_tag_read || fill_tag_write;
   assign tag_address = (fill_tag_read || fill_tag_write) ? fill_set : lookup_set;
 
+  // The fill's read of its set may come several cycles before its write, so the set's tags are held here. Only
+  // the fill engine writes the tags, so they are still current at the write.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_read_done <= 1'b0;
+    end else begin
+      fill_read_done <= fill_tag_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_read_done) begin
+      for (int way = 0; way < 4; way++) begin
+        fill_set_tags[way] <= tag_data[64*way +: 21];
+      end
+    end
+  end
+
   // Constant way indices, as in the translation cache's merge.
   always_comb begin
-    tag_write_data = tag_data;
     for (int way = 0; way < 4; way++) begin
-      if (fill_way == 2'(way)) begin
-        tag_write_data[64*way +: 64] = {43'b0, fill_tag};
-      end
+      tag_write_data[64*way +: 64] = {43'b0, (fill_way == 2'(way)) ? fill_tag : fill_set_tags[way]};
     end
   end
 

@@ -29,11 +29,18 @@ module slice_miss_table #(
   input  logic [ENTRIES-1:0]  m2_m_match,
   input  logic [44:0]         m2_payload,
   input  logic                m2_advance,
-  input  logic [7:0]          m2_row,
   input  logic [2:0]          new_requests_ahead,
   input  logic [2:0]          pending_allocations,
   output logic                m2_queue_block,
   output logic                admit_room,
+  output logic                m2_waiter,
+  output logic [4:0]          m2_waiter_entry,
+
+  // Metadata waiters between M2 and R1
+  input  logic                s1_waiter,
+  input  logic [4:0]          s1_waiter_entry,
+  input  logic                s2_waiter,
+  input  logic [4:0]          s2_waiter_entry,
 
   // Allocation seen by younger requests
   output logic                alloc_valid,
@@ -59,14 +66,13 @@ module slice_miss_table #(
   output logic                replay_valid,
   output logic [44:0]         replay_payload,
   output logic [23:0]         replay_ppn,
-  output logic [7:0]          replay_row,
   input  logic                replay_taken,
   output logic                replay_flush,
 
-  // Miss completion into the return slots
-  output logic                completion_valid,
-  output logic [6:0]          completion_slot,
-  output logic [63:0]         completion_data,
+  // Miss completion into the return slots, two waiters per cycle
+  output logic [1:0]          completion_valid,
+  output logic [13:0]         completion_slots,
+  output logic [7:0]          completion_sizes,
 
   // Fill buffer
   input  logic                fill_head_valid,
@@ -92,6 +98,7 @@ module slice_miss_table #(
   output logic                m_fill_sector_write,
   output logic                m_fill_tag_read,
   output logic                m_fill_tag_write,
+  input  logic                tag_port_free,
 
   // Invalidate
   input  logic                inv_travelling,
@@ -127,7 +134,8 @@ module slice_miss_table #(
   logic [ENTRIES-1:0] entry_filled;
   logic [5:0]         entry_primary [ENTRIES];
   logic [3:0]         entry_count [ENTRIES];
-  logic [3:0]         entry_done [ENTRIES];
+  logic [3:0]         entry_done [ENTRIES];   // translation waiters replayed, or metadata rows completed
+  logic [3:0]         entry_rows [ENTRIES];   // metadata rows written
   logic [31:0]        entry_key [ENTRIES];
   logic [ENTRIES-1:0] key_clock;
   logic [ENTRIES-1:0] entry_open;
@@ -159,21 +167,30 @@ module slice_miss_table #(
   logic [5:0]         free_count;
   logic [31:0]        new_key;
   logic [1:0]         request_channel;
+  logic [5:0]         waiter_entry;
 
   // Waiter SRAM
   logic               waiter_enable;
   logic               waiter_write;
   logic [7:0]         waiter_address;
   logic [44:0]        waiter_payload;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]        waiter_read_data;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic               m2_may_write;
   logic [63:0]        waiter_write_data;
   logic [7:0]         m2_row_address;
-  logic [7:0]         completion_row_address;
   logic [7:0]         replay_row_address;
-  logic [ENTRIES-1:0] candidate_ready;
+  logic               translation_waiter;
+
+  // Staging of metadata waiters
+  logic [1:0]         stage_count;
+  logic [5:0]         stage_entry;
+  logic [2:0]         stage_row;
+  logic [13:0]        stage_lane [3];
+  logic [13:0]        new_lane;
+  logic               stage_same;
+  logic               stage_full_write;
+  logic               stage_flush_write;
+  logic [2:0]         waiter_entry_rows;
 
   // Fill engine
   fill_state_t        fill_state;
@@ -193,24 +210,32 @@ module slice_miss_table #(
   logic               drain_busy;
   logic               translation_install_blocked;
   logic               metadata_install_blocked;
+  logic               tag_pending;
+  logic               tag_held;
+  logic               tag_wanted;
 
   // Completion engine
-  logic               completion_active;
-  logic               completion_remaining;
-  logic               completion_entry_ready;
-  logic               completion_issue;
-  logic               completion_switch;
-  logic               completion_read_valid;
-  logic               serial_reads;
-  logic [5:0]         completion_entry;
+  logic               completion_phase;
+  logic               completion_lanes_on;
+  logic [ENTRIES-1:0] completion_member;
   logic [ENTRIES-1:0] completion_candidates;
+  logic               completion_any;
   logic [5:0]         completion_pick;
+  logic [3:0]         completion_pick_done;
+  logic [3:0]         completion_pick_rows;
+  logic               completion_pick_staged;
+  logic               completion_pick_busy;
+  logic               completion_issue;
+  logic               completion_take;
+  logic               completion_read_valid;
   logic               completion_pending_join;
-  logic               completion_outstanding;
-  logic [41:0]        completion_payload;
-  logic [3:0]         completion_code;
-  logic [3:0]         completion_size;
-  logic [39:0]        completion_pa;
+  logic [13:0]        completion_lane [4];
+  logic [2:0]         completion_left;
+  logic [2:0]         completion_left_next;
+  logic               completion_half;
+  logic [13:0]        lane_pair [2];
+  logic [3:0]         lane_code [2];
+  logic [3:0]         lane_size [2];
 
   // Replay engine
   logic               replay_active;
@@ -305,7 +330,11 @@ module slice_miss_table #(
   assign act = m2_advance && m2_valid;
   assign request_channel = need_translation ? m2_page[1:0] : m2_sector[1:0];
   assign m2_queue_block = m2_valid && need_entry && !target_any && queue_full[request_channel];
-  assign m2_may_write = m2_valid && need_entry && !m2_queue_block;
+  assign waiter_entry = merge ? target_index : free_index;
+
+  // A metadata waiter goes on to R1 with its response, less the size.
+  assign m2_waiter = need_metadata && (merge || allocate);
+  assign m2_waiter_entry = waiter_entry[4:0];
 
   // An overflow entry allocated at the edge of its primary's fill joins that fill.
   assign overflow_filled = target_any && (target_filled || (group_fill && target_primary == group_entry));
@@ -351,19 +380,87 @@ module slice_miss_table #(
     end
   end
 
-  // WAITER SRAM
+  assign admit_room = free_count >= {3'b0, pending_allocations} + 6'd4;
+
+  // STAGING OF METADATA WAITERS
+  // A metadata waiter is its slot, tile pa[12:8] and mode. Waiters of one entry gather here and go to the SRAM
+  // four to a row, or fewer when a waiter of another entry arrives first.
+  assign new_lane = {m2_payload[28:22], m2_payload[41:37], m2_payload[1:0]};
+  assign stage_same = stage_count != 2'd0 && stage_entry == waiter_entry;
+  assign stage_full_write = m2_waiter && stage_same && stage_count == 2'd3;
+  assign stage_flush_write = m2_waiter && stage_count != 2'd0 && !stage_same;
+  assign translation_waiter = need_translation && (merge || allocate);
+
   always_comb begin
-    waiter_write = act && (merge || allocate);
+    waiter_entry_rows = 3'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (waiter_entry == 6'(entry)) begin
+        waiter_entry_rows = entry_rows[entry][2:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_count <= 2'd0;
+    end else if (act && m2_waiter) begin
+      if (stage_full_write) begin
+        stage_count <= 2'd0;
+      end else if (stage_same) begin
+        stage_count <= stage_count + 2'd1;
+      end else begin
+        stage_count <= 2'd1;
+      end
+    end else if (completion_take) begin
+      stage_count <= 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (act && m2_waiter && !stage_same) begin
+      stage_entry <= waiter_entry;
+      stage_row <= merge ? waiter_entry_rows : 3'd0;
+      stage_lane[0] <= new_lane;
+    end
+    if (act && m2_waiter && stage_same && stage_count == 2'd1) begin
+      stage_lane[1] <= new_lane;
+    end
+    if (act && m2_waiter && stage_same && stage_count == 2'd2) begin
+      stage_lane[2] <= new_lane;
+    end
+  end
+
+  // WAITER SRAM
+  // Entry e owns rows 8e to 8e+7. A translation waiter w sits in row {e, w}, and a metadata entry fills its rows
+  // in order, with the count of waiters less one in bits 57:56.
+  assign m2_may_write = m2_valid && !m2_queue_block && (translation_waiter || stage_full_write || stage_flush_write);
+
+  always_comb begin
+    m2_row_address = {waiter_entry[4:0], target_count[2:0] & {3{merge}}};
+    waiter_write_data = {19'b0, m2_payload};
+    if (stage_full_write) begin
+      m2_row_address = {stage_entry[4:0], stage_row};
+      waiter_write_data = {6'b0, 2'd3, new_lane, stage_lane[2], stage_lane[1], stage_lane[0]};
+    end else if (stage_flush_write) begin
+      m2_row_address = {stage_entry[4:0], stage_row};
+      waiter_write_data = {6'b0, stage_count - 2'd1, 14'b0, stage_lane[2], stage_lane[1], stage_lane[0]};
+    end
+  end
+
+  always_comb begin
+    waiter_write = act && (translation_waiter || stage_full_write || stage_flush_write);
     waiter_address = m2_row_address;
     waiter_enable = waiter_write;
     if (completion_issue) begin
       waiter_enable = 1'b1;
-      waiter_address = completion_row_address;
+      waiter_address = {completion_pick[4:0], completion_pick_done[2:0]};
     end else if (replay_issue) begin
       waiter_enable = 1'b1;
       waiter_address = replay_row_address;
     end
   end
+
+  assign replay_row_address = {replay_entry[4:0], replay_issued[2:0]};
 
   sram_256x64 u_waiter_sram (
     .clk   (clk),
@@ -373,166 +470,6 @@ module slice_miss_table #(
     .wdata (waiter_write_data),
     .rdata (waiter_read_data)
   );
-
-  // WAITER ROWS
-  if (ENTRIES <= 32) begin : g_static_rows
-    // Entry e owns rows 8e to 8e+7, so waiter w of e sits in row {e, w}.
-    logic [2:0] completion_done;
-
-    always_comb begin
-      completion_done = 3'b0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (completion_entry == 6'(entry)) begin
-          completion_done = entry_done[entry][2:0];
-        end
-      end
-    end
-
-    assign admit_room = free_count >= {3'b0, pending_allocations} + 6'd4;
-    assign candidate_ready = '1;
-    assign serial_reads = 1'b0;
-    assign m2_row_address = merge ? {target_index[4:0], target_count[2:0]} : {free_index[4:0], 3'b0};
-    assign completion_row_address = {completion_entry[4:0], completion_done};
-    assign replay_row_address = {replay_entry[4:0], replay_issued[2:0]};
-    assign waiter_write_data = {19'b0, m2_payload};
-    assign replay_row = 8'b0;
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [7:0] row_unused;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    assign row_unused = m2_row;
-  end else begin : g_pool_rows
-    // Rows come from a pool of 256. Each entry keeps a list of its rows, newest first, linked by a pointer in
-    // bits 52:45 of each row. An engine walks a list only once no request in flight can add to it. The pool
-    // cannot run dry, because a waiter holds one row and the 128 return slots bound the waiters.
-    logic [7:0]   list_head [ENTRIES];
-    logic [255:0] row_free;
-    logic [7:0]   spare_row;
-    logic [7:0]   next_spare_row;
-    logic [255:0] candidate_bits;
-    logic [15:0]  group_any;
-    logic [3:0]   group_first [16];
-    logic [3:0]   first_group;
-    logic [7:0]   new_row;
-    logic         new_row_taken;
-    logic [7:0]   replay_next;
-    logic [7:0]   completion_row;
-    logic         completion_release;
-    logic         replay_release;
-    logic         replay_advance;
-    logic [7:0]   read_next;
-    logic [7:0]   completion_head;
-    logic [7:0]   replay_head;
-    logic [7:0]   target_head;
-
-    always_comb begin
-      completion_head = 8'b0;
-      replay_head = 8'b0;
-      target_head = 8'b0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (completion_entry == 6'(entry)) begin
-          completion_head = list_head[entry];
-        end
-        if (replay_entry == 6'(entry)) begin
-          replay_head = list_head[entry];
-        end
-        if (merge_target[entry]) begin
-          target_head = target_head | list_head[entry];
-        end
-      end
-    end
-
-    // The spare row is chosen a cycle ahead, so no search over the 256 rows lies on the SRAM address.
-    always_comb begin
-      candidate_bits = row_free;
-      candidate_bits[spare_row] = 1'b0;
-      for (int row_group = 0; row_group < 16; row_group++) begin
-        group_any[row_group] = |candidate_bits[16*row_group +: 16];
-        group_first[row_group] = 4'b0;
-        for (int bit_index = 15; bit_index >= 0; bit_index--) begin
-          if (candidate_bits[16*row_group + bit_index]) begin
-            group_first[row_group] = 4'(bit_index);
-          end
-        end
-      end
-      first_group = 4'b0;
-      for (int row_group = 15; row_group >= 0; row_group--) begin
-        if (group_any[row_group]) begin
-          first_group = 4'(row_group);
-        end
-      end
-    end
-
-    assign next_spare_row = {first_group, group_first[first_group]};
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        spare_row <= 8'd0;
-      end else if (new_row_taken) begin
-        spare_row <= next_spare_row;
-      end
-    end
-
-    assign admit_room = free_count >= {3'b0, pending_allocations} + 6'd4;
-
-    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_ready
-      assign candidate_ready[entry] = !inflight_t_match[entry] && !(need_metadata && m2_m_match[entry]);
-    end
-
-    // The next row of a list is known only from the read data, so a list is read every other cycle.
-    assign serial_reads = completion_read_valid;
-    assign new_row = m2_is_replay ? m2_row : spare_row;
-    assign new_row_taken = waiter_write && !m2_is_replay;
-    assign m2_row_address = new_row;
-    assign completion_row_address = completion_head;
-    assign replay_row_address = replay_head;
-    assign waiter_write_data = {11'b0, merge ? target_head : 8'b0, m2_payload};
-    assign read_next = waiter_read_data[52:45];
-    assign completion_release = completion_read_valid;
-    assign replay_advance = replay_resolved && replay_consumed;
-    assign replay_release = replay_advance && !(merge || allocate);
-
-    always_ff @(posedge clk) begin
-      if (replay_issue) begin
-        replay_row <= replay_head;
-      end
-      if (replay_read_valid) begin
-        replay_next <= read_next;
-      end
-      if (completion_issue) begin
-        completion_row <= completion_head;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (waiter_write && ((merge && merge_target[entry]) || (allocate && free_onehot[entry]))) begin
-          list_head[entry] <= new_row;
-        end else if (completion_release && completion_entry == 6'(entry)) begin
-          list_head[entry] <= read_next;
-        end else if (replay_advance && replay_entry == 6'(entry)) begin
-          list_head[entry] <= replay_next;
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        row_free <= '1;
-      end else begin
-        if (new_row_taken) begin
-          row_free[spare_row] <= 1'b0;
-        end
-        if (completion_release) begin
-          row_free[completion_row] <= 1'b1;
-        end
-        if (replay_release) begin
-          row_free[replay_row] <= 1'b1;
-        end
-      end
-    end
-  end
 
   // FILL ENGINE
   always_comb begin
@@ -565,6 +502,10 @@ module slice_miss_table #(
 
   assign drain_busy = (m2_hit_row_valid && m2_hit_row == {fill_key[5:0], fill_way})
                       || (s1_hit_row_valid && s1_hit_row == {fill_key[5:0], fill_way});
+
+  // The tag write needs the set's other tags. They are read in a cycle whose tag read the pipeline does not need,
+  // and only in FILL_M_TAG_READ at the cost of a pipeline cycle.
+  assign tag_wanted = !tag_held && !tag_pending;
 
   always_comb begin
     fill_pop = 1'b0;
@@ -602,17 +543,23 @@ module slice_miss_table #(
       FILL_M_BEAT1: begin
         fill_pop = fill_head_valid;
         group_fill = fill_head_valid && fill_marked;
+        m_fill_tag_read = tag_wanted && tag_port_free && !fill_marked;
       end
       // The victim's valid bit is cleared first and its sector row is written only once no hit on it is left in
       // M2 or S1. The tag and valid bit follow last, so no request pairs a tag with the wrong sector row.
       FILL_M_WAIT: begin
         m_fill_clear = 1'b1;
+        m_fill_tag_read = tag_wanted && tag_port_free;
+      end
+      FILL_M_DRAIN: begin
+        m_fill_tag_read = tag_wanted && tag_port_free;
       end
       FILL_M_SECTOR: begin
         m_fill_sector_write = 1'b1;
+        m_fill_tag_read = tag_wanted && tag_port_free;
       end
       FILL_M_TAG_READ: begin
-        m_fill_tag_read = 1'b1;
+        m_fill_tag_read = tag_wanted;
       end
       FILL_M_TAG_WRITE: begin
         m_fill_tag_write = !fill_marked && !metadata_install_blocked;
@@ -665,10 +612,12 @@ module slice_miss_table #(
           end
         end
         FILL_M_SECTOR: begin
-          fill_state <= FILL_M_TAG_READ;
+          fill_state <= (tag_held || tag_pending) ? FILL_M_TAG_WRITE : FILL_M_TAG_READ;
         end
         FILL_M_TAG_READ: begin
-          fill_state <= FILL_M_TAG_WRITE;
+          if (tag_held || tag_pending) begin
+            fill_state <= FILL_M_TAG_WRITE;
+          end
         end
         FILL_M_TAG_WRITE: begin
           fill_state <= FILL_M_COMPLETE;
@@ -682,6 +631,21 @@ module slice_miss_table #(
           fill_state <= FILL_IDLE;
         end
       endcase
+    end
+  end
+
+  // The tags read for the fill are held in the metadata block from the cycle after the read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_pending <= 1'b0;
+      tag_held <= 1'b0;
+    end else begin
+      tag_pending <= m_fill_tag_read;
+      if (fill_state == FILL_IDLE) begin
+        tag_held <= 1'b0;
+      end else if (tag_pending) begin
+        tag_held <= 1'b1;
+      end
     end
   end
 
@@ -701,94 +665,118 @@ module slice_miss_table #(
   end
 
   // MISS COMPLETION
+  // Completion runs from the second beat on, alongside the install. It reads the rows of each entry of the fill
+  // in turn, or takes the staged row, and completes two waiters of the registered row per cycle.
+  assign completion_phase = fill_state == FILL_M_BEAT1 || fill_state == FILL_M_WAIT || fill_state == FILL_M_DRAIN
+                            || fill_state == FILL_M_SECTOR || fill_state == FILL_M_TAG_READ
+                            || fill_state == FILL_M_TAG_WRITE || fill_state == FILL_M_COMPLETE;
+  assign completion_lanes_on = completion_phase && fill_state != FILL_M_BEAT1;
+
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_completion
-    assign completion_candidates[entry] = entry_valid[entry] && entry_metadata[entry] && entry_filled[entry]
-                                          && entry_done[entry] != entry_count[entry] && candidate_ready[entry];
+    assign completion_member[entry] = entry_valid[entry] && entry_metadata[entry] && entry_primary[entry] == fill_entry;
+    assign completion_candidates[entry] = completion_member[entry]
+                                          && (entry_done[entry] != entry_rows[entry]
+                                              || (stage_count != 2'd0 && stage_entry == 6'(entry)));
   end
+
+  assign completion_any = completion_phase && completion_candidates != '0;
 
   always_comb begin
     completion_pick = 6'b0;
+    completion_pick_done = 4'b0;
+    completion_pick_rows = 4'b0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
       if (completion_candidates[entry]) begin
         completion_pick = 6'(entry);
+        completion_pick_done = entry_done[entry];
+        completion_pick_rows = entry_rows[entry];
       end
     end
   end
+
+  assign completion_pick_staged = stage_count != 2'd0 && stage_entry == completion_pick;
+
+  // A waiter in S1 or S2 has not yet written its response, so its entry's rows wait until it has passed R1.
+  assign completion_pick_busy = (s1_waiter && s1_waiter_entry == completion_pick[4:0])
+                                || (s2_waiter && s2_waiter_entry == completion_pick[4:0]);
 
   assign completion_pending_join = need_metadata && |(m2_m_match & entry_filled);
 
-  always_comb begin
-    completion_outstanding = 1'b0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (entry_valid[entry] && entry_metadata[entry] && entry_filled[entry]
-          && entry_done[entry] != entry_count[entry]) begin
-        completion_outstanding = 1'b1;
-      end
-    end
-  end
+  // The row register takes a read every other cycle, and is empty by the edge at which the read data arrives.
+  assign completion_left_next = completion_lanes_on ? ((completion_left > 3'd2) ? completion_left - 3'd2 : 3'd0)
+                                                    : completion_left;
+  assign completion_issue = completion_any && !completion_pick_busy && completion_pick_done != completion_pick_rows
+                            && !completion_read_valid && !m2_may_write;
+  assign completion_take = completion_any && !completion_pick_busy && completion_pick_done == completion_pick_rows
+                           && completion_pick_staged && !completion_read_valid && completion_left_next == 3'd0
+                           && !need_metadata;
 
-  always_comb begin
-    completion_remaining = 1'b0;
-    completion_entry_ready = 1'b0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (completion_entry == 6'(entry)) begin
-        completion_remaining = entry_done[entry] != entry_count[entry];
-        completion_entry_ready = candidate_ready[entry];
-      end
-    end
-  end
-
-  // One waiter is read per cycle while M2 leaves the waiter SRAM free. Its response is formed in the next cycle and
-  // written into the return SRAM in the one after. The entry's done count advances at the read.
-  assign completion_issue = completion_active && completion_remaining && completion_entry_ready && !m2_may_write
-                            && !serial_reads;
-  assign completion_switch = !completion_active || !completion_remaining;
-
-  assign group_free = fill_state == FILL_M_COMPLETE && !completion_outstanding && !completion_read_valid
-                      && !completion_valid && !completion_pending_join;
+  assign group_free = fill_state == FILL_M_COMPLETE && !completion_any && !completion_read_valid
+                      && completion_left_next == 3'd0 && !completion_pending_join;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      completion_active <= 1'b0;
       completion_read_valid <= 1'b0;
-      completion_valid <= 1'b0;
+      completion_left <= 3'd0;
     end else begin
       completion_read_valid <= completion_issue;
-      completion_valid <= completion_read_valid;
-      if (completion_switch) begin
-        completion_active <= fill_state == FILL_M_COMPLETE && completion_candidates != '0;
+      if (completion_read_valid) begin
+        completion_left <= {1'b0, waiter_read_data[57:56]} + 3'd1;
+      end else if (completion_take) begin
+        completion_left <= {1'b0, stage_count};
+      end else begin
+        completion_left <= completion_left_next;
       end
     end
   end
 
-  assign waiter_payload = waiter_read_data[44:0];
-  assign completion_payload = waiter_payload[41:0];
-  assign completion_pa = {fill_key[26:0], completion_payload[41:29]};
-  assign completion_code = fill_codes[4*completion_pa[12:8] +: 4];
-
-  always_comb begin
-    unique case (completion_payload[1:0])
-      2'd1: completion_size = (completion_code > 4'd8) ? 4'd8 : completion_code;
-      2'd2: completion_size = 4'((5'(completion_code) + 5'd1) >> 1);
-      2'd3: completion_size = (completion_code == 4'd15) ? 4'd0 : 4'd8;
-      default: completion_size = 4'd8;
-    endcase
+  always_ff @(posedge clk) begin
+    if (completion_read_valid) begin
+      completion_half <= 1'b0;
+      for (int lane = 0; lane < 4; lane++) begin
+        completion_lane[lane] <= waiter_read_data[14*lane +: 14];
+      end
+    end else if (completion_take) begin
+      completion_half <= 1'b0;
+      for (int lane = 0; lane < 3; lane++) begin
+        completion_lane[lane] <= stage_lane[lane];
+      end
+    end else if (completion_lanes_on) begin
+      completion_half <= 1'b1;
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (completion_switch) begin
-      completion_entry <= completion_pick;
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    assign lane_pair[lane] = completion_half ? completion_lane[2 + lane] : completion_lane[lane];
+    assign lane_code[lane] = fill_codes[4*lane_pair[lane][6:2] +: 4];
+
+    always_comb begin
+      unique case (lane_pair[lane][1:0])
+        2'd1: lane_size[lane] = (lane_code[lane] > 4'd8) ? 4'd8 : lane_code[lane];
+        2'd2: lane_size[lane] = 4'((5'(lane_code[lane]) + 5'd1) >> 1);
+        2'd3: lane_size[lane] = (lane_code[lane] == 4'd15) ? 4'd0 : 4'd8;
+        default: lane_size[lane] = 4'd8;
+      endcase
     end
-    if (completion_read_valid) begin
-      completion_slot <= completion_payload[28:22];
-      completion_data <= {completion_payload[21:2], completion_size, completion_pa};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        completion_valid[lane] <= 1'b0;
+      end else begin
+        completion_valid[lane] <= completion_lanes_on && completion_left > 3'(lane);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      completion_slots[7*lane +: 7] <= lane_pair[lane][13:7];
+      completion_sizes[4*lane +: 4] <= lane_size[lane];
     end
   end
 
   // REPLAY
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_replay
     assign replay_candidates[entry] = entry_valid[entry] && !entry_metadata[entry] && entry_filled[entry]
-                                      && entry_done[entry] != entry_count[entry] && candidate_ready[entry];
+                                      && entry_done[entry] != entry_count[entry];
   end
 
   always_comb begin
@@ -826,8 +814,7 @@ module slice_miss_table #(
   assign replay_select = replay_in_flight == 3'd0 && !replay_stalled && (!replay_active || replay_issued == replay_count);
   assign replay_buffer_room = {1'b0, replay_buffered} + {2'b0, replay_read_valid} - {2'b0, replay_taken} <= 3'd1;
   assign replay_issue = replay_active && !replay_stalled && replay_issued != replay_count && !m2_may_write
-                        && !completion_issue && replay_buffer_room && !replay_flush
-                        && !(serial_reads && replay_in_flight != 3'd0);
+                        && !completion_issue && replay_buffer_room && !replay_flush;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -870,6 +857,8 @@ module slice_miss_table #(
   end
 
   // REPLAY BUFFER
+  assign waiter_payload = waiter_read_data[44:0];
+
   always_ff @(posedge clk) begin
     if (replay_read_valid && (replay_buffered == 2'd0 || (replay_buffered == 2'd1 && replay_taken))) begin
       replay_payload <= waiter_payload;
@@ -950,10 +939,18 @@ module slice_miss_table #(
     always_ff @(posedge clk) begin
       if (allocate_this) begin
         entry_done[entry] <= 4'd0;
-      end else if (completion_issue && completion_entry == 6'(entry)) begin
+      end else if (completion_issue && completion_pick == 6'(entry)) begin
         entry_done[entry] <= entry_done[entry] + 4'd1;
       end else if (replay_resolved && replay_consumed && replay_entry == 6'(entry)) begin
         entry_done[entry] <= entry_done[entry] + 4'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate_this) begin
+        entry_rows[entry] <= 4'd0;
+      end else if (act && (stage_full_write || stage_flush_write) && stage_entry == 6'(entry)) begin
+        entry_rows[entry] <= entry_rows[entry] + 4'd1;
       end
     end
 

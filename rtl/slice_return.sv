@@ -8,16 +8,16 @@ module slice_return (
   output logic [6:0]  slot_tail,
   output logic        slot_room_next,
 
-  // Hit pipeline
-  input  logic        s2_valid,
+  // Pipeline at R1
+  input  logic        s2_write,
+  input  logic        s2_partial,
   input  logic [6:0]  s2_slot,
   input  logic [63:0] s2_data,
-  output logic        s2_accept,
 
-  // Miss completion
-  input  logic        completion_valid,
-  input  logic [6:0]  completion_slot,
-  input  logic [63:0] completion_data,
+  // Miss completion, two slots per cycle
+  input  logic [1:0]  completion_valid,
+  input  logic [13:0] completion_slots,
+  input  logic [7:0]  completion_sizes,
 
   // Response port
   output logic        tex_rsp_valid,
@@ -26,13 +26,15 @@ module slice_return (
 );
 
   logic [127:0] done;
+  logic [127:0] sized;
+  logic [3:0]   size [128];
   logic [6:0]   head;
   logic [7:0]   slots_used;
-  logic         buffer_valid;
-  logic [6:0]   buffer_slot;
-  logic [63:0]  buffer_data;
   logic         read_inflight;
+  logic         read_sized;
+  logic [3:0]   read_size;
   logic [63:0]  read_data;
+  logic [63:0]  read_response;
   logic [63:0]  out_data [3];
   logic [1:0]   out_count;
   logic [1:0]   out_kept;
@@ -40,15 +42,8 @@ module slice_return (
   logic         room;
   logic         head_done;
   logic         read_issue;
-  logic         buffer_bypass;
   logic         s2_bypass;
-  logic         buffer_write;
-  logic         s2_write;
-  logic         s2_to_buffer;
-  logic         buffer_load;
   logic         write_enable;
-  logic [6:0]   write_slot;
-  logic [63:0]  write_data;
   logic         push;
   logic [63:0]  push_data;
   logic         slot_free;
@@ -56,7 +51,7 @@ module slice_return (
 
   // HEAD AND ROOM
   // Room counts the output registers without this cycle's pop, so that tex_rsp_ready reaches
-  // only the output registers and not the write port's select. The third output register keeps
+  // only the output registers and not the bypass select. The third output register keeps
   // one response per cycle with a read in flight.
   assign out_pop = tex_rsp_valid && tex_rsp_ready;
   assign room = ({1'b0, out_count} + {2'b0, read_inflight}) < 3'd3;
@@ -64,73 +59,64 @@ module slice_return (
   assign read_issue = head_done && room;
 
   // BYPASS WHEN THE SLOT IS THE HEAD
-  assign buffer_bypass = buffer_valid && (buffer_slot == head) && !head_done && room && !read_inflight;
-  assign s2_bypass = s2_valid && (s2_slot == head) && !head_done && room && !read_inflight;
+  assign s2_bypass = s2_write && !s2_partial && (s2_slot == head) && !head_done && room && !read_inflight;
 
-  // WRITE PORT, COMPLETION FIRST
-  assign buffer_write = buffer_valid && !buffer_bypass && !completion_valid;
-  assign s2_write = s2_valid && !s2_bypass && !completion_valid && !buffer_write;
-  assign s2_to_buffer = s2_valid && !s2_bypass && !s2_write && (!buffer_valid || buffer_bypass || buffer_write);
-  assign s2_accept = s2_bypass || s2_write || s2_to_buffer;
-  assign buffer_load = s2_to_buffer;
-
-  always_comb begin
-    write_enable = completion_valid || buffer_write || s2_write;
-    write_slot = s2_slot;
-    write_data = s2_data;
-    if (completion_valid) begin
-      write_slot = completion_slot;
-      write_data = completion_data;
-    end else if (buffer_write) begin
-      write_slot = buffer_slot;
-      write_data = buffer_data;
-    end
-  end
+  // WRITE PORT
+  // Only the pipeline writes, so a response is never held at R1. A metadata miss writes its
+  // response without the size, which completion later puts into the size flops.
+  assign write_enable = s2_write && !s2_bypass;
 
   regfile_128x64 u_regfile (
     .clk   (clk),
     .wen   (write_enable),
-    .waddr (write_slot),
-    .wdata (write_data),
+    .waddr (s2_slot),
+    .wdata (s2_data),
     .ren   (read_issue),
     .raddr (head),
     .rdata (read_data)
   );
 
-  // ONE-ENTRY BUFFER
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      buffer_valid <= 1'b0;
-    end else if (buffer_load) begin
-      buffer_valid <= 1'b1;
-    end else if (buffer_bypass || buffer_write) begin
-      buffer_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (buffer_load) begin
-      buffer_slot <= s2_slot;
-      buffer_data <= s2_data;
-    end
-  end
-
-  // COMPLETION FLAGS
+  // COMPLETION FLAGS AND SIZES
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= '0;
+      sized <= '0;
     end else begin
       if (read_issue) begin
         done[head] <= 1'b0;
+        sized[head] <= 1'b0;
       end
-      if (write_enable) begin
-        done[write_slot] <= 1'b1;
+      if (write_enable && !s2_partial) begin
+        done[s2_slot] <= 1'b1;
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        if (completion_valid[lane]) begin
+          done[completion_slots[7*lane +: 7]] <= 1'b1;
+          sized[completion_slots[7*lane +: 7]] <= 1'b1;
+        end
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (completion_valid[lane]) begin
+        size[completion_slots[7*lane +: 7]] <= completion_sizes[4*lane +: 4];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      read_sized <= sized[head];
+      read_size <= size[head];
+    end
+  end
+
+  assign read_response = {read_data[63:44], read_sized ? read_size : read_data[43:40], read_data[39:0]};
+
   // SLOT POINTERS
-  assign slot_free = read_issue || buffer_bypass || s2_bypass;
+  assign slot_free = read_issue || s2_bypass;
   assign slots_next = slots_used + {7'b0, slot_take} - {7'b0, slot_free};
   assign slot_room_next = slots_next < 8'd128;
 
@@ -153,16 +139,8 @@ module slice_return (
   end
 
   // OUTPUT REGISTERS
-  assign push = read_inflight || buffer_bypass || s2_bypass;
-
-  always_comb begin
-    push_data = read_data;
-    if (buffer_bypass) begin
-      push_data = buffer_data;
-    end else if (s2_bypass) begin
-      push_data = s2_data;
-    end
-  end
+  assign push = read_inflight || s2_bypass;
+  assign push_data = read_inflight ? read_response : s2_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -96,6 +96,11 @@ module translator_slice #(
   logic [ENTRIES-1:0] t2_match_next;
   logic        t2_go;
   logic        t2_free;
+  logic [26:0] t2_sector;
+  logic        t2_no_lookup;
+  logic        t2_known_miss;
+  logic        m1_enter_free;
+  logic        tag_port_free;
 
   // M1
   logic        m1_valid;
@@ -113,6 +118,9 @@ module translator_slice #(
   logic [ENTRIES-1:0] m1_t_match;
   logic [ENTRIES-1:0] m1_t_match_next;
   logic        m1_read_ok;
+  logic        m1_skip;        // tag read given to a fill, known to miss
+  logic        m1_data_ok;
+  logic        m1_known_miss;
   logic [26:0] m1_sector;
   logic        m1_hit;
   logic [1:0]  m1_way;
@@ -143,9 +151,13 @@ module translator_slice #(
   logic [26:0] m2_sector;
   logic        m2_queue_block;
   logic        m2_to_s1;
+  logic        m2_waiter;
+  logic [4:0]  m2_waiter_entry;
 
   // S1 and S2
   logic        s1_valid;
+  logic        s1_partial;
+  logic [4:0]  s1_entry;
   logic [6:0]  s1_slot;
   logic [19:0] s1_tag;
   logic [39:0] s1_pa;
@@ -157,9 +169,10 @@ module translator_slice #(
   logic [3:0]  s1_code;
   logic [3:0]  s1_size;
   logic        s2_valid;
+  logic        s2_partial;
+  logic [4:0]  s2_entry;
   logic [6:0]  s2_slot;
   logic [63:0] s2_data;
-  logic        s2_accept;
 
   // Holds
   logic        back_hold;
@@ -169,8 +182,6 @@ module translator_slice #(
 
   // Miss table
   logic        admit_room;
-  logic [7:0]  replay_row;
-  logic [7:0]  m2_row;
   logic        alloc_valid;
   logic        alloc_metadata;
   logic [ENTRIES-1:0] alloc_onehot;
@@ -187,9 +198,9 @@ module translator_slice #(
   logic [23:0] replay_ppn;
   logic        replay_taken;
   logic        replay_flush;
-  logic        completion_valid;
-  logic [6:0]  completion_slot;
-  logic [63:0] completion_data;
+  logic [1:0]  completion_valid;
+  logic [13:0] completion_slots;
+  logic [7:0]  completion_sizes;
   logic        fill_head_valid;
   logic        fill_second_valid;
   logic [6:0]  fill_head_tag;
@@ -286,9 +297,8 @@ module translator_slice #(
   );
 
   // HOLDS
-  assign back_hold = (m1_valid && !m1_read_ok)
+  assign back_hold = (m1_valid && !m1_data_ok)
                      || (s1_valid && s1_code_needed && !s1_read_ok)
-                     || (s2_valid && !s2_accept)
                      || m2_queue_block;
   assign back_advance = !back_hold;
   assign replay_taken = replay_valid && back_advance;
@@ -428,14 +438,31 @@ module translator_slice #(
     end
   end
 
+  // FREE TAG READS
+  // A request entering M1 needs no tag read when it missed in translation, lies outside its extent, is
+  // uncompressed, or goes to the sector that the request in M1 has just missed. Its read can then go to a fill,
+  // and it passes M1 as a miss. Its sector cannot appear meanwhile, because only the fill engine writes tags,
+  // and a request to the sector being written must read.
+  assign t2_sector = {t2_ppn, t2_va[15:13]};
+  assign m1_known_miss = m1_valid && (m1_request || m1_replay) && m1_inside && m1_t_hit && m1_mode != 2'd0
+                         && (m1_skip || (m1_read_ok && !m1_hit));
+  assign t2_no_lookup = t2_request && (!t2_inside || t2_mode == 2'd0 || t2_t_ways == 4'b0);
+  assign t2_known_miss = t2_request && m1_known_miss && t2_sector == m1_sector
+                         && !(m_fill_tag_write && t2_sector == {m_fill_tag, m_fill_set});
+  assign m1_enter_free = t2_go && (t2_no_lookup || t2_known_miss);
+  assign tag_port_free = !next_m1_valid || m1_enter_free;
+  assign m1_data_ok = m1_read_ok || m1_skip;
+
   // A replay that finds no entry at M2 flushes the replays behind it in M1 and the one entering M1.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m1_valid <= 1'b0;
       m1_read_ok <= 1'b0;
+      m1_skip <= 1'b0;
     end else begin
       m1_valid <= next_m1_valid && !(replay_flush && replay_valid);
       m1_read_ok <= !(m_fill_tag_read || m_fill_tag_write);
+      m1_skip <= m1_enter_free && (m_fill_tag_read || m_fill_tag_write);
     end
   end
 
@@ -472,7 +499,7 @@ module translator_slice #(
   end
 
   assign m1_sector = {m1_ppn, m1_va[15:13]};
-  assign s1_code_needed = s1_inside && s1_mode != 2'd0;
+  assign s1_code_needed = s1_inside && s1_mode != 2'd0 && !s1_partial;
 
   slice_metadata u_metadata (
     .clk               (clk),
@@ -526,7 +553,7 @@ module translator_slice #(
       m2_ppn <= m1_ppn;
       m2_t_ways <= m1_t_ways;
       m2_t_match <= m1_t_match_next;
-      m2_m_hit <= m1_hit;
+      m2_m_hit <= m1_hit && !m1_skip;
       m2_m_way <= m1_way;
       m2_m_ways <= m1_ways;
       m2_m_match <= m1_m_match;
@@ -535,28 +562,6 @@ module translator_slice #(
 
   assign m2_sector = {m2_ppn, m2_va[15:13]};
 
-  // Pooled waiter rows travel with a replayed waiter, which keeps its row when it joins a metadata entry.
-  if (ENTRIES > 32) begin : g_replay_row
-    logic [7:0] m1_row;
-    logic [7:0] m2_row_held;
-
-    always_ff @(posedge clk) begin
-      if (back_advance) begin
-        m1_row <= replay_row;
-        m2_row_held <= m1_row;
-      end
-    end
-
-    assign m2_row = m2_row_held;
-  end else begin : g_static_row
-    assign m2_row = 8'b0;
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [7:0] row_unused;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    assign row_unused = replay_row;
-  end
   assign inflight_t_match = (t2_valid ? t2_t_match : '0) | (m1_valid ? m1_t_match : '0) | (m2_valid ? m2_t_match : '0);
 
   // Invalidate applied at M2
@@ -589,11 +594,16 @@ module translator_slice #(
     .m2_m_match             (m2_m_match),
     .m2_payload             ({m2_va[15:0], m2_slot, m2_tag, m2_mode}),
     .m2_advance             (back_advance),
-    .m2_row                 (m2_row),
     .new_requests_ahead     (new_requests_ahead),
     .pending_allocations    (pending_allocations),
     .m2_queue_block         (m2_queue_block),
     .admit_room             (admit_room),
+    .m2_waiter              (m2_waiter),
+    .m2_waiter_entry        (m2_waiter_entry),
+    .s1_waiter              (s1_valid && s1_partial),
+    .s1_waiter_entry        (s1_entry),
+    .s2_waiter              (s2_valid && s2_partial),
+    .s2_waiter_entry        (s2_entry),
     .alloc_valid            (alloc_valid),
     .alloc_metadata         (alloc_metadata),
     .alloc_onehot           (alloc_onehot),
@@ -609,12 +619,11 @@ module translator_slice #(
     .replay_valid           (replay_valid),
     .replay_payload         (replay_payload),
     .replay_ppn             (replay_ppn),
-    .replay_row             (replay_row),
     .replay_taken           (replay_taken),
     .replay_flush           (replay_flush),
     .completion_valid       (completion_valid),
-    .completion_slot        (completion_slot),
-    .completion_data        (completion_data),
+    .completion_slots       (completion_slots),
+    .completion_sizes       (completion_sizes),
     .fill_head_valid        (fill_head_valid),
     .fill_second_valid      (fill_second_valid),
     .fill_head_tag          (fill_head_tag),
@@ -634,6 +643,7 @@ module translator_slice #(
     .m_fill_sector_write    (m_fill_sector_write),
     .m_fill_tag_read        (m_fill_tag_read),
     .m_fill_tag_write       (m_fill_tag_write),
+    .tag_port_free          (tag_port_free),
     .inv_travelling         (inv_travelling),
     .inv_kind               (inv_kind_held),
     .inv_address            (inv_address_held),
@@ -653,14 +663,17 @@ module translator_slice #(
       s1_read_ok <= 1'b0;
     end else begin
       if (back_advance) begin
-        s1_valid <= m2_to_s1;
+        s1_valid <= m2_to_s1 || m2_waiter;
       end
       s1_read_ok <= !m_fill_sector_write;
     end
   end
 
+  // A metadata waiter goes on to R1 with its address and tag, and completion supplies its size.
   always_ff @(posedge clk) begin
     if (back_advance) begin
+      s1_partial <= m2_waiter;
+      s1_entry <= m2_waiter_entry;
       s1_slot <= m2_slot;
       s1_tag <= m2_tag;
       s1_pa <= m2_inside ? {m2_ppn, m2_va[15:0]} : 40'b0;
@@ -677,7 +690,7 @@ module translator_slice #(
       2'd3: s1_size = (s1_code == 4'd15) ? 4'd0 : 4'd8;
       default: s1_size = 4'd8;
     endcase
-    if (!s1_inside) begin
+    if (!s1_inside || s1_partial) begin
       s1_size = 4'd0;
     end
   end
@@ -693,6 +706,8 @@ module translator_slice #(
 
   always_ff @(posedge clk) begin
     if (back_advance) begin
+      s2_partial <= s1_partial;
+      s2_entry <= s1_entry;
       s2_slot <= s1_slot;
       s2_data <= {s1_tag, s1_size, s1_pa};
     end
@@ -705,13 +720,13 @@ module translator_slice #(
     .slot_take        (accept),
     .slot_tail        (slot_tail),
     .slot_room_next   (slot_room_next),
-    .s2_valid         (s2_valid),
+    .s2_write         (s2_valid && back_advance),
+    .s2_partial       (s2_partial),
     .s2_slot          (s2_slot),
     .s2_data          (s2_data),
-    .s2_accept        (s2_accept),
     .completion_valid (completion_valid),
-    .completion_slot  (completion_slot),
-    .completion_data  (completion_data),
+    .completion_slots (completion_slots),
+    .completion_sizes (completion_sizes),
     .tex_rsp_valid    (response_valid),
     .tex_rsp_ready    (tex_rsp_ready),
     .tex_rsp_data     (tex_rsp_data)
