@@ -75,6 +75,13 @@ The model has only the stalls and bypasses that the specification states:
 - a request whose set was written by a fill while it was in T1 to M2 looks up again,
 - a metadata fill clears the victim's valid flop, writes the sector row, and then writes the
   tag and sets valid, each in a later cycle,
+- a fill step that takes the tag port (the arrival and the row write, which stand for the fill's
+  read of its set, and the tag write) makes the request entering the compare look up again,
+  unless the request ahead of it has just missed on the same sector and, for the tag write, that
+  sector is not the one being installed,
+- a metadata waiter goes on through S1 and S2 and writes its address and tag there,
+- completion runs beside the install from the fill's arrival on, answers the waiters that the
+  fill's entries hold so far, and waits while one of them is still in S1 or S2,
 - a replaying entry sends its next waiter into M1 in a cycle in which M2 writes nothing.
 
 Two rules were added where the plan was silent, as described under findings.
@@ -97,10 +104,11 @@ Properties
    * - Data
      - Every response carries the PPN and code current at memory, or the old value where the
        request was accepted before the covering invalidate completed.
-     - Every response carries the code of its own sector.
+     - Every response carries the code of its own sector. A sector is valid in at most one way.
    * - Order
      - Responses leave in the order in which the requests were accepted.
-     - Completions go to slots that wait for one, and slots leave in order.
+     - Completions go to slots that wait for one, only after the slot's address and tag are
+       written, and slots leave in order.
    * - Deadlock
      - From every state a state is reachable in which every request is answered, the table is
        empty and every credit counter is back at its reset value. With a reset in the run, only
@@ -122,7 +130,9 @@ Results
 
 Every configuration that must pass passes, and every variant with a fault of the original plan
 gives a counterexample. Counts and times are from ``make model`` on 4 threads on a shared
-machine.
+machine. The pipeline rows were run again on 3 threads after metadata waiters began to write
+their responses at R1, and the message rows are from the run before that change, which left the
+message model as it was.
 
 .. list-table::
    :header-rows: 1
@@ -170,18 +180,28 @@ machine.
    * - pipeline
      - pass
      - pass
-     - 137,463
-     - 11
+     - 248,118
+     - 31
    * - pipeline, fill writes row, tag and valid together
      - fail
      - wrong code
-     - 14,501
+     - 1,646
      - 0
    * - pipeline, M2 holds a new miss with no free entry
      - fail
      - deadlock
-     - 137,403
-     - 12
+     - 247,894
+     - 27
+   * - pipeline, the tag write keeps the entering request's read
+     - fail
+     - sector valid in two ways
+     - 4,626
+     - 0
+   * - pipeline, completion does not wait for the responses to be written
+     - fail
+     - completion before the response was written
+     - 149
+     - 0
 
 Findings and decisions
 ----------------------
@@ -215,6 +235,16 @@ Findings and decisions
   empties every cache, table and channel in the loop.
 - **The L2 reads memory when it sends a fill.** The invalidate ordering promise holds for any
   later read.
+- **Completion must not overtake a waiter's own response.** A metadata waiter writes its address
+  and tag at R1, two cycles after it joins at M2, while completion runs from the fill's arrival.
+  A waiter that joins just before the fill would otherwise be completed before its slot holds an
+  address. Completion therefore reads no waiter of an entry while one of that entry's waiters is
+  in S1 or S2.
+- **The tag write must take the read of a request to the sector it installs.** A request that
+  keeps its read through the install misses on a sector that has just become valid, finds the
+  fill's entry no longer taking waiters, and allocates a second entry, whose fill installs the
+  sector in a second way. A request entering the compare during the tag write may keep its
+  read as a known miss only for another sector.
 - **A replay waits behind continuous hits.** A replayed waiter needs an empty M1, so under an
   unbroken hit stream it waits until the return slots fill and intake stops. This is a cost in
   throughput, not a deadlock, and the RTL may give the replay priority over T2.
@@ -230,14 +260,19 @@ The message model leaves out:
 - a core reset together with 3 return slots, since that configuration runs past five minutes,
 - the second tile offset of page 1,
 - descriptors, modes, the extent check and the register port,
-- the waiter pool used above 32 entries.
+- the layout of waiter rows, which the message model takes as one list per entry.
 
 The pipeline model leaves out:
 
 - invalidates, marks and resets,
 - the L2 request queues, credits and fill beats (a fill arrives whole),
-- the intake skid buffer, the return SRAM's write port and the R1 buffer,
+- the intake skid buffer and the return SRAM's write port,
+- the staging register, the packing of metadata waiters four to a row and the size flops, since
+  completion answers a whole entry at once,
 - port conflicts on the translation and tag SRAMs, whose read-modify-write is taken as one write,
+  and the fill's tag register, whose read the arrival and row steps stand for,
+- known misses other than a second request to the sector just missed (translation misses,
+  requests outside their extent and uncompressed requests, which read nothing),
 - replacement in the translation set, since both pages fit in its 2 ways,
 - the forwarding logic itself, since M2 takes the match from the entries as they stand.
 
@@ -284,3 +319,13 @@ every entry but the reserved ones. A third request to the second page follows on
 and both translation fills arrive while it is between T2 and M2, so that it reaches M2 as a
 metadata miss with no entry free while a replayed waiter waits in M1. Every request must be
 answered.
+
+**Completion before the response is written (not yet in the bench).** One texture unit sends
+requests to one missing sector in consecutive cycles, and the L2 model returns the fill so that
+its second beat reaches the slice while the last of them is in S1 or S2. Every response must
+carry its own address and tag with the filled size.
+
+**Install keeps the read (not yet in the bench).** One texture unit sends requests to one
+missing sector in every cycle around the tag write of its fill, with the victim chosen so that
+the other way stays valid. Every request after the install must hit, and the slice must send
+one L2 request for the sector. A second L2 request for it is the failure.

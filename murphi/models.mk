@@ -18,7 +18,9 @@ MURPHI_RUNS := \
   messages_no_reserve:messages:SLOTS=2,ENTRIES=2,RESERVED=0,RESET=0:fail \
   pipeline:pipeline:FAULT=0:pass \
   pipeline_tag_first:pipeline:FAULT=1:fail \
-  pipeline_m2_hold:pipeline:FAULT=2:fail
+  pipeline_m2_hold:pipeline:FAULT=2:fail \
+  pipeline_install_read_kept:pipeline:FAULT=3:fail \
+  pipeline_early_completion:pipeline:FAULT=4:fail
 
 murphi_field = $(word $(2),$(subst :, ,$(1)))
 

@@ -4,7 +4,9 @@ const
   ENTRIES  : 3;
   WAITERS  : 2;
   RESERVED : 1;   -- free entries that only a replayed waiter may take
-  FAULT    : 0;   -- 1 fill writes row, tag and valid together with no second look-up, 2 M2 holds a new miss
+  FAULT    : 0;   -- 1 fill writes row, tag and valid together with no second look-up, 2 M2 holds a new miss,
+                  -- 3 the install keeps the tag read of the request entering the compare, 4 completion does not wait
+                  -- for the responses of its waiters to be written
 
 type
   Slot        : 0..SLOTS-1;
@@ -21,12 +23,13 @@ type
 
   RequestState : enum { IDLE, IN_PIPE, WAITER, DONE };
   Request : record
-    state  : RequestState;
-    page   : Page;
-    offset : Offset;
+    state   : RequestState;
+    page    : Page;
+    offset  : Offset;
+    written : boolean;   -- address and tag are in the return slot
   end;
 
-  EntryState : enum { UNUSED, PENDING, FILLING, REPLAYING };
+  EntryState : enum { UNUSED, PENDING, FILLING, COMPLETING, REPLAYING };
   MissEntry : record
     state     : EntryState;
     kind      : Kind;
@@ -44,13 +47,14 @@ type
     translated : boolean;
     stale      : boolean;  -- its set was written after its read
     replayed   : boolean;
+    partial    : boolean;  -- a metadata waiter on its way to R1
     owner      : Entry;
     tags       : Tags;     -- read data for T2 or M2
     way        : Way;      -- hit way for S1
     row        : Key;      -- sector row read for S2
   end;
 
-  FillPhase : enum { FILL_IDLE, WRITE_ROW, WRITE_TAG };
+  FillPhase : enum { FILL_IDLE, WRITE_ROW, WRITE_TAG, COMPLETE };
 
 var
   request           : array [Slot] of Request;
@@ -71,6 +75,9 @@ var
   fill_phase        : FillPhase;
   fill_entry        : Entry;
   fill_way          : Way;
+  last_miss         : boolean;   -- within a cycle, the request that acted at M2 missed in the tags
+  last_sector       : Key;
+  m2_entered        : boolean;   -- within a cycle, M2 took a new request
 
 -- ADDRESSES
 function sector_of(i : Slot) : Key;
@@ -115,6 +122,9 @@ begin
     error "completion for a slot that expects none";
   end;
   assert code = sector_of(i) "response carries another sector's code";
+  if !request[i].written then
+    error "completion before the response was written";
+  end;
   request[i].state := DONE;
   undefine request[i].page;
   undefine request[i].offset;
@@ -230,6 +240,8 @@ begin
     end;
   end;
 
+  last_miss := !hit;
+  last_sector := sector_of(i);
   if hit then
     done := true;
   else
@@ -253,8 +265,16 @@ begin
     s1.valid := true;
     s1.slot := i;
     s1.way := way;
+    s1.partial := false;
     clear_stage(m2);
-  elsif done | m2.replayed then
+  elsif done then
+    -- a metadata waiter writes its address and tag at R1, and completion adds the size
+    s1.valid := true;
+    s1.slot := i;
+    s1.partial := true;
+    undefine s1.way;
+    clear_stage(m2);
+  elsif m2.replayed then
     clear_stage(m2);
   elsif FAULT = 2 then
     hold := true;
@@ -274,6 +294,29 @@ begin
   end;
 end;
 
+-- A tag read or write of the fill takes the port from the request entering the compare. That
+-- request keeps its old read, as a known miss, when the request ahead of it missed on the same
+-- sector, unless the port writes that very sector.
+procedure mark_readers_of_port(writing : boolean; key : Key);
+begin
+  if m2_entered & m2.valid & m2.translated & last_miss & last_sector = sector_of(m2.slot)
+     & (!writing | sector_of(m2.slot) != key) then
+    return;
+  end;
+  if FAULT = 3 & writing then
+    return;
+  end;
+  mark_metadata_readers();
+end;
+
+function waiter_on_way(e : Entry) : boolean;
+begin
+  return (s1.valid & s1.partial & request[s1.slot].state = WAITER
+          & exists w : WaiterIndex do w < entries[e].count & entries[e].waiter[w] = s1.slot end)
+       | (s2.valid & s2.partial & request[s2.slot].state = WAITER
+          & exists w : WaiterIndex do w < entries[e].count & entries[e].waiter[w] = s2.slot end);
+end;
+
 procedure mark_translation_readers();
 begin
   if t2.valid then
@@ -287,16 +330,46 @@ begin
   end;
 end;
 
-procedure finish_metadata_fill(e : Entry);
+function in_group(o : Entry; e : Entry) : boolean;
 begin
+  return (entries[o].state = PENDING | entries[o].state = FILLING | entries[o].state = COMPLETING)
+         & (o = e | entries[o].overflow & entries[o].primary = e);
+end;
+
+function group_on_way(e : Entry) : boolean;
+begin
+  return exists o : Entry do in_group(o, e) & waiter_on_way(o) end;
+end;
+
+-- Completion runs beside the install from the fill's arrival on. It answers the waiters that
+-- the group holds so far, and reads no waiter of it while one of them is on its way to R1.
+procedure complete_waiters(e : Entry);
+begin
+  if FAULT != 4 & group_on_way(e) then
+    return;
+  end;
   for o : Entry do
-    if (entries[o].state = PENDING | entries[o].state = FILLING)
-       & (o = e | entries[o].overflow & entries[o].primary = e) then
+    if in_group(o, e) then
       for w : WaiterIndex do
         if w < entries[o].count then
           complete(entries[o].waiter[w], entries[o].key);
         end;
       end;
+      entries[o].count := 0;
+      undefine entries[o].waiter;
+    end;
+  end;
+end;
+
+function group_done(e : Entry) : boolean;
+begin
+  return !group_on_way(e) & !(exists o : Entry do in_group(o, e) & entries[o].count > 0 end);
+end;
+
+procedure finish_metadata_fill(e : Entry);
+begin
+  for o : Entry do
+    if in_group(o, e) then
       clear_entry(o);
     end;
   end;
@@ -332,7 +405,14 @@ begin
       metadata_tag[way] := entries[arriving].key;
       metadata_valid[way] := true;
       victim_pointer := 1 - way;
-      finish_metadata_fill(arriving);
+      for o : Entry do
+        if in_group(o, arriving) then
+          entries[o].state := COMPLETING;
+        end;
+      end;
+      fill_entry := arriving;
+      fill_phase := COMPLETE;
+      complete_waiters(arriving);
       return;
     end;
     entries[arriving].state := FILLING;
@@ -340,7 +420,8 @@ begin
     fill_way := way;
     metadata_valid[way] := false;
     fill_phase := WRITE_ROW;
-    mark_metadata_readers();
+    mark_readers_of_port(false, entries[arriving].key);
+    complete_waiters(arriving);
     return;
   end;
 
@@ -348,20 +429,33 @@ begin
   case WRITE_ROW:
     -- The sector SRAM has one port. S1 reads first, because a request that hit the victim just
     -- before its valid was cleared still has to read the old row.
+    -- The row write stands for the fill's read of its set, which may take the tag port too.
     if !sector_read then
       sector_row[fill_way] := entries[fill_entry].key;
       fill_phase := WRITE_TAG;
-      mark_metadata_readers();
+      mark_readers_of_port(false, entries[fill_entry].key);
     end;
+    complete_waiters(fill_entry);
   case WRITE_TAG:
     metadata_tag[fill_way] := entries[fill_entry].key;
     metadata_valid[fill_way] := true;
     victim_pointer := 1 - fill_way;
-    finish_metadata_fill(fill_entry);
-    fill_phase := FILL_IDLE;
-    undefine fill_entry;
+    mark_readers_of_port(true, entries[fill_entry].key);
+    complete_waiters(fill_entry);
+    for o : Entry do
+      if in_group(o, fill_entry) then
+        entries[o].state := COMPLETING;
+      end;
+    end;
+    fill_phase := COMPLETE;
     undefine fill_way;
-    mark_metadata_readers();
+  case COMPLETE:
+    complete_waiters(fill_entry);
+    if group_done(fill_entry) then
+      finish_metadata_fill(fill_entry);
+      fill_phase := FILL_IDLE;
+      undefine fill_entry;
+    end;
   else
   end;
 end;
@@ -377,13 +471,14 @@ var old_sector_row : Tags;
 var replay_started : boolean;
 var sector_read : boolean;
 begin
-  sector_read := s1.valid;
+  sector_read := s1.valid & !s1.partial;
   old_translation_tag := translation_tag;
   old_metadata_tag := metadata_tag;
   old_sector_row := sector_row;
 
   -- response port
   if occupied > 0 & request[head].state = DONE then
+    assert request[head].written "response leaves without its address";
     undefine request[head];
     request[head].state := IDLE;
     head := (head + 1) % SLOTS;
@@ -391,14 +486,21 @@ begin
   end;
 
   -- S2 and S1
-  if s2.valid then
+  if s2.valid & s2.partial then
+    request[s2.slot].written := true;
+    clear_stage(s2);
+  elsif s2.valid then
+    request[s2.slot].written := true;
     complete(s2.slot, s2.row);
     clear_stage(s2);
   end;
   if s1.valid then
     s2.valid := true;
     s2.slot := s1.slot;
-    s2.row := old_sector_row[s1.way];
+    s2.partial := s1.partial;
+    if !s1.partial then
+      s2.row := old_sector_row[s1.way];
+    end;
     clear_stage(s1);
   end;
 
@@ -407,6 +509,7 @@ begin
 
   -- M1 to M2, tag read
   if m1.valid & !m2_hold then
+    m2_entered := true;
     m2 := m1;
     if m2.translated then
       m2.tags := old_metadata_tag;
@@ -472,6 +575,7 @@ begin
     request[i].state := IN_PIPE;
     request[i].page := page;
     request[i].offset := offset;
+    request[i].written := false;
     occupied := occupied + 1;
     t1.valid := true;
     t1.slot := i;
@@ -480,6 +584,9 @@ begin
   end;
 
   step_fill(arrival, arriving, sector_read);
+  last_miss := false;
+  undefine last_sector;
+  m2_entered := false;
 end;
 
 startstate "reset"
@@ -510,6 +617,9 @@ begin
   fill_phase := FILL_IDLE;
   undefine fill_entry;
   undefine fill_way;
+  last_miss := false;
+  undefine last_sector;
+  m2_entered := false;
 end;
 
 -- INPUTS
@@ -592,6 +702,9 @@ invariant "a metadata waiter belongs to its sector"
     | (entries[e].kind = METADATA -> sector_of(entries[e].waiter[w]) = entries[e].key)
     & (entries[e].kind = TRANSLATION -> request[entries[e].waiter[w]].page = entries[e].key)
   end end;
+
+invariant "a sector is valid in at most one way"
+  !(metadata_valid[0] & metadata_valid[1] & metadata_tag[0] = metadata_tag[1]);
 
 -- DEADLOCK
 liveness "every request is answered and the table drains"
