@@ -164,12 +164,14 @@ A waiter's row depends on its entry's kind:
   Up to four metadata waiters of one entry share a row, which also holds their count less one in bits 57:56.
 
 Metadata waiters are gathered in a staging register that holds up to three waiters of one entry.
-A waiter that joins or allocates at M2 is added to it, and the next row of the staged entry, {entry, rows written}, is written in two cases:
+A waiter that joins or allocates at M2 is added to it, and the staged waiters are written to the next row of their entry in two cases:
 
 - with the three staged waiters and the new one, when the new waiter is the fourth;
 - with the staged waiters alone, when the new waiter belongs to another entry, which then starts the staging register anew.
 
 An entry therefore takes one row per four waiters when its waiters arrive together, and one row per waiter at worst, so its 8 rows always suffice.
+A metadata entry's rows form a stack, counted in the same flops that count a translation entry's replayed waiters.
+A write goes to the row above the top and completion reads the top row, so waiters can still join an entry that completion is working on.
 A translation waiter is written straight to its row and leaves the staging register as it is.
 Completion takes a staged row straight from the register (see `Fills`_).
 The SRAM thus sees one write per four merged metadata misses, where it saw a write and a read for every one.
@@ -219,12 +221,14 @@ The tag write itself takes the port for one cycle, and a request entering M1 in 
 Otherwise M1 loses its read and the slice refuses one request.
 
 Completion starts with the second beat and overlaps the install.
-It works through the entries of the fill (the first entry and its overflow entries) in turn, and through the rows of each in order:
+It works through the entries of the fill (the first entry and its overflow entries) in turn, and through the rows of each from the top down:
 
-- It reads a row in a cycle in which M2 does not write the waiter SRAM, and registers it in the next cycle.
+- It reads the top row of the entry in a cycle in which M2 does not write the waiter SRAM, and registers it in the next cycle.
   Once the written rows are done, it takes the staging register instead, in a cycle in which M2 adds no metadata waiter.
-- It completes two waiters of the registered row per cycle.
+- It completes the next waiter of the registered row in every cycle, and the one after it too when the two slots differ in parity, since the return keeps the sizes of even and odd slots in separate banks.
+  Waiters that arrive together hold consecutive slots, so a row of four usually takes two cycles.
   It selects each waiter's code from the fill register, forms the size from the code and the waiter's mode, and registers the slot and size for the return (see `Return order`_).
+- It reads the next row only when the registered row will be empty by the edge at which the read data arrives.
 - It reads no row of an entry while a waiter of that entry is in S1 or S2, so that a completion flag is never set before the waiter's response is written.
 
 The entries of the fill free once every waiter is completed and no request in M2 still joins them.
@@ -239,16 +243,16 @@ Return order
 ------------
 
 The return SRAM has 128 slots, allocated at intake in request order.
-Each slot has a completion flag, a size-valid flag and a 4-bit size in flops, and the head slot is read as soon as its completion flag is set.
+Each slot has a completion flag and a 4-bit size in flops, and the head slot is read as soon as its completion flag is set.
 The SRAM's single write port serves the pipeline alone, so every request that passes R1 is written in that cycle:
 
 - A hit, a request outside its extent or a replayed waiter that hits writes its whole response and sets the completion flag.
-- A metadata miss writes its response with a size of zero and leaves the completion flag clear.
+- A metadata miss writes its response with the size 15, which no response carries, and leaves the completion flag clear.
 
 Miss completion writes only flops.
-It writes the size of up to two slots per cycle, and sets their size-valid and completion flags.
-When the head slot is read with its size-valid flag set, the size from the flops replaces the size field of the read data on the way to the output register.
-Every flag of the head slot clears at its read.
+It writes the size of one even and one odd slot per cycle, in two banks of 64 sizes with one write port each, and sets their completion flags.
+When the head slot is read with the size 15, the size from the flops replaces it on the way to the output register.
+The completion flag of the head slot clears at its read.
 A core reset clears every flag, so a completion cut by the reset leaves nothing behind.
 
 Request queues and fill buffer
@@ -558,7 +562,7 @@ In the workload that measures it, every texture unit sends 8 consecutive request
 Each sector costs a slice one L2 request, one fill and 8 waiters.
 
 - The waiter SRAM takes two row writes and two row reads for the 8 waiters, 4 of the 9 cycles that the sector takes.
-- The fill engine spends 7 cycles on a fill (the two beats, the victim clear, the sector write, the tag write and the last cycle of completion), and completion needs 4 cycles for 8 waiters within them.
+- The fill engine spends 7 cycles on a fill (the two beats, the victim clear, the sector write, the tag write and the last cycle of completion), and completion needs 4 cycles for 8 waiters with consecutive slots within them.
 - Only the tag write takes a pipeline resource, the tag SRAM's port, which M1 loses for one cycle.
 
 A slice may therefore refuse one request per fill and no more, which bounds the rate at 8 requests in 9 cycles.
