@@ -69,9 +69,9 @@ module slice_miss_table #(
   input  logic                replay_taken,
   output logic                replay_flush,
 
-  // Miss completion into the return slots, two waiters per cycle
+  // Miss completion into the return slots, one even and one odd slot per cycle
   output logic [1:0]          completion_valid,
-  output logic [13:0]         completion_slots,
+  output logic [11:0]         completion_slots,
   output logic [7:0]          completion_sizes,
 
   // Fill buffer
@@ -134,8 +134,7 @@ module slice_miss_table #(
   logic [ENTRIES-1:0] entry_filled;
   logic [5:0]         entry_primary [ENTRIES];
   logic [3:0]         entry_count [ENTRIES];
-  logic [3:0]         entry_done [ENTRIES];   // translation waiters replayed, or metadata rows completed
-  logic [3:0]         entry_rows [ENTRIES];   // metadata rows written
+  logic [3:0]         entry_done [ENTRIES];   // translation waiters replayed, or metadata rows held
   logic [31:0]        entry_key [ENTRIES];
   logic [ENTRIES-1:0] key_clock;
   logic [ENTRIES-1:0] entry_open;
@@ -185,12 +184,12 @@ module slice_miss_table #(
   logic [1:0]         stage_count;
   logic [5:0]         stage_entry;
   logic [2:0]         stage_row;
+  logic               row_write;
   logic [13:0]        stage_lane [3];
   logic [13:0]        new_lane;
   logic               stage_same;
   logic               stage_full_write;
   logic               stage_flush_write;
-  logic [2:0]         waiter_entry_rows;
 
   // Fill engine
   fill_state_t        fill_state;
@@ -221,7 +220,6 @@ module slice_miss_table #(
   logic [ENTRIES-1:0] completion_candidates;
   logic               completion_any;
   logic [5:0]         completion_pick;
-  logic [3:0]         completion_pick_done;
   logic [3:0]         completion_pick_rows;
   logic               completion_pick_staged;
   logic               completion_pick_busy;
@@ -230,10 +228,17 @@ module slice_miss_table #(
   logic               completion_read_valid;
   logic               completion_pending_join;
   logic [13:0]        completion_lane [4];
+  logic [2:0]         completion_count;
+  logic [2:0]         completion_next;
   logic [2:0]         completion_left;
   logic [2:0]         completion_left_next;
-  logic               completion_half;
-  logic [13:0]        lane_pair [2];
+  logic [1:0]         completion_step;
+  logic [13:0]        lane_first;
+  logic [13:0]        lane_second;
+  logic               first_valid;
+  logic               second_valid;
+  logic [13:0]        bank_lane [2];
+  logic [1:0]         bank_valid;
   logic [3:0]         lane_code [2];
   logic [3:0]         lane_size [2];
 
@@ -391,11 +396,12 @@ module slice_miss_table #(
   assign stage_flush_write = m2_waiter && stage_count != 2'd0 && !stage_same;
   assign translation_waiter = need_translation && (merge || allocate);
 
+  // A metadata entry's rows form a stack, so that completion can take the top row while waiters still join.
   always_comb begin
-    waiter_entry_rows = 3'b0;
+    stage_row = 3'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (waiter_entry == 6'(entry)) begin
-        waiter_entry_rows = entry_rows[entry][2:0];
+      if (stage_entry == 6'(entry)) begin
+        stage_row = entry_done[entry][2:0];
       end
     end
   end
@@ -419,7 +425,6 @@ module slice_miss_table #(
   always_ff @(posedge clk) begin
     if (act && m2_waiter && !stage_same) begin
       stage_entry <= waiter_entry;
-      stage_row <= merge ? waiter_entry_rows : 3'd0;
       stage_lane[0] <= new_lane;
     end
     if (act && m2_waiter && stage_same && stage_count == 2'd1) begin
@@ -431,8 +436,9 @@ module slice_miss_table #(
   end
 
   // WAITER SRAM
-  // Entry e owns rows 8e to 8e+7. A translation waiter w sits in row {e, w}, and a metadata entry fills its rows
-  // in order, with the count of waiters less one in bits 57:56.
+  // Entry e owns rows 8e to 8e+7. A translation waiter w sits in row {e, w}, and a metadata entry stacks its rows
+  // from row 8e up, with the count of waiters less one in bits 57:56.
+  assign row_write = act && (stage_full_write || stage_flush_write);
   assign m2_may_write = m2_valid && !m2_queue_block && (translation_waiter || stage_full_write || stage_flush_write);
 
   always_comb begin
@@ -453,7 +459,7 @@ module slice_miss_table #(
     waiter_enable = waiter_write;
     if (completion_issue) begin
       waiter_enable = 1'b1;
-      waiter_address = {completion_pick[4:0], completion_pick_done[2:0]};
+      waiter_address = {completion_pick[4:0], completion_pick_rows[2:0] - 3'd1};
     end else if (replay_issue) begin
       waiter_enable = 1'b1;
       waiter_address = replay_row_address;
@@ -675,7 +681,7 @@ module slice_miss_table #(
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_completion
     assign completion_member[entry] = entry_valid[entry] && entry_metadata[entry] && entry_primary[entry] == fill_entry;
     assign completion_candidates[entry] = completion_member[entry]
-                                          && (entry_done[entry] != entry_rows[entry]
+                                          && (entry_done[entry] != 4'd0
                                               || (stage_count != 2'd0 && stage_entry == 6'(entry)));
   end
 
@@ -683,13 +689,11 @@ module slice_miss_table #(
 
   always_comb begin
     completion_pick = 6'b0;
-    completion_pick_done = 4'b0;
     completion_pick_rows = 4'b0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
       if (completion_candidates[entry]) begin
         completion_pick = 6'(entry);
-        completion_pick_done = entry_done[entry];
-        completion_pick_rows = entry_rows[entry];
+        completion_pick_rows = entry_done[entry];
       end
     end
   end
@@ -702,12 +706,19 @@ module slice_miss_table #(
 
   assign completion_pending_join = need_metadata && |(m2_m_match & entry_filled);
 
-  // The row register takes a read every other cycle, and is empty by the edge at which the read data arrives.
-  assign completion_left_next = completion_lanes_on ? ((completion_left > 3'd2) ? completion_left - 3'd2 : 3'd0)
-                                                    : completion_left;
-  assign completion_issue = completion_any && !completion_pick_busy && completion_pick_done != completion_pick_rows
-                            && !completion_read_valid && !m2_may_write;
-  assign completion_take = completion_any && !completion_pick_busy && completion_pick_done == completion_pick_rows
+  // The return keeps the sizes of even and odd slots apart, each with one write port, so a cycle completes the
+  // next waiter of the row and the one after it when their slots differ in parity. Waiters that arrived together
+  // hold consecutive slots. A read is issued only when the row register will be empty at the edge its data arrives.
+  assign completion_left = completion_count - completion_next;
+  assign lane_first = completion_lane[completion_next[1:0]];
+  assign lane_second = completion_lane[completion_next[1:0] + 2'd1];
+  assign first_valid = completion_lanes_on && completion_left != 3'd0;
+  assign second_valid = first_valid && completion_left > 3'd1 && lane_first[7] != lane_second[7];
+  assign completion_step = {1'b0, first_valid} + {1'b0, second_valid};
+  assign completion_left_next = completion_left - {1'b0, completion_step};
+  assign completion_issue = completion_any && !completion_pick_busy && completion_pick_rows != 4'd0
+                            && !completion_read_valid && completion_left_next <= 3'd1 && !m2_may_write;
+  assign completion_take = completion_any && !completion_pick_busy && completion_pick_rows == 4'd0
                            && completion_pick_staged && !completion_read_valid && completion_left_next == 3'd0
                            && !need_metadata;
 
@@ -717,41 +728,51 @@ module slice_miss_table #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       completion_read_valid <= 1'b0;
-      completion_left <= 3'd0;
+      completion_count <= 3'd0;
+      completion_next <= 3'd0;
     end else begin
       completion_read_valid <= completion_issue;
       if (completion_read_valid) begin
-        completion_left <= {1'b0, waiter_read_data[57:56]} + 3'd1;
+        completion_count <= {1'b0, waiter_read_data[57:56]} + 3'd1;
+        completion_next <= 3'd0;
       end else if (completion_take) begin
-        completion_left <= {1'b0, stage_count};
+        completion_count <= {1'b0, stage_count};
+        completion_next <= 3'd0;
       end else begin
-        completion_left <= completion_left_next;
+        completion_next <= completion_next + {1'b0, completion_step};
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (completion_read_valid) begin
-      completion_half <= 1'b0;
       for (int lane = 0; lane < 4; lane++) begin
         completion_lane[lane] <= waiter_read_data[14*lane +: 14];
       end
     end else if (completion_take) begin
-      completion_half <= 1'b0;
       for (int lane = 0; lane < 3; lane++) begin
         completion_lane[lane] <= stage_lane[lane];
       end
-    end else if (completion_lanes_on) begin
-      completion_half <= 1'b1;
     end
   end
 
+  // Bank 0 takes the even slot and bank 1 the odd one.
+  always_comb begin
+    bank_lane[0] = lane_first;
+    bank_lane[1] = lane_second;
+    if (lane_first[7]) begin
+      bank_lane[0] = lane_second;
+      bank_lane[1] = lane_first;
+    end
+    bank_valid[0] = (first_valid && !lane_first[7]) || (second_valid && !lane_second[7]);
+    bank_valid[1] = (first_valid && lane_first[7]) || (second_valid && lane_second[7]);
+  end
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    assign lane_pair[lane] = completion_half ? completion_lane[2 + lane] : completion_lane[lane];
-    assign lane_code[lane] = fill_codes[4*lane_pair[lane][6:2] +: 4];
+    assign lane_code[lane] = fill_codes[4*bank_lane[lane][6:2] +: 4];
 
     always_comb begin
-      unique case (lane_pair[lane][1:0])
+      unique case (bank_lane[lane][1:0])
         2'd1: lane_size[lane] = (lane_code[lane] > 4'd8) ? 4'd8 : lane_code[lane];
         2'd2: lane_size[lane] = 4'((5'(lane_code[lane]) + 5'd1) >> 1);
         2'd3: lane_size[lane] = (lane_code[lane] == 4'd15) ? 4'd0 : 4'd8;
@@ -763,12 +784,12 @@ module slice_miss_table #(
       if (!rst_n) begin
         completion_valid[lane] <= 1'b0;
       end else begin
-        completion_valid[lane] <= completion_lanes_on && completion_left > 3'(lane);
+        completion_valid[lane] <= bank_valid[lane];
       end
     end
 
     always_ff @(posedge clk) begin
-      completion_slots[7*lane +: 7] <= lane_pair[lane][13:7];
+      completion_slots[6*lane +: 6] <= bank_lane[lane][13:8];
       completion_sizes[4*lane +: 4] <= lane_size[lane];
     end
   end
@@ -940,17 +961,11 @@ module slice_miss_table #(
       if (allocate_this) begin
         entry_done[entry] <= 4'd0;
       end else if (completion_issue && completion_pick == 6'(entry)) begin
+        entry_done[entry] <= entry_done[entry] - 4'd1;
+      end else if (row_write && stage_entry == 6'(entry)) begin
         entry_done[entry] <= entry_done[entry] + 4'd1;
       end else if (replay_resolved && replay_consumed && replay_entry == 6'(entry)) begin
         entry_done[entry] <= entry_done[entry] + 4'd1;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (allocate_this) begin
-        entry_rows[entry] <= 4'd0;
-      end else if (act && (stage_full_write || stage_flush_write) && stage_entry == 6'(entry)) begin
-        entry_rows[entry] <= entry_rows[entry] + 4'd1;
       end
     end
 

@@ -14,9 +14,9 @@ module slice_return (
   input  logic [6:0]  s2_slot,
   input  logic [63:0] s2_data,
 
-  // Miss completion, two slots per cycle
+  // Miss completion, an even and an odd slot per cycle
   input  logic [1:0]  completion_valid,
-  input  logic [13:0] completion_slots,
+  input  logic [11:0] completion_slots,
   input  logic [7:0]  completion_sizes,
 
   // Response port
@@ -26,12 +26,10 @@ module slice_return (
 );
 
   logic [127:0] done;
-  logic [127:0] sized;
-  logic [3:0]   size [128];
+  logic [3:0]   size [2][64];   // by slot parity, then slot[6:1]
   logic [6:0]   head;
   logic [7:0]   slots_used;
   logic         read_inflight;
-  logic         read_sized;
   logic [3:0]   read_size;
   logic [63:0]  read_data;
   logic [63:0]  read_response;
@@ -63,7 +61,8 @@ module slice_return (
 
   // WRITE PORT
   // Only the pipeline writes, so a response is never held at R1. A metadata miss writes its
-  // response without the size, which completion later puts into the size flops.
+  // response with the size 15, which no response carries, and completion later puts the size
+  // into the size flops.
   assign write_enable = s2_write && !s2_bypass;
 
   regfile_128x64 u_regfile (
@@ -80,40 +79,36 @@ module slice_return (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= '0;
-      sized <= '0;
     end else begin
       if (read_issue) begin
         done[head] <= 1'b0;
-        sized[head] <= 1'b0;
       end
       if (write_enable && !s2_partial) begin
         done[s2_slot] <= 1'b1;
       end
-      for (int lane = 0; lane < 2; lane++) begin
-        if (completion_valid[lane]) begin
-          done[completion_slots[7*lane +: 7]] <= 1'b1;
-          sized[completion_slots[7*lane +: 7]] <= 1'b1;
+      for (int bank = 0; bank < 2; bank++) begin
+        if (completion_valid[bank]) begin
+          done[{completion_slots[6*bank +: 6], 1'(bank)}] <= 1'b1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      if (completion_valid[lane]) begin
-        size[completion_slots[7*lane +: 7]] <= completion_sizes[4*lane +: 4];
+  for (genvar bank = 0; bank < 2; bank++) begin : g_size_bank
+    always_ff @(posedge clk) begin
+      if (completion_valid[bank]) begin
+        size[bank][completion_slots[6*bank +: 6]] <= completion_sizes[4*bank +: 4];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_issue) begin
-      read_sized <= sized[head];
-      read_size <= size[head];
+      read_size <= size[head[0]][head[6:1]];
     end
   end
 
-  assign read_response = {read_data[63:44], read_sized ? read_size : read_data[43:40], read_data[39:0]};
+  assign read_response = {read_data[63:44], (read_data[43:40] == 4'hF) ? read_size : read_data[43:40], read_data[39:0]};
 
   // SLOT POINTERS
   assign slot_free = read_issue || s2_bypass;

@@ -199,7 +199,7 @@ module translator_slice #(
   logic        replay_taken;
   logic        replay_flush;
   logic [1:0]  completion_valid;
-  logic [13:0] completion_slots;
+  logic [11:0] completion_slots;
   logic [7:0]  completion_sizes;
   logic        fill_head_valid;
   logic        fill_second_valid;
@@ -690,8 +690,11 @@ module translator_slice #(
       2'd3: s1_size = (s1_code == 4'd15) ? 4'd0 : 4'd8;
       default: s1_size = 4'd8;
     endcase
-    if (!s1_inside || s1_partial) begin
+    if (!s1_inside) begin
       s1_size = 4'd0;
+    end
+    if (s1_partial) begin
+      s1_size = 4'hF;
     end
   end
 
