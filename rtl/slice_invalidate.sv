@@ -9,6 +9,7 @@ module slice_invalidate (
   output logic        inv_done,
 
   input  logic        accept,
+  input  logic        enter,
   input  logic        response_taken,
 
   input  logic        inject,
@@ -20,7 +21,10 @@ module slice_invalidate (
 );
 
   logic [7:0] outstanding;
+  logic [7:0] entered;            // requests past the skid buffer
   logic [7:0] older;
+  logic [7:0] older_next;
+  logic [7:0] entered_before;
   logic       draining;
 
   always_ff @(posedge clk) begin
@@ -49,18 +53,27 @@ module slice_invalidate (
   end
 
   // OLDER REQUESTS
-  // Every request accepted up to the invalidate's arrival must be answered before done, since any of them
-  // may still carry the old translation or code.
+  // Every request accepted up to the invalidate's arrival must be answered before done. So must every request
+  // that left the skid buffer before the invalidate passed M2, since one that entered T1 just behind it can still
+  // hit the old way or join an entry before its mark. Both sets are the oldest requests, so the larger count
+  // covers them.
+  assign older_next = (response_taken && older != 8'b0) ? older - 8'd1 : older;
+  assign entered_before = entered - {7'b0, response_taken};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= 8'b0;
+      entered <= 8'b0;
       older <= 8'b0;
     end else begin
       outstanding <= outstanding + {7'b0, accept} - {7'b0, response_taken};
+      entered <= entered + {7'b0, enter} - {7'b0, response_taken};
       if (inv_valid) begin
         older <= outstanding + {7'b0, accept} - {7'b0, response_taken};
-      end else if (response_taken && older != 8'b0) begin
-        older <= older - 8'd1;
+      end else if (applied && entered_before > older_next) begin
+        older <= entered_before;
+      end else begin
+        older <= older_next;
       end
     end
   end

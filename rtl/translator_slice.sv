@@ -287,6 +287,7 @@ module translator_slice #(
     .inv_addr       (inv_addr),
     .inv_done       (inv_applied_pulse),
     .accept         (accept),
+    .enter          (in_pop),
     .response_taken (response_valid && tex_rsp_ready),
     .inject         (inv_inject),
     .applied        (inv_applied),
