@@ -573,7 +573,10 @@ Contention here means a fill that writes the set of the request or a miss that w
 
 Each slice accepts one request per cycle on hits and merged misses, so the block takes 8 per cycle.
 This holds while ``tex_rsp_ready`` is high, the miss table has free entries and every miss completes within the 128 return slots of its slice.
-A slice may refuse a request in the one cycle in which a metadata fill writes its tag, so a stream in which every 8 requests bring a new metadata sector is taken at no less than 8 requests in 9 cycles per slice, 7.1 per cycle for the block.
+A slice refuses a request in each cycle in which a fill takes a port that the pipeline needs.
+A metadata fill can take the tag SRAM for its set read and its tag write and the sector SRAM for its sector write, and a translation fill takes the translation SRAM for two cycles.
+When every 8 requests bring a new metadata sector and merge into it, only the tag write costs a cycle, so the stream is taken at no less than 8 requests in 9 cycles per slice, 7.1 per cycle for the block.
+When the other 7 requests hit, all three can cost a cycle, and the slice takes about 8 requests in 11 cycles.
 
 Credits
 =======
@@ -652,7 +655,8 @@ Invalidates
 -----------
 
 A request accepted at a texture-unit port in a cycle after ``inv_ready`` has risen again, following the acceptance of an invalidate, never gets a translation or a code that was cached or in flight before that invalidate.
-A request accepted earlier may get the old value or the new one, and it has been answered by the time ``inv_ready`` rises.
+A request accepted earlier may get the old value only if it is answered before ``inv_ready`` rises.
+Every request accepted up to the invalidate's acceptance is answered by then, and a later one that is still unanswered at the rise gets the new value.
 
 - A page invalidate whose translation miss is in flight marks the entry.
   The entry's fill answers only its existing waiters and is not installed.

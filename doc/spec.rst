@@ -104,7 +104,7 @@ Edges are counted from the edge at which the request is accepted.
      - code select, size, response formed
    * - R1
      - 7
-     - return write, or bypass to the output register when the slot is the head
+     - return write, or bypass to the output register (see `Return order`_)
    * - R2
      - 8
      - return read
@@ -134,6 +134,8 @@ The plan allowed any count from 16 to 48, and trial synthesis set it to 24, whic
 Entry e owns rows 8e to 8e+7 of the waiter SRAM, so the parameter ranges from 16 to 32, and 24 entries use 192 of the 256 rows.
 Each entry holds a key in flops (a page va[47:16] or a metadata sector pa[39:13]), its kind (translation or metadata), a waiter count, an invalidated mark and a chain link.
 A translation entry also keeps the PPN of its fill while it replays its waiters.
+The fill writes the PPN into the key flops of the first entry and of every overflow entry linked to it, and all of them stop matching at that edge.
+An overflow entry allocated after the fill copies the PPN from the entry it matched.
 
 The rules are these:
 
@@ -183,6 +185,7 @@ A translation fill is one beat.
 It installs the PPN in the translation cache at once, unless its entry is marked invalidated, and then frees the fill path.
 The entry keeps the PPN in its key flops and replays its waiters into M1 from the waiter SRAM.
 The replay reads one waiter per cycle in which neither M2 nor miss completion uses the waiter SRAM, and holds up to two read waiters in a buffer in front of M1.
+A buffered waiter takes M1 ahead of the request in T2, which holds, so a unit that sends a request every cycle cannot starve the replay.
 It reads ahead of the results at M2 and moves to another entry only when no waiter of the current one is in flight.
 
 - A replayed waiter that hits in the metadata completes through S1 and S2 like a hit.
@@ -193,25 +196,31 @@ It reads ahead of the results at M2 and moves to another entry only when no wait
 - Waiters of an uncompressed surface complete with 8 sectors as they replay.
 
 The entry frees after its last waiter has left.
-Two entries are kept free for chained waiters, as a performance aid only.
-Deadlock freedom does not rest on them, because metadata fills depend on nothing else and so every entry eventually frees.
+Two entries are kept free for chained waiters, and new requests never take them.
+At least one such entry is required for progress.
+Without it, translation entries can take the whole table, so that every replayed waiter finds no free entry while no metadata fill is outstanding to free one.
+The message model's variant without the reserve finds this deadlock.
 
 A metadata fill is two beats on consecutive cycles.
 It writes the cache in three steps, in this order:
 
 1. Clear the valid flop of the victim way.
-2. Write the sector row {set, way}, in a later cycle.
+2. Write the sector row {set, way}, once no request that hit the victim way is in M2 or S1.
 3. Write the tag and set the valid flop, unless the entry is marked invalidated.
 
 This order keeps a request that is between its tag read and its sector read from pairing an old tag with new codes.
 The invalidated mark is checked at the install write, so an invalidate applied before that cycle keeps the fill out of the cache.
 
+The fill engine works on one fill at a time and takes the next only after the last one's tag write, so the set read of a fill always follows the tag write of the fill before it.
 The tag SRAM has no write mask, so the tag write needs the other three tags of the set.
 From the cycle after it takes its first beat, the fill reads its set into an 84-bit tag register in any cycle in which the pipeline does not need the tag read.
 That is the case when no request enters M1, or when the request entering M1 is one of these:
 
 - a translation miss, a request outside its extent or a request to an uncompressed surface, none of which uses the result;
 - a request to the same sector as the request in M1, which has missed in the tags or was itself known to miss.
+
+The second case decides from the tag compare of the request in M1, so a path runs from the tag SRAM's output through the compare to its own enable in one cycle.
+This breaks the rule under `SRAM read paths`_ and is left to the slice's placed timing to show.
 
 A request whose read went to the fill passes M1 as a miss.
 It cannot hit, since its sector was missing at the last read and only the fill engine writes the tags.
@@ -229,9 +238,10 @@ It works through the entries of the fill (the first entry and its overflow entri
   Waiters that arrive together hold consecutive slots, so a row of four usually takes two cycles.
   It selects each waiter's code from the fill register, forms the size from the code and the waiter's mode, and registers the slot and size for the return (see `Return order`_).
 - It reads the next row only when the registered row will be empty by the edge at which the read data arrives.
-- It reads no row of an entry while a waiter of that entry is in S1 or S2, so that a completion flag is never set before the waiter's response is written.
+- It neither reads a row of an entry nor takes the staging register while a waiter of that entry is in S1 or S2, so that no completion flag is set before the edge after the waiter's R1 write.
 
-The entries of the fill free once every waiter is completed and no request in M2 still joins them.
+The entries of the fill free once every waiter is completed and no request in M2 still joins them, and never before the tag write or the cycle in which it is skipped.
+A request that reads the tags before the install write still finds the entry, so a sector is never fetched twice.
 A request that matched the entry before the install may still join after it, and completion then takes it from the staging register.
 
 Fills never wait for an invalidate.
@@ -247,13 +257,15 @@ Each slot has a completion flag and a 4-bit size in flops, and the head slot is 
 The SRAM's single write port serves the pipeline alone, so every request that passes R1 is written in that cycle:
 
 - A hit, a request outside its extent or a replayed waiter that hits writes its whole response and sets the completion flag.
+  It goes to the output registers instead (the bypass) when its slot is the head, the head's flag is clear, no head read is in flight and the output registers have room.
+  A bypass advances the head and sets no flag.
 - A metadata miss writes its response with the size 15, which no response carries, and leaves the completion flag clear.
 
 Miss completion writes only flops.
 It writes the size of one even and one odd slot per cycle, in two banks of 64 sizes with one write port each, and sets their completion flags.
 When the head slot is read with the size 15, the size from the flops replaces it on the way to the output register.
 The completion flag of the head slot clears at its read.
-A core reset clears every flag, so a completion cut by the reset leaves nothing behind.
+A core reset clears every flag and returns the fill and completion engines, the staging register, the replay buffer and the fill's tag register to idle, so a completion or install cut by the reset writes nothing after it.
 
 Request queues and fill buffer
 ------------------------------
@@ -322,8 +334,11 @@ Invalidate
 
 The top accepts an invalidate of a page, a metadata sector or everything, and broadcasts it to every slice through the spine.
 It keeps ``inv_ready`` low until every slice has reported the invalidate done, so at most one is outstanding and each slice needs a one-entry invalidate register.
-A slice reports done once it has applied the invalidate and has answered every request that it accepted up to the invalidate's arrival.
-It counts the requests it holds, takes that count when the invalidate arrives and counts it down with each response taken, since responses leave in order.
+A slice reports done once it has applied the invalidate and has answered two sets of requests: every request that it accepted up to the invalidate's arrival, and every request that left the skid buffer before the invalidate passed M2.
+The second set matters because a request accepted just after the arrival enters T1 behind the invalidate and can still hit the old way or join an entry before its mark.
+Both sets are the oldest requests the slice holds, since responses leave in order.
+The slice therefore takes a count at the arrival, raises it at M2 to the number of requests past the skid buffer if that is larger, and counts it down with each response taken.
+A request still in the skid buffer at M2 sees the new state and is not waited for.
 In the slice the invalidate takes one pipeline slot, and it enters T1 ahead of any request that waits in the skid buffer for free miss-table entries.
 It clears the matching valid bits and marks every matching miss-table entry of its kind (every entry for an invalidate-all).
 A marked entry stops matching new requests, so a later miss to the same page or sector allocates a new entry.
@@ -558,6 +573,10 @@ With a metadata miss in 64 requests and a translation miss in 512, even 8 reques
 The rate there is set by the fill latency instead, which decides how many requests merge into a pending metadata miss and pass through the one-port waiter SRAM.
 A cycle of latency can cost more than 10% of it, so the port register must not delay a fill that meets an empty buffer.
 
+A lone metadata miss on an idle slice, on a page whose translation is cached, is taken 47 cycles after its acceptance when the L2 sends the fill's second beat 20 cycles after it takes the request.
+Its request reaches the L2's port 16 cycles after acceptance, and the response is taken 11 cycles after the second beat, which passes the port register, the crossbar's output register, the spine flop and the fill buffer before completion and the head read.
+The bench holds this figure exactly, since a beat that waits a cycle in the channel buffer shows as one cycle more.
+
 Return-slot count
 -----------------
 
@@ -611,6 +630,11 @@ Each sector costs a slice one L2 request, one fill and 8 waiters.
 A slice may therefore refuse one request per fill and no more, which bounds the rate at 8 requests in 9 cycles.
 The block then takes 8 x 8/9 = 7.1 requests per cycle, and the sign-off goal is 7.0.
 When the request entering M1 in the cycle of the tag write needs no read, the slice loses nothing, so the figure can lie above the bound.
+
+The bound holds only while the waiters of a sector arrive together and the fill's set read finds cycles that need no tag read.
+When one request in 8 brings a new sector and the other 7 hit, the set read, the tag write and the sector write each cost a hit its cycle, and the block takes about 5.8 requests per cycle.
+When requests alternate between two missing sectors, each waiter flushes the staging register and takes a row of its own, so the waiter SRAM bounds the rate instead.
+Both mixes miss the goal, and the bench run review_rates measures them.
 With the 60-cycle latency, about 8 entries per slice are in flight, well within 24.
 
 Budgets and targets
