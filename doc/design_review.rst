@@ -230,3 +230,112 @@ covers the fourth.
        the slice's texture ports take a -50 ps minimum delay so that its own hold cells cover
        the offset.
      - The top's sign-off timing in both modes, and the skew check through the hierarchy.
+
+Review of the waiter path
+-------------------------
+
+An independent reading of the requirements and of the first specification of the packed waiter
+path gave fourteen cases. We judged each against the design as it now stands, with metadata rows
+as a stack and sizes in even and odd banks. Every high and medium case got a directed section in
+the bench run review, except the two rates, which are measured by the listed run review_rates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 36 28
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A request accepted just after an invalidate reaches the slice enters T1 behind it, hits
+       the old translation or joins the sector's entry before the mark, and is answered with the
+       old value after ``inv_ready`` has risen.
+     - High
+     - Held, and fixed. When the invalidate passes M2 the slice raises its count of older
+       requests to every request that has left the skid buffer, so each request that can still
+       see the old value is answered before done. Requests still in the skid buffer see the new
+       state and are not waited for. The interface now says that only a request answered
+       before the rise may carry the old value.
+     - Bench run review, section "requests behind an invalidate": page and sector invalidates
+       with a miss and a request behind it at offsets that sweep the invalidate's passage.
+       Before the fix a page invalidate left one old translation after the rise. The sector
+       case did not show the fault in this sweep.
+   * - A request that matched a full entry reaches M2 after completion has answered the entry's
+       waiters, and its overflow entry is never completed.
+     - High
+     - Did not hold. A request in M2 that matches an entry of a fill in completion holds the
+       free, its overflow entry is allocated as filled and as a member of the fill, and
+       completion takes it from the staging register.
+     - Bench run review, section "late joiners around a fill": one or eight waiters and four
+       joiners from 4 cycles before the fill's release to 25 after it, with and without hits
+       between them.
+   * - Completion takes the staging register with a waiter that is still in S1 or S2, sets its
+       flag before its R1 write, and the head read returns the slot's old response.
+     - High
+     - Did not hold. The take waits for the same S1 and S2 check as a row read. The
+       specification now names the take in that rule.
+     - Bench run review, section "late joiners around a fill".
+   * - A hit bypasses into the output register while the head read before it is in flight or
+       while the register is held, and a response is lost or sent twice.
+     - High
+     - Did not hold. The bypass needs the slot to be the head with its flag clear, no head read
+       in flight and room in the output registers, and it sets no flag. The specification now
+       states these terms.
+     - Bench run review, section "bypass against a head read": hits behind metadata misses,
+       with responses taken in every cycle, in 60% and in 25% of them.
+   * - A core reset leaves completion, staging and the fill engine running, so stale sizes reach
+       slots of new requests.
+     - High
+     - Did not hold. Every engine, the staging count, the replay buffer and the tag register's
+       flags take the core reset. The specification now lists them.
+     - Bench run review, section "core reset against completion": a fill released from 8
+       cycles before the reset to 7 after it, and new misses after each reset.
+   * - An entry frees before its tag write, so a second request to the sector allocates again
+       and the sector is installed in two ways.
+     - Medium
+     - Did not hold. The fill's entries free only after the tag write or its skip. The
+       specification now says so.
+     - Bench run review, section "late joiners around a fill", which counts one L2 request
+       per sector.
+   * - A stream with one new sector in 8 requests and hits for the rest loses the set read, the
+       tag write and the sector write to the pipeline, about 3 requests per install.
+     - Medium
+     - Held, and open. The bench measures 5.818 requests per cycle for the block against 7.0.
+       Letting the set read and the sector write wait a bounded time for free cycles was not
+       tried. The interface now states the loss.
+     - Listed run review_rates, figure install_mix_requests_per_cycle.
+   * - Requests that alternate between two missing sectors flush the staging register on every
+       waiter, so completion is starved of the waiter SRAM.
+     - Medium
+     - Held, and open. The bench measures 2.641 requests per cycle for the block against 7.0.
+       A second staging register, which the review proposes, was not tried.
+     - Listed run review_rates, figure alternating_requests_per_cycle.
+   * - The sector write may come while a request that hit the victim way with the old valid bit
+       is still in M2 or S1.
+     - Low
+     - The design waits for such requests already. Step 2 of the install now says so.
+     - Bench run fill_race.
+   * - The free tag read is decided from the tag compare in M1, a path from the tag SRAM through
+       the compare to its own enable.
+     - Low
+     - Held as a breach of the read-path rule. The design is unchanged, and the specification
+       names the path. Its placed timing has not been checked.
+     - Not checked.
+   * - The reserve of entries for chained waiters was said not to be needed for progress.
+     - Low
+     - Wrong text. At least one reserved entry is required, and the specification now says so.
+     - The message model's variant without the reserve, which must fail.
+   * - A replayed waiter had no stated priority against T2.
+     - Low
+     - Did not hold. A buffered replay takes M1 and T2 holds. The specification now says so.
+     - Bench run review, section "miss table full at M2".
+   * - How a translation overflow entry gets its PPN and stops matching was not stated.
+     - Low
+     - The fill writes the PPN into every entry of the fill at once, and one allocated later
+       copies it from the entry it matched. The specification now says so.
+     - Bench run review, section "filled translation entry against another page".
+   * - Two metadata fills to one set could read and write its tags out of order.
+     - Low
+     - Did not hold. The fill engine takes one fill at a time, so a set read always follows
+       the previous tag write. The specification now says so.
+     - Bench run fill_race.
