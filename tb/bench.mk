@@ -10,7 +10,7 @@ SLICE_BENCH_SIZES := 16 default
 BENCH_VERILATOR := verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY
 
-.PHONY: bench slice-bench
+.PHONY: bench bench-listed slice-bench
 
 $(BENCH_BUILD)/translator/texture_translator_tb: $(BENCH_FILES) $(BENCH_RTL)
 	@mkdir -p $(@D)
@@ -32,6 +32,16 @@ bench: $(BENCH_BUILD)/translator/texture_translator_tb
 	  if [ "$$last" != "BENCH PASS" ]; then status=1; fi; \
 	done; \
 	exit $$status
+
+# Two merged-miss mixes miss their rate, so their run stays out of BENCH_RUNS and sign-off. It prints
+# install_mix_requests_per_cycle and alternating_requests_per_cycle and fails when either is below 7.0.
+bench-listed: $(BENCH_BUILD)/translator/texture_translator_tb
+	@log=$(BENCH_BUILD)/translator/review_rates.log; \
+	$< +test=review_rates +period_ns=1.176 > $$log 2>&1; \
+	figures=$$(grep '^FIGURE' $$log | tr '\n' ' '); \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	printf '%-24s %-12s %s\n' "+test=review_rates" "$$last" "$${figures:-no figures}"; \
+	[ "$$last" = "BENCH PASS" ] && ! grep -q '^%Error' $$log
 
 $(BENCH_BUILD)/slice/entries_%/slice_tb: $(SLICE_BENCH_FILES) $(BENCH_RTL)
 	@mkdir -p $(@D)

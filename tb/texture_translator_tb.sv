@@ -10,6 +10,7 @@ module texture_translator_tb;
   localparam realtime REG_PERIOD = 10.0;
   localparam int INVALIDATE_LIMIT = 2000;
   localparam int APPLY_CYCLES = 24;
+  localparam int LONE_MISS_LATENCY = 47;
 
   // CLOCKS
   realtime clk_period = 1.176;
@@ -2096,6 +2097,302 @@ module texture_translator_tb;
                                       rule_faults));
   endtask
 
+  // Requests just behind an invalidate: p misses on a held sector and r, right behind it, either hits the
+  // invalidated page or joins the invalidated sector's held entry. Unit u presents p at offset base + u from the
+  // raise, so that one unit's pair enters T1 in the cycles between the invalidate's lookup and its M2.
+  task automatic review_behind_invalidate(int kind, int base);
+    bench_request later[$];
+    bench_request all_requests[$];
+    bit [31:0] hit_page;
+    bit [31:0] cached_page;
+    bit [26:0] slow_key;
+    bit [26:0] key;
+    int tiles[$];
+    int unsigned old_generation;
+    longint raise_cycle;
+    longint complete;
+    int after_rise;
+    int old_after;
+    int sector;
+
+    sector = 1 + (base + 8) % 6;
+    hit_page = page_number(15, 0, 4 * kind + (base + 8) / 4);
+    cached_page = page_number(15, 1, 4 * kind + (base + 8) / 4);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      warm(unit, hit_page, 0);
+      warm(unit, cached_page, 0);
+    end
+    slow_key = current_key(cached_page, 7);
+    key = current_key(cached_page, sector);
+    changed_tiles(key, sector_generation(key), sector_generation(key) + 1, tiles);
+    if (tiles.size() == 0) tiles.push_back(0);
+    old_generation = kind == INVALIDATE_PAGE ? page_generation(hit_page) : sector_generation(key);
+    drain(2000);
+
+    set_hold(1);
+    if (kind == INVALIDATE_SECTOR) begin
+      for (int unit = 0; unit < SLICES; unit++) all_requests.push_back(queue_request(unit, address_of(cached_page, sector, tiles[0]), 1));
+      for (int unit = 0; unit < SLICES; unit++) wait_key_request(unit, 1, {11'd0, key}, 200);
+    end
+    raise_cycle = cycle + 8;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      bench_request behind;
+      all_requests.push_back(queue_request(unit, address_of(cached_page, 7, 3), 1, int'(raise_cycle) + base + unit));
+      if (kind == INVALIDATE_PAGE) behind = queue_request(unit, address_of(hit_page, 0, 5), 1, int'(raise_cycle) + base + unit);
+      else behind = queue_request(unit, address_of(cached_page, sector, tiles[0]), 1, int'(raise_cycle) + base + unit);
+      all_requests.push_back(behind);
+      later.push_back(behind);
+    end
+
+    // The invalidated page or sector is released 30 cycles after the raise and the slow sector 80 cycles after it
+    fork
+      begin
+        while (cycle < raise_cycle + 30) @(negedge clk);
+        for (int unit = 0; unit < SLICES; unit++) begin
+          if (kind == INVALIDATE_SECTOR) release_fill(unit, 1, {11'd0, key});
+          else begin
+            release_fill(unit, 0, {6'd0, hit_page});
+            release_fill(unit, 1, {11'd0, current_key(hit_page, 0)});
+          end
+        end
+        while (cycle < raise_cycle + 80) @(negedge clk);
+        for (int unit = 0; unit < SLICES; unit++) release_fill(unit, 1, {11'd0, slow_key});
+      end
+    join_none
+    while (cycle < raise_cycle) @(negedge clk);
+    if (kind == INVALIDATE_PAGE) begin
+      bump_page(hit_page);
+      invalidate_start(INVALIDATE_PAGE, hit_page);
+    end else begin
+      bump_sector(key);
+      invalidate_start(INVALIDATE_SECTOR, {5'd0, key});
+    end
+    invalidate_wait();
+    complete = invalidate_history[$].complete_cycle;
+    wait_answered(all_requests, 1000, $sformatf("behind an invalidate, kind %0d offset %0d", kind, base));
+    set_hold(0);
+    drain(2000);
+
+    after_rise = 0;
+    old_after = 0;
+    foreach (later[i]) begin
+      response_t response;
+      bit old_value;
+      response = response_t'(later[i].response);
+      if (kind == INVALIDATE_PAGE) begin
+        old_value = response.pa[39:16] == page_frame(hit_page, old_generation);
+      end else begin
+        old_value = response.size == 4'(size_from_code(1, code_of(sector_codes(key, old_generation), response.pa)))
+                    && response.size != 4'(size_from_code(1, code_of(sector_codes(key, old_generation + 1), response.pa)));
+      end
+      if (later[i].response_cycle >= complete) after_rise++;
+      if (later[i].response_cycle >= complete && old_value) old_after++;
+    end
+    $display("behind an invalidate, kind %0d offset %0d: accepted at %0d, inv_ready high again at %0d, %0d requests behind it answered after the rise, %0d of them with the old value",
+             kind, base, invalidate_history[$].accept_cycle, complete, after_rise, old_after);
+    check(old_after == 0, $sformatf("behind an invalidate, kind %0d offset %0d: %0d responses after inv_ready rose carry the old value",
+                                    kind, base, old_after));
+  endtask
+
+  // Late joiners around a metadata fill: each unit's sector first gets a given number of waiters with its fill
+  // held, and the fill is released while four more requests to the sector arrive from an offset of the unit's own.
+  // With hits, a hit on a cached sector follows each joiner, so the fill finds no free cycle for its set read.
+  task automatic review_late_joiners(int first_waiters, int base, bit with_hits);
+    bench_request stream[$];
+    bit [26:0] key[SLICES];
+    bit [31:0] page[SLICES];
+    longint release_cycle;
+    int extra;
+    int sector;
+
+    sector = 1 + (base + 8) / 8 % 7;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      page[unit] = page_number(16, unit, 2 * first_waiters + (base + 8) / 8 + 20 * int'(with_hits));
+      warm(unit, page[unit], 0);
+      key[unit] = current_key(page[unit], sector);
+    end
+    drain(2000);
+    set_hold(1);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < first_waiters; index++) stream.push_back(queue_request(unit, address_of(page[unit], sector, index), 1));
+    end
+    for (int unit = 0; unit < SLICES; unit++) wait_key_request(unit, 1, {11'd0, key[unit]}, 200);
+    wait_cycles(12);
+    release_cycle = cycle + 10;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 4; index++) begin
+        int start;
+        start = int'(release_cycle) + base + unit + (with_hits ? 2 * index : index);
+        stream.push_back(queue_request(unit, address_of(page[unit], sector, 16 + index), 1, start));
+        if (with_hits) stream.push_back(queue_request(unit, address_of(page[unit], 0, 16 + index), 1, start + 1));
+      end
+    end
+    while (cycle < release_cycle) @(negedge clk);
+    for (int unit = 0; unit < SLICES; unit++) release_fill(unit, 1, {11'd0, key[unit]});
+    wait_answered(stream, 600, $sformatf("late joiners, %0d first waiters, offset %0d", first_waiters, base));
+    set_hold(0);
+    drain(2000);
+    extra = 0;
+    for (int unit = 0; unit < SLICES; unit++) extra += int'(key_requests(unit, 1, {11'd0, key[unit]})) - 1;
+    check(extra == 0, $sformatf("late joiners, %0d first waiters, offset %0d: %0d L2 requests beyond one per sector",
+                                first_waiters, base, extra));
+  endtask
+
+  // Core reset against completion: each unit has eight waiters on one sector and two on another, the first fill
+  // is released at an offset of the unit's own from the reset, and the second is still held when it comes.
+  task automatic review_reset_completion(int base);
+    bench_request after[$];
+    bit [31:0] page[SLICES];
+    longint reset_cycle;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      page[unit] = page_number(17, unit, base + 8);
+      warm(unit, page[unit], 0);
+    end
+    drain(2000);
+    l2_latency_min = 1;
+    l2_latency_max = 1;
+    set_hold(1);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 8; index++) push_request(unit, address_of(page[unit], 3, index), 1);
+      for (int index = 0; index < 2; index++) push_request(unit, address_of(page[unit], 4, index), 1);
+    end
+    for (int unit = 0; unit < SLICES; unit++) wait_key_request(unit, 1, {11'd0, current_key(page[unit], 4)}, 200);
+    reset_cycle = cycle + 12;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      fork
+        automatic int release_unit = unit;
+        automatic bit [26:0] release_key = current_key(page[unit], 3);
+        automatic longint release_at = reset_cycle + base + unit;
+        begin
+          while (cycle < release_at) @(negedge clk);
+          release_fill(release_unit, 1, {11'd0, release_key});
+        end
+      join_none
+    end
+    while (cycle < reset_cycle) @(negedge clk);
+    reset_core(8);
+    set_hold(0);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      bump_page(page[unit]);
+      for (int index = 0; index < 12; index++) after.push_back(queue_request(unit, address_of(page[unit], index % 3, index), 1));
+    end
+    wait_answered(after, 1000, $sformatf("reset against completion, offset %0d", base));
+    drain(2000);
+  endtask
+
+  // Bypass against a head read and a held output register: hits behind metadata misses, with responses taken
+  // in every cycle, in 60% of cycles or in 25%
+  task automatic review_bypass(int ready_percent);
+    bench_request stream[$];
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 4; index++) warm(unit, page_number(18, unit, 8 * (ready_percent / 25) + index), 0);
+    end
+    drain(2000);
+    l2_latency_min = 2;
+    l2_latency_max = 2;
+    for (int unit = 0; unit < SLICES; unit++) response_ready_percent[unit] = ready_percent;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 48; index++) begin
+        bit [31:0] page;
+        page = page_number(18, unit, 8 * (ready_percent / 25) + index % 4);
+        if (index % 6 == unit % 3) stream.push_back(queue_request(unit, address_of(page, 1 + index / 8, index), 1));
+        else stream.push_back(queue_request(unit, address_of(page, 0, index), 1));
+      end
+    end
+    wait_answered(stream, 2000, $sformatf("bypass, responses taken in %0d%% of cycles", ready_percent));
+    for (int unit = 0; unit < SLICES; unit++) response_ready_percent[unit] = 100;
+    drain(2000);
+  endtask
+
+  // Rate window with fills at an L2 latency of 60. Mix 0 gives each unit one request to a new sector of a cached
+  // page and then seven hits, and mix 1 alternates between two new sectors for sixteen requests.
+  task automatic review_rate_window(int mix, int phase, output real rate);
+    bench_request stream[$];
+    int next_group[SLICES];
+    int groups;
+    int warm_cycles;
+    int window_cycles;
+    longint start_count;
+
+    // Sector 0 of every page lies in sets that no new sector uses, so the hits stay cached
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 40; index++) warm(unit, page_number(phase, unit, index), 0, 0);
+      for (int index = 0; index < 4; index++) warm(unit, page_number(phase + 1, unit, index), 0);
+    end
+    drain(4000);
+    l2_latency_min = 60;
+    l2_latency_max = 60;
+    groups = mix == 0 ? 270 : 135;
+    warm_cycles = 1000;
+    window_cycles = 1000;
+    next_group = '{default: 0};
+    start_count = 0;
+    for (int step = 0; step < warm_cycles + window_cycles; step++) begin
+      if (step == warm_cycles) start_count = total_accepted();
+      for (int unit = 0; unit < SLICES; unit++) begin
+        while (issue_queue[unit].size() < 8 && next_group[unit] < groups) begin
+          int group;
+          group = next_group[unit];
+          if (mix == 0) begin
+            stream.push_back(queue_request(unit, address_of(page_number(phase, unit, group / 7), 1 + group % 7, group % 32), 1));
+            for (int hit = 0; hit < 7; hit++) begin
+              stream.push_back(queue_request(unit, address_of(page_number(phase + 1, unit, (group + hit) % 4), 0, 4 * hit + group % 4), 1));
+            end
+          end else begin
+            for (int index = 0; index < 16; index++) begin
+              int sector_index;
+              sector_index = 2 * group + index % 2;
+              stream.push_back(queue_request(unit, address_of(page_number(phase, unit, sector_index / 7), 1 + sector_index % 7,
+                                                              2 * index + group % 2), 1));
+            end
+          end
+          next_group[unit]++;
+        end
+      end
+      @(negedge clk);
+    end
+    rate = real'(total_accepted() - start_count) / real'(window_cycles);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      check(next_group[unit] < groups, $sformatf("rate window %0d: unit %0d used all %0d groups, so its window ran short", mix, unit, groups));
+    end
+    wait_answered(stream, 4000, $sformatf("rate window %0d", mix));
+  endtask
+
+  task automatic test_review_rates();
+    real rate;
+    read_parameters();
+    review_rate_window(0, 20, rate);
+    $display("Every unit sends one request to a new metadata sector of a cached page and then seven hits, with fills at an L2 latency of 60.");
+    $display("FIGURE install_mix_requests_per_cycle %0.3f", rate);
+    check(rate >= 7.0, $sformatf("install mix: %0.3f requests per cycle for the block, below 7.0", rate));
+    drain(4000);
+    review_rate_window(1, 22, rate);
+    $display("Every unit alternates between two new metadata sectors of cached pages for sixteen requests, with fills at an L2 latency of 60.");
+    $display("FIGURE alternating_requests_per_cycle %0.3f", rate);
+    check(rate >= 7.0, $sformatf("alternating merges: %0.3f requests per cycle for the block, below 7.0", rate));
+  endtask
+
+  // A lone metadata miss on an idle slice, from acceptance to the taken response
+  task automatic review_lone_miss(output int latency);
+    bench_request lone[$];
+    longint request_cycle;
+    bit [31:0] page;
+    page = page_number(19, 0, 0);
+    warm(0, page, 0);
+    drain(2000);
+    wait_cycles(20);
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    lone.push_back(queue_request(0, address_of(page, 3, 0), 1));
+    while (key_requests(0, 1, {11'd0, current_key(page, 3)}) == 0 && unanswered(lone) > 0) @(negedge clk);
+    request_cycle = cycle;
+    wait_answered(lone, 500, "lone miss");
+    latency = int'(lone[0].response_cycle - lone[0].accept_cycle);
+    $display("lone miss: accepted at %0d, on the L2 port by %0d, last fill beat sent at %0d, answered at %0d", lone[0].accept_cycle,
+             request_cycle, l2_key_fill_end[0][{1'b1, 11'd0, current_key(page, 3)}], lone[0].response_cycle);
+    drain(2000);
+  endtask
+
   task automatic test_review();
     bench_request stream[$];
     read_parameters();
@@ -2332,6 +2629,49 @@ module texture_translator_tb;
       end
       drain(2000);
     end
+
+    // REQUESTS BEHIND AN INVALIDATE
+    // A page or sector invalidate is raised while every unit presents a miss on a held sector and, right behind it,
+    // a hit on the invalidated page or a join to the invalidated sector's held entry, at offsets that sweep the
+    // cycles in which the invalidate is between T1 and M2. No response taken after inv_ready rises may carry the
+    // old value.
+    l2_latency_min = 1;
+    l2_latency_max = 1;
+    for (int kind = 0; kind < 2; kind++) begin
+      review_behind_invalidate(kind, -1);
+      review_behind_invalidate(kind, 7);
+    end
+
+    // LATE JOINERS AROUND A FILL
+    // One or eight waiters, so that the entry is open or full, and joiners from 4 cycles before the fill's release
+    // to 25 after it, once with hits that need the tag port between them. Every joiner is answered, and each
+    // sector is fetched once.
+    for (int first = 0; first < 2; first++) begin
+      for (int base = -4; base <= 12; base += 8) begin
+        review_late_joiners(first == 0 ? 1 : 8, base, 0);
+        review_late_joiners(first == 0 ? 1 : 8, base, 1);
+      end
+    end
+
+    // BYPASS AGAINST A HEAD READ
+    review_bypass(100);
+    review_bypass(60);
+    review_bypass(25);
+
+    // LONE MISS LATENCY
+    begin
+      int latency;
+      review_lone_miss(latency);
+      $display("lone miss: a metadata miss on an idle slice is answered %0d cycles after its acceptance at an L2 latency of 20",
+               latency);
+      check(latency == LONE_MISS_LATENCY, $sformatf("lone miss: answered after %0d cycles, the specification gives %0d",
+                                                    latency, LONE_MISS_LATENCY));
+    end
+
+    // CORE RESET AGAINST COMPLETION
+    // Ten waiters on two sectors per unit, the first sector's fill released from 8 cycles before the reset to 7
+    // after it, and new misses to the same page after the reset
+    for (int base = -8; base <= 0; base += 8) review_reset_completion(base);
   endtask
 
   // RUN
@@ -2373,6 +2713,7 @@ module texture_translator_tb;
       "descriptor": test_descriptor();
       "random": test_random();
       "review": test_review();
+      "review_rates": test_review_rates();
       default: finish_failed($sformatf("unknown test %s", test_name));
     endcase
 
