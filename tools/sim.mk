@@ -30,7 +30,7 @@ endef
 # chain lengths and parities come from tracing the placed netlist.
 SCAN_SIM := $(BUILD)/scan_sim
 SCAN_SIM_NETLIST ?= $(SLICE_PNR)/scan.v
-SCAN_CHAINS := 6
+SCAN_CHAINS := 7
 SCAN_CUT_CHAIN := 2
 SCAN_CUT_POSITION := 300
 KIT_RVT_MODELS := $(filter-out %/dff.v,$(wildcard $(KIT_CELL_MODELS)/*.v))
