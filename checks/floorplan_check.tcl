@@ -13,8 +13,8 @@ set dbu [$block getDbUnitsPerMicron]
 # TARGETS
 array set target {
   slice,max_layer M6
-  slice,chains {clk 6}
-  slice,utilisation {53 3}
+  slice,chains {clk 7}
+  slice,utilisation {59 3}
   slice,aspect {}
   slice,fences {}
   slice,halo 2.0

@@ -8,9 +8,9 @@ set invalidate_outputs [get_ports inv_ready]
 set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]
 
-# Chain 7 is the register block's chain on reg_clk. The other 55 run on clk.
+# Chain 7 is the register block's chain on reg_clk. The other 63 run on clk.
 set core_scan_names {scan_en}
-for {set chain 0} {$chain < 56} {incr chain} {
+for {set chain 0} {$chain < 64} {incr chain} {
     if {$chain != 7} {
         lappend core_scan_names "scan_in\[$chain\]" "scan_out\[$chain\]"
     }

@@ -267,7 +267,7 @@ FF      0.77 V, 0 C             ``texture_translator_ff.lib``
 Scan
 ====
 
-Every flop is a scan flop, stitched by location after placement. The block has 56 chains between
+Every flop is a scan flop, stitched by location after placement. The block has 64 chains between
 ``scan_in`` and ``scan_out`` on the west edge.
 
 ===========  ==========  ==================  ============================
@@ -275,7 +275,7 @@ Chains       Clock       Flops per chain     Owner
 ===========  ==========  ==================  ============================
 0 to 6       clk         956 (chain 6: 952)  top
 7            reg_clk     79                  top, register block
-8 + 6s + k   clk         940 (k = 5: 935)    chain k of slice s
+8 + 7s + k   clk         940 (k = 5: 935)    chain k of slice s
 ===========  ==========  ==================  ============================
 
 In mode ``shift`` both clocks run at 10 ns with ``scan_en`` high. The scan flop has only an

@@ -316,19 +316,19 @@ Scan ports
      - shift enable, low in functional mode
    * - ``scan_in``
      - in
-     - 56
+     - 64
      - clk, reg_clk
      - west
      - chain inputs
    * - ``scan_out``
      - out
-     - 56
+     - 64
      - clk, reg_clk
      - west
      - chain outputs
 
 Chains 0 to 6 are the top's core chains on ``clk`` and chain 7 is the top's chain on ``reg_clk``.
-Chain 8 + 6s + k is chain k of slice s, on ``clk``.
+Chain 8 + 7s + k is chain k of slice s, on ``clk``.
 In the mode ``shift`` both clocks run at 10 ns with ``scan_en`` high.
 Every scan flop has an inverting output, so a chain inverts its data once per flop.
 The chains are stitched after the first placement, and the RTL ties every ``scan_out`` bit to 0.
@@ -845,11 +845,11 @@ The top reaches each slice through two spine flops in each direction, as it does
      - scan enable of the clock gates
    * - ``scan_in``
      - in
-     - 6
+     - 7
      - chain inputs, unused in the RTL
    * - ``scan_out``
      - out
-     - 6
+     - 7
      - chain outputs, tied to 0 in the RTL until stitched
 
 While a slice is in reset, ``tex_req_ready`` and ``tex_rsp_valid`` are low and ``fill_credit``, ``inv_done`` and every ``alloc_`` output are 0.

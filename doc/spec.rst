@@ -380,7 +380,8 @@ Figures that rest on those views are estimates.
 
 Every flop is a scan flop.
 The ASAP7 scan flop has only an inverted output, so chains invert between stages.
-A slice has about 4,700 flops in 6 chains.
+A slice has about 6,200 flops in 7 chains.
+The plan had 6 chains, but the waiter path's size flops and staging register took the slice from about 5,600 flops to about 6,200, and 6 chains would hold about 1,040 each.
 The top has 7 core chains and one ``reg_clk`` chain.
 The plan had 4 core chains, but the top holds about 6,400 core flops (the spine flops and the channel fill buffers), and 4 chains would hold about 1,600 each.
 Every chain stays within one clock domain and holds no more than about 1,000 flops.
@@ -737,7 +738,7 @@ Budgets and targets
    * - Top cells
      - about 16,000 placed (the sign-off limits' planned size is 32,000)
    * - Partition utilisation
-     - 53% at RTL freeze
+     - 53% at the first RTL freeze, which set the slice's outline, and about 59% in that outline since the second
    * - Channels between partitions
      - at most 10 um (8 um planned)
    * - Layer RC

@@ -46,10 +46,10 @@ set place_density 0.62
 
 # SCAN
 # Each pair: clock port and number of chains, numbered in that order on scan_in and scan_out.
-set scan_chains {clk 6}
+set scan_chains {clk 7}
 set scan_chain_limit 1000
 set sync_first_stage *meta*
 
 # UTILISATION
-set utilisation_target 53
-set utilisation_tolerance 5
+set utilisation_target 59
+set utilisation_tolerance 3

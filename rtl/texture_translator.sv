@@ -38,13 +38,13 @@ module texture_translator (
 
   // SCAN
   input  logic         scan_en,
-  input  logic [55:0]  scan_in,
-  output logic [55:0]  scan_out
+  input  logic [63:0]  scan_in,
+  output logic [63:0]  scan_out
 );
 
   localparam int SLICES = 8;
   localparam int CHANNELS = 4;
-  localparam int SLICE_CHAINS = 6;
+  localparam int SLICE_CHAINS = 7;
   localparam int TOP_CHAINS = 8;
 
   localparam int MISS_ENTRIES_PARAM = translator_pkg::MISS_ENTRIES;

@@ -37,8 +37,8 @@ module translator_slice #(
   output logic [31:0] cfg_rdata,
 
   input  logic        scan_en,
-  input  logic [5:0]  scan_in,
-  output logic [5:0]  scan_out
+  input  logic [6:0]  scan_in,
+  output logic [6:0]  scan_out
 );
 
   localparam int ENTRIES = MISS_ENTRIES;
@@ -239,11 +239,11 @@ module translator_slice #(
   logic        credit_pulse;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [5:0]  scan_unused;
+  logic [6:0]  scan_unused;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign scan_unused = scan_in;
-  assign scan_out = 6'b0;
+  assign scan_out = 7'b0;
 
   // PORTS IN RESET
   // Every output below comes from a register that the synchronous reset clears, so no port has a

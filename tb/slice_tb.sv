@@ -43,7 +43,7 @@ module slice_tb #(
   logic fill_credit;
   logic inv_done;
   logic [31:0] cfg_rdata;
-  logic [5:0] scan_out;
+  logic [6:0] scan_out;
 
   if (MISS_ENTRIES == 0) begin : g_default
     translator_slice dut (
@@ -56,7 +56,7 @@ module slice_tb #(
       .fill_valid (fill_valid), .fill_data (fill_data), .fill_tag (fill_tag), .fill_credit (fill_credit),
       .inv_valid (1'b0), .inv_kind (2'd0), .inv_addr (32'd0), .inv_done (inv_done),
       .cfg_valid (1'b0), .cfg_write (1'b0), .cfg_addr (8'd0), .cfg_wdata (32'd0), .cfg_rdata (cfg_rdata),
-      .scan_en (1'b0), .scan_in (6'd0), .scan_out (scan_out)
+      .scan_en (1'b0), .scan_in (7'd0), .scan_out (scan_out)
     );
     initial miss_entries = dut.MISS_ENTRIES;
   end else begin : g_sized
@@ -70,7 +70,7 @@ module slice_tb #(
       .fill_valid (fill_valid), .fill_data (fill_data), .fill_tag (fill_tag), .fill_credit (fill_credit),
       .inv_valid (1'b0), .inv_kind (2'd0), .inv_addr (32'd0), .inv_done (inv_done),
       .cfg_valid (1'b0), .cfg_write (1'b0), .cfg_addr (8'd0), .cfg_wdata (32'd0), .cfg_rdata (cfg_rdata),
-      .scan_en (1'b0), .scan_in (6'd0), .scan_out (scan_out)
+      .scan_en (1'b0), .scan_in (7'd0), .scan_out (scan_out)
     );
     initial miss_entries = MISS_ENTRIES;
   end

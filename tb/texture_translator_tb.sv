@@ -58,8 +58,8 @@ module texture_translator_tb;
   logic reg_ack;
   logic [31:0] reg_rdata;
   logic scan_en = 1'b0;
-  logic [55:0] scan_in = 56'd0;
-  logic [55:0] scan_out;
+  logic [63:0] scan_in = 64'd0;
+  logic [63:0] scan_out;
 
   texture_translator dut (
     .clk            (clk),
