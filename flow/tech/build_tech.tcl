@@ -277,7 +277,8 @@ write_file [file join $out tracks.tcl] $tracks
 
 # LAYER RC
 # M2 to M7 and the vias V1 to V6 are fitted to the extraction of each level's routed layout by
-# checks/rc_correlation.tcl, in run C1 of the layer RC correlation record. Each level has its own
+# checks/rc_correlation.tcl, the slice's in run C1 of the layer RC correlation record and the
+# top's again in run C2, on the grid whose M8 straps stand over M7 at 5.4 um. Each level has its own
 # table, because the top's M6 carries a third more capacitance per um than the slice's. The other
 # layers keep the platform's values, but M8 and M9, which carry only power and have none there,
 # take the sheet resistance per um of the extraction rules at minimum width.
@@ -291,14 +292,15 @@ set fitted_layers {
         M7 {1.256E-02 1.358E-01}
     }
     translator {
-        M2 {2.992E-02 1.851E-01}
-        M3 {3.183E-02 1.476E-01}
-        M4 {1.817E-02 1.958E-01}
-        M5 {1.918E-02 1.526E-01}
-        M6 {1.193E-02 2.159E-01}
-        M7 {1.256E-02 1.358E-01}
+        M2 {2.991E-02 1.763E-01}
+        M3 {3.195E-02 1.430E-01}
+        M4 {1.815E-02 1.911E-01}
+        M5 {1.923E-02 1.502E-01}
+        M6 {1.193E-02 2.123E-01}
+        M7 {1.261E-02 1.442E-01}
     }
 }
+set fit_runs {slice C1 translator C2}
 set fitted_vias {V1 5.632E-04 V2 5.348E-04 V3 5.632E-04 V4 4.329E-04 V5 4.558E-04 V6 3.801E-04}
 
 set rc_source [need_file [file join $platform setRC.tcl]]
@@ -330,7 +332,7 @@ foreach {name values} $fitted_vias {
     dict set via_rc $name "set_layer_rc -via $name -resistance $values"
 }
 foreach {flow_level layers} $fitted_layers {
-    set rc_text "# $stamp\n# M2 to M7 and V1 to V6 fitted by checks/rc_correlation.tcl, run C1, on the $flow_level's routed layout.\n"
+    set rc_text "# $stamp\n# M2 to M7 and V1 to V6 fitted by checks/rc_correlation.tcl, run [dict get $fit_runs $flow_level], on the $flow_level's routed layout.\n"
     foreach level {1 2 3 4 5 6 7 8 9} {
         if {[dict exists $layers M$level]} {
             lassign [dict get $layers M$level] resistance capacitance
