@@ -313,14 +313,19 @@ set_propagated_clock [all_clocks]
 read_spef -corner extracted [file join $out_dir extracted.spef]
 read_spef -corner estimated [file join $out_dir estimated.spef]
 
-# Late arrivals of one pin in one corner, as {clock_edge {rise late fall late} ...}
+# Late arrivals of one pin in one corner, as {"clock_edge rise" {late ...} "clock_edge fall" {late ...}}
 proc arrivals {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
   set found {}
   foreach line [split $text \n] {
-    if {[regexp {^\s*\((\S+ \S)\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock_edge rise_early rise fall_early fall]
-        && [string is double -strict $rise] && [string is double -strict $fall]} {
-      dict set found $clock_edge [list rise $rise fall $fall]
+    # A transition that a tag does not reach prints no number, and only the other is kept.
+    if {[regexp {^\s*\((\S+ \S)\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock_edge rise_early rise fall_early fall]} {
+      if {[string is double -strict $rise]} {
+        dict lappend found "$clock_edge rise" $rise
+      }
+      if {[string is double -strict $fall]} {
+        dict lappend found "$clock_edge fall" $fall
+      }
     }
   }
   return $found
@@ -344,7 +349,12 @@ proc is_driver {pin} {
 set ends {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 \
     -sort_by_slack -scenes extracted] {
-  lappend ends [list [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]] $path_end]
+  # Each path's pins and arrivals are read at once, because a later report can free the path.
+  set points {}
+  foreach point [get_property $path_end points] {
+    lappend points [list [get_property $point pin] [get_property $point arrival]]
+  }
+  lappend ends [list [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]] $points]
 }
 # An endpoint in two path groups is kept once, with its worse slack.
 set ends [lsort -unique -index 1 [lsort -real -decreasing -index 0 $ends]]
@@ -361,50 +371,69 @@ set total_estimated 0.0
 set worst_error 0.0
 set over_limit 0
 foreach item $ends {
-  lassign $item slack endpoint path_end
+  lassign $item slack endpoint points
   incr rank
-  set points [get_property $path_end points]
   set path_extracted 0.0
   set path_estimated 0.0
   set previous ""
   foreach point $points {
-    set pin [get_property $point pin]
+    lassign $point pin arrival
     if {$previous ne "" && [is_driver $previous] && ![is_driver $pin] && ![get_property $previous is_port]} {
-      set arrival [get_property $point arrival]
       set load_extracted [arrivals $pin extracted]
-      set best ""
-      dict for {clock_edge values} $load_extracted {
-        foreach {transition value} $values {
-          set gap [expr {abs($value - $arrival)}]
-          if {$best eq "" || $gap < [lindex $best 0]} {
-            set best [list $gap $clock_edge $transition]
-          }
-        }
-      }
-      lassign $best gap clock_edge transition
-      if {$best eq "" || $gap > 0.01} {
-        fail "path $rank: no arrival at [get_full_name $pin] matches the path's [format %.3f $arrival] ps"
-        break
-      }
       set driver_extracted [arrivals $previous extracted]
       set load_estimated [arrivals $pin estimated]
       set driver_estimated [arrivals $previous estimated]
+      # The path's arrival at the load picks the clock edge, transition and tag. Where common-path
+      # pessimism makes an endpoint's worst path pass a pin below its latest arrival, none matches,
+      # and the arrival whose extracted wire delay equals the path's own arc is taken instead.
+      set arc [expr {$arrival - $previous_arrival}]
+      set best ""
+      foreach measure {arrival arc} {
+        dict for {tag values} $load_extracted {
+          set index 0
+          foreach value $values {
+            if {$measure eq "arrival"} {
+              set gap [expr {abs($value - $arrival)}]
+            } elseif {[dict exists $driver_extracted $tag] && [llength [dict get $driver_extracted $tag]] > $index} {
+              set gap [expr {abs($value - [lindex [dict get $driver_extracted $tag] $index] - $arc)}]
+            } else {
+              set gap ""
+            }
+            if {$gap ne "" && $gap <= 0.01 && ($best eq "" || $gap < [lindex $best 0])} {
+              set best [list $gap $tag $index]
+            }
+            incr index
+          }
+        }
+        if {$best ne ""} {
+          break
+        }
+      }
+      if {$best eq ""} {
+        fail "path $rank: neither an arrival at [get_full_name $pin] nor its wire delay matches the path's [format %.3f $arrival] ps and [format %.3f $arc] ps"
+        break
+      }
+      lassign $best gap tag index
+      # A pin can carry several arrivals of one clock edge and transition, one for each timing
+      # tag. They are paired by their order, which must then agree at both pins and in both scenes.
+      set count [llength [dict get $load_extracted $tag]]
       set complete 1
       foreach arrival_set [list $driver_extracted $load_estimated $driver_estimated] {
-        if {![dict exists $arrival_set $clock_edge $transition]} {
+        if {![dict exists $arrival_set $tag] || [llength [dict get $arrival_set $tag]] != $count} {
           set complete 0
         }
       }
       if {!$complete} {
-        fail "path $rank: no $clock_edge $transition arrival at [get_full_name $pin] or its driver in both corners"
+        fail "path $rank: the $tag arrivals at [get_full_name $pin] and its driver differ in number between pins or scenes"
         break
       }
-      set path_extracted [expr {$path_extracted + [dict get $load_extracted $clock_edge $transition]
-        - [dict get $driver_extracted $clock_edge $transition]}]
-      set path_estimated [expr {$path_estimated + [dict get $load_estimated $clock_edge $transition]
-        - [dict get $driver_estimated $clock_edge $transition]}]
+      set path_extracted [expr {$path_extracted + [lindex [dict get $load_extracted $tag] $index]
+        - [lindex [dict get $driver_extracted $tag] $index]}]
+      set path_estimated [expr {$path_estimated + [lindex [dict get $load_estimated $tag] $index]
+        - [lindex [dict get $driver_estimated $tag] $index]}]
     }
     set previous $pin
+    set previous_arrival $arrival
   }
   if {$path_extracted <= 0.0} {
     set error 0.0
