@@ -3,7 +3,7 @@ module scan_shift_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int CHAINS = 6;
+  localparam int CHAINS = 7;
   localparam realtime SHIFT_PERIOD = 10.0;
   localparam int PATTERN_BITS = 192;
   localparam int ERROR_LIMIT = 20;
@@ -66,6 +66,10 @@ module scan_shift_tb;
         $fatal(1, "chain %0d: no +length%0d or +inverted%0d given", chain, chain, chain);
       end
       if (expected_length[chain] > longest) longest = expected_length[chain];
+    end
+    // A traced chain that this bench has no port for would go unshifted.
+    if ($test$plusargs($sformatf("length%0d=", CHAINS))) begin
+      $fatal(1, "the netlist has more than %0d chains, which this bench shifts", CHAINS);
     end
   end
 
