@@ -171,7 +171,7 @@ Second review
 A second reading of the plan against the requirements gave six more cases. Each got a directed
 test or a timing check on the design as it stood. Sections 1, 2, 3 and 5 of the bench run review
 cover the first, second, third and fifth, and the merged-miss window of the bench run workload
-covers the fourth.
+covers the fourth, which the redesigned waiter path closed.
 
 .. list-table::
    :header-rows: 1
@@ -208,11 +208,13 @@ covers the fourth.
    * - The one-port waiter SRAM takes a write and a read for every merged waiter, so merged
        metadata misses with fills flowing reach about half a request per cycle, and the
        throughput window holds its fills.
-     - Open
-     - No fix yet. Meeting the rate needs waiter writes and reads packed several to a row, or a
-       second port, which the plan's single 256x64 does not give.
-     - Bench run workload, its merged-miss window with fills at an L2 latency of 60: 2.560
-       requests per cycle for the block. Sign-off's goal of 7.0 fails, and the miss is listed.
+     - Fixed
+     - Metadata waiters are packed four to a row through a staging register, a merged miss
+       writes its response at R1 with size 15 as a marker, and completion writes the sizes into
+       flops, so a merged waiter costs a quarter of a write and a quarter of a read. The new path
+       had its own review below.
+     - Bench run workload, its merged-miss window with fills at an L2 latency of 60: 8.000
+       requests per cycle for the block, against 2.560 before the change and the goal of 7.0.
    * - The invalidate handshake only accepts. A request accepted after it can still hit the
        old entry while the invalidate waits for a pipeline slot, and older waiters return the
        old PPN later, so no port tells software when the old page is out of use.
