@@ -326,7 +326,7 @@ if {$level eq "translator"} {
 # A chain is traced from its scan input through the flops' scan inputs and outputs to its scan
 # output. Between two links the repairs may have put buffers and inverter pairs.
 proc repeater {inst} {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|CKBUF|CKINV)} [[$inst getMaster] getName]]
 }
 
 proc next_link {net scan_out} {

@@ -99,7 +99,10 @@ proc slices_mean {slices {corner SS}} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $::slice_register_arrival($corner)}]
 }
 
-proc balance_tap_clocks {slices {tolerance 15.0}} {
+# A tap aims within half the tolerance of the slices' mean. One delay cell moves a tap by tens of
+# picoseconds at SS, so a tap may end further off, and the stage stops only beyond the 30 ps share
+# of the skew between the top's registers and the slices' mean.
+proc balance_tap_clocks {slices {tolerance 15.0} {stop_limit 30.0}} {
   set target [slices_mean $slices]
   puts [format "slices' registers' mean clock arrival at SS %.1f ps" $target]
   for {set index 0} {$index < [llength $slices]} {incr index} {
@@ -137,7 +140,7 @@ proc balance_tap_clocks {slices {tolerance 15.0}} {
     }
     puts [format "clock_tap_%d: %+d delay buffers, registers %+.1f ps from the slices' mean at SS" \
       $index $added $offset]
-    if {abs($offset) > $tolerance} {
+    if {abs($offset) > $stop_limit} {
       stop_stage [format "the registers of clock_tap_%d stay %+.1f ps from the slices' mean" $index $offset]
     }
   }
