@@ -83,3 +83,82 @@ Not run
   fill latency. It needs a better test. The mutant that drops the data select failed smoke and
   workload.
 - The slice bench and slice synthesis, since the slice did not change.
+
+What limits the sustained rate
+==============================
+
+The waiter path later brought the figure to 5.211. We measured the workload run at 0dd1f65 (RTL of
+afce4bc) and at 01c9401 (the fill pass-through on the old waiter path) with a monitor on every
+slice in a scratch copy of the testbench, which was not committed. ``tex_req_ready`` is
+registered, so the monitor gives each cycle of the 2,000-cycle window with the ready low the
+cause seen in the cycle before. That cause is either no free return slot or a full skid buffer,
+and a full skid buffer is split by what kept its head out of T1. Both scratch builds reproduced
+the bench's figures (5.211 and 5.405) and ended with BENCH PASS.
+
+Cycles of the window at 0dd1f65:
+
+=====  =======  ===========  ==========  ===========  ===========  ======  ==========
+Slice  Ready    No return    Replay      Fill takes   Translation  Sector  Miss-table
+                slot         takes M1    tag read     install      write   admission
+=====  =======  ===========  ==========  ===========  ===========  ======  ==========
+0      1,192    696          74          25           4            3       6
+1      1,269    616          75          27           5            2       6
+2      1,288    595          76          30           6            3       2
+3      1,314    550          81          30           8            1       16
+4      1,297    583          77          31           6            3       3
+5      1,359    529          75          30           6            0       1
+6      1,353    512          83          34           8            2       8
+7      1,350    508          88          32           8            2       12
+Block  10,422   4,589        629         239          51           16      54
+=====  =======  ===========  ==========  ===========  ===========  ======  ==========
+
+The unit offers a request in every cycle, so each ready cycle took one and the block's ready
+cycles over 2,000 give 5.211. No cycle was lost to a full request queue or an invalidate.
+
+The return slots run out. In 4,341 of the 4,589 cycles without a slot the fill engine was still
+completing the waiters of an earlier fill, and in 3,448 of them the next fill was already waiting
+in the slice's fill buffer. A unit's two walks cross into new sectors together, so two sectors miss
+at once and their waiters alternate. This is the alternating mix of *Asahikawa-TLB
+specification*, section Merged-miss rate. Each waiter flushes the staging register and takes a row
+of its own (510 of 571 metadata rows per slice). Completion reads a row at most every other
+cycle and only in a cycle without a row write from M2, and those writes held back 394 of its reads
+per slice. The engine stays with a fill until its completion ends, which took 1,535 of the 2,000 cycles per
+slice, so the head slot waits behind it and intake stops once all 128 slots are taken.
+
+The old waiter path lost less to the slots but held S2 instead. Its completion read one waiter per
+cycle and wrote each response into the return SRAM, whose one write port the pipeline then lost.
+Means per slice:
+
+======================================================  ==========  ==========
+Cycles per slice (mean of 8)                            01c9401     0dd1f65
+======================================================  ==========  ==========
+Ready                                                   1,351       1,303
+No return slot                                          211         574
+Skid buffer full, S2 held by a completion write         346         0
+Skid buffer full, replay takes M1                       45          79
+Skid buffer full, fill takes the tag read               32          30
+Skid buffer full, other causes                          15          15
+Fill engine in completion                               1,069       1,535
+Completion reads of the waiter SRAM                     683         542
+======================================================  ==========  ==========
+
+The new path removed the 346 held cycles but added 362 cycles without a slot, because completion
+of single-waiter rows is slower than the old one waiter per cycle. Replays into M1 also took 34
+more cycles, which we did not trace further. The block accepted 388 fewer requests in the window,
+0.194 per cycle.
+
+These changes should raise the rate. None was tried.
+
+- Stage the metadata waiters of two entries, so that a unit's two walks still fill a row with
+  four waiters. In this workload rows written and completion reads would fall to a quarter at best.
+- Let completion read rows in consecutive cycles, so that a row of one waiter costs one cycle.
+- Let the fill engine install the next fill while completion of the last one runs, so that the
+  head's fill does not wait in the fill buffer.
+
+More return slots only delay the point at which intake stops, and the miss table is not the limit
+(at least 4 entries stayed free and admission cost 7 cycles per slice).
+
+Not checked:
+
+- The breakdown was measured only at the workload run's L2 latency of 24.
+- No bench check holds the breakdown or the sustained figure, and the monitor was not committed.
