@@ -61,7 +61,9 @@ if {[info exists ::env(FLOW_BLOCK_CLOCK)]} {
 }
 repair_electrical
 repair_timing -setup -skip_buffer_removal
-repair_hold 5
+# The top's flop-to-flop paths between clock taps lose a few picoseconds of hold from global to
+# detailed routes, so the top sets a larger margin here than the slice's 5 ps.
+repair_hold [expr {[info exists route_hold_margin] ? $route_hold_margin : 5}]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental \

@@ -98,3 +98,8 @@ set sync_first_stage *meta*
 # UTILISATION
 # No utilisation is set for the top, whose rows are sized by the spine's wires.
 set utilisation_target {}
+
+# HOLD REPAIR ON GLOBAL ROUTES
+# In the first release run the fill crossbar's paths to slice 4's spine flops ended 1 ps short of
+# hold at FF after detailed routing, with 5 ps of margin on the global routes.
+set route_hold_margin 12
