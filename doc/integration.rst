@@ -33,9 +33,12 @@ SDC                     the mode files ``func`` and ``shift`` that sign-off read
 The mode files source the sign-off command's helper for the mean clock arrival, which comes with
 that command and is not part of the hand-off.
 
-The figures below come from release run R4 unless they name another source. Pin positions and
-chain lengths were read from the routed database of the build at commit 1f7bba2, whose floorplan
-and pins are those of R4.
+The figures below come from release run R6 unless they name another run. R6 is a clean
+``make signoff`` of commit f034c81, in which the slice signed off. The top's flow stopped there at
+global routing and was built again at commit @@R6:top_commit@@, whose changes after f034c81 leave
+the RTL, the slice, the floorplan and the pins as they were. Pin positions were read from the top's
+floorplan in R6, the top's chain lengths from its scan stitching and the slice's from R6's scan
+shift simulation.
 
 Outline and pins
 ================
@@ -83,9 +86,9 @@ south-west corner, and the pins of a row follow the order given, with bus bits i
    * - west
      - M4
      - ``scan_en``, ``scan_in``
-     - y = 1.212
-     - 0.192
-     - 57
+     - y = 1.980
+     - 0.144
+     - 65
    * - west
      - M4
      - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
@@ -101,9 +104,9 @@ south-west corner, and the pins of a row follow the order given, with bus bits i
    * - west
      - M4
      - ``scan_out``
-     - y = 26.220
+     - y = 25.836
      - 0.096
-     - 56
+     - 64
 
 Unit u's pins stand above slice u, slice 0 at the west, so the texture units attach in order from
 west to east. The invalidate port lies between channels 1 and 2 at the middle of the south edge.
@@ -115,9 +118,10 @@ Supplies and bumps
 ==================
 
 The block has one supply, VDD (0.63 V at SS), and its ground VSS. Both are brought out as M9
-pins, straps 1.6 um wide that run north to south over the whole height. Each rail has 46 straps
-at a pitch of 21.6 um, and each VSS strap lies 3.2 um west of a VDD strap. The slices take their supply from the top's M7 straps through their
-own M6 pins, so the chip connects to M9 only.
+pins, straps 2 um wide that run north to south over the whole height. Each rail has 46 straps
+at a pitch of 21.6 um, and each VSS strap lies 3.2 um west of a VDD strap. Under them the M8
+straps run east to west, 1.6 um wide at a pitch of 5.4 um. The slices take their supply from the
+top's M7 straps through their own M6 pins, so the chip connects to M9 only.
 
 The block is fed from bumps. The bump sites follow one rule:
 
@@ -129,8 +133,9 @@ The block is fed from bumps. The bump sites follow one rule:
 
 The table of sites is ``sources.VDD`` and ``sources.VSS`` under ``[power]`` in the top's sign-off
 configuration, where each bump appears as three source points on its strap (the pad's middle and
-its two edges). That table is the reference for the chip's bump map. The M8 and M9 mesh is still
-being changed to meet the drop limit (see `Open items`_), and the sites may move with it.
+its two edges). That table is the reference for the chip's bump map. The grid was changed for the
+drop limit after R4 without moving the sites, because the M9 straps were widened on the same lines.
+They stay as they are unless the top's drop check in R6 fails (see `Open items`_).
 
 Power and IR drop
 =================
@@ -138,46 +143,57 @@ Power and IR drop
 The static drop limit is 3% of the supply on each rail, counted from the bump sites. The drops of
 the two levels add, so the limit is shared as follows.
 
-============  =======  ==================================  ========================
-Level         Share    Measured                            Run
-============  =======  ==================================  ========================
-Slice         0.5%     0.23% (estimate)                    R4
-Top           2.5%     3.64% on VDD, 3.56% on VSS (fails)  R4
-Top           2.5%     2.09% on VDD, 2.69% on VSS (fails)  R5, drop check alone
-============  =======  ==================================  ========================
+============  =======  ====================================================  ========================
+Level         Share    Measured (estimate)                                   Run
+============  =======  ====================================================  ========================
+Slice         0.5%     0.23% on VDD, 0.27% on VSS                            R6
+Top           2.5%     @@R6:top_ir_vdd@@ on VDD, @@R6:top_ir_vss@@ on VSS    R6
+Top           2.5%     1.08% on VDD, 0.98% on VSS                            G4, drop check alone
+============  =======  ====================================================  ========================
 
-The power figures are those of sign-off's power check in R4, at TT, at 1.176 ns and with the
-activity of the testbench's sustained workload. Each SRAM counts twice, once from its typical
-view and once as the stated 1.5 mW (2.5 mW for the 256x128), so the figures are estimates on the
-high side.
+The power figures are those of sign-off's power check in R6, at TT, at 1.176 ns and with the
+activity of the testbench's sustained workload. Each SRAM counts its typical view's power and, where
+that falls short of the stated 1.5 mW (2.5 mW for the 256x128), the difference. Only the 256x128
+falls short, by 0.08 mW, which is counted as 0.1 mW. The views are typical only, so every power and
+drop figure is an estimate.
 
-=====================  ============  ==========================================
-Item                   Power         Basis
-=====================  ============  ==========================================
-One slice              29.4 mW       of which 22.9 mW in its five SRAMs
-Whole block            247.5 mW      eight slices and the top, 0.163 mm2
-Power density          1.5 W/mm2     whole block over its die
-=====================  ============  ==========================================
+=====================  ===========================  ==========================================
+Item                   Power (estimate)             Basis
+=====================  ===========================  ==========================================
+One slice              22.04 mW                     of which 14.51 mW in its five SRAMs
+Whole block            @@R6:block_power@@           eight slices and the top, 0.163 mm2
+Power density          @@R6:block_power_density@@   whole block over its die
+=====================  ===========================  ==========================================
+
+Run G4 counted 180 mW for the block under the same SRAM model, with each slice at 21.03 mW.
 
 Clocks
 ======
 
-Both clocks enter at the west edge. ``clk`` feeds the top's tree, which reaches the top's registers
-and each slice's clock pin, and each slice has its own tree. Delay buffers at the slice clock pins
-bring the mean arrival at the slices' registers to within 15 ps of the top registers' mean at SS.
-``reg_clk`` serves the register block at the west end of the spine only.
+Both clocks enter at the west edge. From the ``clk`` pin a trunk runs east along the spine to the
+midpoint between the clock pins of slices 3 and 4, and a binary tree on the same line splits from
+there to every slice's clock pin. Each path from the pin to a slice passes 9 BUFx16f. Each leaf also
+drives a tap beside it, and every ``clk`` register of the top is clocked from the tap of the slice
+whose pin lies nearest along the spine. Delay buffers after each tap bring the mean arrival at its
+registers close to the slices' registers' mean at SS, and each slice has its own tree. ``reg_clk``
+serves the register block at the west end of the spine only. The tree is described in *Asahikawa-TLB
+specification*, section Clock tree.
 
-=========  ======================  ===================  ===================================
-Clock      Period                  Mean insertion (R4)  Relation
-=========  ======================  ===================  ===================================
-clk        1.176 ns (850 MHz)      652 ps at SS         asynchronous to ``reg_clk``
-reg_clk    10 ns                   not measured         asynchronous to ``clk``
-both       10 ns in mode shift                          ``scan_en`` high
-=========  ======================  ===================  ===================================
+=========  ======================  ==============================  ===========================
+Clock      Period                  Mean insertion (R6)             Relation
+=========  ======================  ==============================  ===========================
+clk        1.176 ns (850 MHz)      @@R6:clk_insertion_ss@@ at SS   asynchronous to ``reg_clk``
+reg_clk    10 ns                   not measured                    asynchronous to ``clk``
+both       10 ns in mode shift                                     ``scan_en`` high
+=========  ======================  ==============================  ===========================
+
+On sign-off's extraction of run K2, which built the committed tree, the slices' registers took
+their clock 644.3 ps after the ``clk`` pin at SS and 432.0 ps at FF.
 
 The constraints take 35 ps of setup and 8 ps of hold uncertainty in both modes, and 5% of on-chip
-variation on cells and nets (10% on the SRAMs). Core skew through the hierarchy was 118.6 ps at SS
-and 76.0 ps at FF in R4, against 100 ps.
+variation on cells and nets (10% on the SRAMs). Core skew through the hierarchy was
+@@R6:skew_ss@@ at SS and @@R6:skew_ff@@ at FF in R6, against 100 ps. Run K2 gave 89.0 ps and
+47.9 ps.
 
 Resets
 ======
@@ -218,9 +234,10 @@ as if the block's registers were clocked at its ``clk`` pin plus the block's mea
 which the timing views carry.
 
 Measured from the ``clk`` pin, the inputs therefore need a long hold and a negative setup time. In
-the SS view ``tex_req_valid[0]`` has a hold requirement of about 490 ps and a setup requirement of
-about -88 ps. The chip's tree must reach the block's ``clk`` pin earlier than the registers that
-talk to it by about the block's insertion delay, or the chip must carry that hold itself.
+R6's SS view ``tex_req_valid[0]`` has a hold requirement of @@R6:tex_req_valid0_hold_ss@@ and a
+setup requirement of @@R6:tex_req_valid0_setup_ss@@. The chip's tree must reach the block's
+``clk`` pin earlier than the registers that talk to it by about the block's insertion delay, or
+the chip must carry that hold itself.
 
 ==============================  ======================  ===========  =====  ============
 Ports                           Clock                   Max delay    Min    Mode
@@ -263,6 +280,8 @@ FF      0.77 V, 0 C             ``texture_translator_ff.lib``
   func, and times those paths as ordinary paths of their clock. The views are tighter than
   sign-off there.
 - Mode ``shift`` has no view. It is timed on the netlist with its SDC.
+- The views carry no crosstalk. No check of crosstalk ran at either level, and the router's
+  crosstalk repair is off at the top because no limit asks for it (*Top repair growth (B0, N1)*).
 
 Scan
 ====
@@ -275,7 +294,7 @@ Chains       Clock       Flops per chain     Owner
 ===========  ==========  ==================  ============================
 0 to 6       clk         956 (chain 6: 952)  top
 7            reg_clk     79                  top, register block
-8 + 7s + k   clk         940 (k = 5: 935)    chain k of slice s
+8 + 7s + k   clk         892 (k = 6: 890)    chain k of slice s
 ===========  ==========  ==================  ============================
 
 In mode ``shift`` both clocks run at 10 ns with ``scan_en`` high. The scan flop has only an
@@ -291,26 +310,33 @@ abstract blocks every layer from M1 to M9 over the whole outline, so the chip ro
 the block. Its wires meet the pins from outside the outline, on M5 at the north and south edges
 and on M4 at the west.
 
-The core and its rows stop 0.54 um inside the die edge, and the M9 straps 0.53 um inside it. We
-have not checked DRC with chip-level cells or wires next to the outline, so the chip should keep
-its own spacing rules at the block's edge until that is done.
+The core and its rows stop 0.54 um inside the die edge. The M9 straps start 0.53 um inside the
+south edge and end 0.53 um (VSS) and 0.33 um (VDD) inside the north edge. We have not checked DRC
+with chip-level cells or wires next to the outline, so the chip should keep its own spacing rules
+at the block's edge until that is done.
 
 Open items
 ==========
 
-The block is not signed off. R4 passed every check of the top but the static drop, and the slice
-signed off whole. The build behind this hand-off has not been through sign-off. The following
-items are open:
+The slice signed off whole in R6 (SIGNOFF PASS), with setup at +20.0 ps at SS and hold at +7.7 ps
+at FF. The top's sign-off in R6 gave @@R6:top_verdict@@, with setup at @@R6:top_setup_ss@@ and
+hold at @@R6:top_hold_ff@@. The block is signed off only when both levels pass in one build and
+the project's own checks pass on it. The following items are open:
 
-- The top's static drop misses its 2.5% share (3.64% on VDD and 3.56% on VSS in R4, 2.09% and
-  2.69% with twice the M8 and M9 straps in R5), and the bump sites may move with the fix.
-- Core skew through the hierarchy is 118.6 ps at SS against 100 ps. The planned trunk and
-  balanced clock tree of the top is not built.
-- Merged metadata misses with fills flowing reach 2.724 requests per cycle for the block against
-  8, and the sustained rate with fills is 4.885.
-- The top has about 43,000 placed logic cells against the planned 16,000, and the block about
-  291,000 against 232,000.
-- The top's fitted layer RC misses 5% on M7 (-5.9%), and the widened stage margins have not been
-  tested on a new build.
-- The committed flow differs from R4's in the top's M8 and M9 pitch, which only the drop check
-  has seen (R5).
+- The top's static drop missed its 2.5% share in R4 (3.64% on VDD and 3.56% on VSS). The grid now
+  has M8 straps at 5.4 um, M9 straps 2 um wide and no row on the slices' north edge, with the same
+  bump sites. The drop check alone gave 1.08% and 0.98% on that grid in run G4, and R6's sign-off
+  gave @@R6:top_ir_vdd@@ and @@R6:top_ir_vss@@.
+- Core skew through the hierarchy failed in R4 (118.6 ps at SS). The designed trunk and tree met
+  the limit in run K2 by 11 ps at SS, but the top's registers lay 55.6 ps from the slices' mean
+  against a planned share of 30 ps (*Top clock tree: trunk, slice tree and register taps*). R6
+  gave @@R6:skew_ss@@ at SS.
+- The top has far more cells than the planned 16,000. With the router's crosstalk repair off,
+  the top of run N1 had 37,224 logic cells at global routing, against 46,289 in B0. The slice
+  places 34,205 cells in R6 (sign-off's count) after the waiter path, and the block
+  @@R6:block_placed_cells@@ against about 232,000.
+- The top's layer RC table was fitted again in run C2 on the new grid, where the previous table
+  missed M7's capacitance by -5.8%. R6's correlation check on the top gave
+  @@R6:top_rc_correlation@@.
+- The stage margins were widened after they failed on R4, and R6 is their first test. It gave
+  @@R6:stage_margins@@.
