@@ -24,7 +24,7 @@ proc balance_slice_clocks {slices {tolerance 15.0}} {
         break
       }
       set net [get_name [get_nets -of_objects $pin]]
-      insert_buffer -buffer_cell $::clock_delay_cell -net $net -load_pins $pin -buffer_name $name -net_name $name
+      insert_buffer -buffer_cell $::clock_delay_cell -net $net -load_pins $pin -buffer_name $name -net_name ${name}_net
       incr added
     }
     puts [format "%s: %d delay buffers added, registers %.1f ps from the mean at SS" [$slice getName] $added $offset]
@@ -111,7 +111,7 @@ proc balance_tap_clocks {slices {tolerance 15.0} {stop_limit 30.0}} {
     set added 0
     while {$offset < -$tolerance / 2 && $added < 12} {
       set buffer [insert_buffer -buffer_cell $::clock_delay_cell -net [$tap getName] \
-        -buffer_name clock_tap_${index}_delay -net_name clock_tap_${index}_delay]
+        -buffer_name clock_tap_${index}_delay -net_name clock_tap_${index}_delay_net]
       set later [expr {[tap_mean $tap] - $target}]
       if {abs($later) >= abs($offset)} {
         remove_buffers [get_name $buffer]
@@ -131,7 +131,7 @@ proc balance_tap_clocks {slices {tolerance 15.0} {stop_limit 30.0}} {
       set earlier [expr {[tap_mean $tap] - $target}]
       if {abs($earlier) >= abs($offset)} {
         insert_buffer -buffer_cell $::clock_delay_cell -net [$tap getName] \
-          -buffer_name clock_tap_${index}_delay -net_name clock_tap_${index}_delay
+          -buffer_name clock_tap_${index}_delay -net_name clock_tap_${index}_delay_net
         set offset [expr {[tap_mean $tap] - $target}]
         break
       }

@@ -100,6 +100,8 @@ set sync_first_stage *meta*
 set utilisation_target {}
 
 # HOLD REPAIR ON GLOBAL ROUTES
-# In the first release run the fill crossbar's paths to slice 4's spine flops ended 1 ps short of
-# hold at FF after detailed routing, with 5 ps of margin on the global routes.
-set route_hold_margin 12
+# Paths between two clock taps lose up to about 15 ps of hold from global to detailed routes,
+# because the global routes' estimate misses the trunk's wide wires. In the first release run the
+# fill crossbar's paths to slice 4's spine flops ended 1 ps short of hold at FF with 5 ps of
+# margin, and again with 12.
+set route_hold_margin 25

@@ -40,15 +40,17 @@ if {$trunk_master eq "NULL"} {
   stop_stage "no clock cell $clock_trunk_cell"
 }
 
+# A buffer's output net takes the buffer's name with _net added, because a netlist reader can't
+# hold a wire and a cell of one name.
 proc clock_buffer {name input x y} {
   set buffer [odb::dbInst_create $::block $::trunk_master $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
   $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $buffer setPlacementStatus PLACED
-  lappend ::trunk_nets $name
+  lappend ::trunk_nets ${name}_net
   return $net
 }
 
