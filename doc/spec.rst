@@ -736,7 +736,7 @@ Budgets and targets
    * - Slice cells
      - about 27,000 placed (the sign-off limits' planned size is 54,000)
    * - Top cells
-     - about 16,000 placed (the sign-off limits' planned size is 32,000)
+     - about 39,000 routed, measured (the plan's 16,000 counted the gates alone; the sign-off limits' planned size is 32,000)
    * - Partition utilisation
      - 53% at the first RTL freeze, which set the slice's outline, and about 59% in that outline since the second
    * - Channels between partitions
@@ -755,7 +755,24 @@ Budgets and targets
      - at least 7.0 requests per cycle for the block
 
 The limits' planned sizes are twice the estimates, because synthesis settings alone move the cell count by half, and sign-off allows 1.5 times the planned size.
-The placed counts against 27,000 and 16,000 are measured by the project's own script.
+The placed counts against 27,000 and the top's measured size are measured by the project's own script.
+
+The plan estimated the top at 16,000 cells from its logic. The routed top of the release run R6
+has 39,090 logic cells, and the repeaters of a 987 um die make the difference:
+
+===================================================  ======
+Cells of the routed top (R6)                         Count
+===================================================  ======
+Gates from synthesis, inverters left out             15,305
+Inverters, synthesis's own and repeater pairs        13,950
+Buffers: port buffers (about 2,000) and repeaters    5,248
+Delay cells of hold repair                           4,568
+Clock buffers of the trunk, taps and leaves          19
+===================================================  ======
+
+The fill crossbar drives every beat of four channels to all eight slices along the spine, and the
+register block broadcasts its writes the same way, so most repeaters sit on those nets. The hold
+cells sit on the L2 fill ports and on paths between two clock taps (runs/translator_repair_growth.rst).
 
 Protocol models
 ===============

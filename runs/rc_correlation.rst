@@ -1,6 +1,6 @@
-====================================
-Layer RC correlation, run C1
-====================================
+========================================
+Layer RC correlation, runs C1, C2 and R6
+========================================
 
 We held the flow's wire estimate against the OpenRCX extraction on the routed layouts of both
 levels: the slice's final DEF of R3, the layout that signed off (``build/slice/pnr/10_final.def``),
@@ -105,3 +105,51 @@ Open points
 - M1 is not judged, as no routed wire runs on it. The top is extracted with the slices as
   abstracts, so coupling to the slices' own wires is not seen.
 - The wire delays are at SS with the SRAMs' typical views, and are estimates for that reason.
+
+Run C2: the top on its final grid
+=================================
+
+The release run R4 tested C1's tables on new layouts. The slice passed, and the top failed on M7
+(-5.9%) and on the wire delay (-7.5%). Its grid then changed: the M8 straps over M7 went from
+21.6 um to 5.4 um apart (runs/translator_grid.rst), which adds coupling to every M7 wire. We ran
+the check on an integration build of the top with the final grid and the designed clock tree
+(I1, the top's ``10_final.def`` at commit ef0a30b) and took its fitted values for all of the top's
+layers, M7's capacitance going from 0.1358 to 0.1442 fF/um::
+
+    M7         558    12103.2    0.1358    0.1442     -5.8      -1.9     12.56     12.61     -0.4  FAIL
+
+The same run showed a fault of the check itself. Three of the 200 paths passed a pin below its
+latest arrival, because common-path pessimism made another startpoint's path the endpoint's worst,
+and no arrival at the pin matched the path's own. The check now reads each path's points at once,
+keeps every arrival of a clock edge and transition, and where none matches takes the one whose
+wire delay equals the path's own arc. With the new table, I1 passed with a wire delay error of
+-6.0%.
+
+Release run R6: both levels on layouts they were not fitted on
+==============================================================
+
+R6 is the release build (runs/release_1_0.rst). The slice's table comes from C1 and the top's from
+C2, and neither was fitted on R6's layouts.
+
+============  ===============  ===============  ===============  ===============
+Layer         Slice error      Slice, all wire  Top error        Top, all wire
+============  ===============  ===============  ===============  ===============
+M2            -2.1%            -4.6%            +0.6%            -1.7%
+M3            -1.1%            -4.1%            -0.4%            -2.6%
+M4            -0.4%            -3.9%            -0.0%            -1.6%
+M5            +0.8%            -6.0%            +1.1%            +1.7%
+M6            +3.4%            -0.8%            -0.8%            -1.6%
+M7            not routed                        -0.3%            +4.5%
+Wire delay    -3.9%                             -1.1%
+============  ===============  ===============  ===============  ===============
+
+::
+
+    wire delay on 200 paths: extraction 2009.2 ps, estimate 1930.2 ps, error -3.9%, worst path -21.9%, 22 paths over 10.0% alone
+    RC CORRELATION PASSED on slice
+    wire delay on 200 paths: extraction 155.2 ps, estimate 153.4 ps, error -1.1%, worst path +34.8%, 24 paths over 10.0% alone
+    RC CORRELATION PASSED on translator
+
+Both levels pass on R6, every layer within 3.4% and the wire delay within 3.9%. Single paths still
+stray by up to a third, as before. ``make rc-correlation-bad`` was not run again after the
+check's change to path matching.

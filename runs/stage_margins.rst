@@ -96,3 +96,32 @@ Open points
   register in the two sessions, so the port paths' slack differs by a few ps.
 - Only mode ``func`` at SS is compared, since the stages report nothing else. Hold is not covered.
 - The SRAMs have typical views only, so the figures at their pins are estimates.
+
+Test on release run R6
+======================
+
+The margins in ``checks/correlation.mk`` were derived from runs C1 and R4 and are the larger need of
+the two. R6 (runs/release_1_0.rst) is the first whole run that they were not derived from, on a new
+RTL freeze and, at the top, a designed clock tree. We ran ``make stage-margins`` on both levels of
+R6's build.
+
+=====  ==============  ===========  =================  ====  =======
+Level  Stage           Margin (ps)  Needed on R6 (ps)  Over  Result
+=====  ==============  ===========  =================  ====  =======
+slice  global place    260          217.2              0     pass
+slice  detail place    205          211.4              2     fails
+slice  clock tree      85           93.3               1     fails
+slice  global route    -5           -2.8               3     fails
+top    global place    480          474.6              0     pass
+top    detail place    455          450.0              0     pass
+top    clock tree      140          158.6              6     fails
+top    global route    0            -3.1               0     pass
+=====  ==============  ===========  =================  ====  =======
+
+The margins fail on R6 at four stages, each on 1 to 6 of the 200 endpoints and by 2 to 19 ps. At
+the slice the largest gaps moved to the miss table's new clock gates and the waiter SRAM's data
+pins, which the new waiter path added. At the top the clock tree stage's estimate misses the
+trunk's wide wires, which the global route stage's estimate also leaves out, so the fill
+crossbar's port registers lose up to 159 ps from the tree to extraction. These margins are left as
+they are and the miss stands in ``signoff/pending``. Widening them to R6's needs would again make
+them hold by construction on the runs that set them.
