@@ -38,6 +38,8 @@ global place     N1     27,904       27,002  831      0      71     428
 detailed place   N1     34,804       29,447  5,348    0      9      2,127
 clock tree       N1     36,015       29,323  5,727    893    72     1,473
 global route     N1     37,224       29,443  5,699    2,038  44     1,994
+detailed place   R6c    34,656       29,389  5,246    0      21     2,199
+global route     R6c    39,090       29,255  5,248    4,568  19     2,634
 ===============  =====  ===========  ======  =======  =====  =====  ====
 
 With the cures off, placement's repeaters come out as inverter pairs rather than buffers, which
@@ -71,6 +73,10 @@ clock ports                                       429     0          429      0
   from the clock's source, and the registers behind them sit at the end of a long tree, so OCV on
   that insertion delay puts hold on those paths. A shorter, designed tree is the cure.
 - Each texture-unit port has its own port buffer by design.
+
+The release build R6c (runs/release_1_0.rst) has the designed clock tree, and its repair on global
+routes keeps 25 ps of hold margin, because paths between two of the tree's taps lost up to 15 ps
+of hold from global to detailed routes. That margin added about 2,200 delay cells over N1.
 
 Not done in these runs: no sign-off and no check of crosstalk by any tool. The attribution script
 was run by hand and is not part of the flow.
