@@ -42,9 +42,10 @@ foreach copy $slice_copies {
 }
 
 # ANNOTATION BY INSTANCE
-# Tie cells and unread SRAM outputs drive no wire, which leaves 27 drivers of each slice without parasitics.
-# A copy whose SPEF was not read shows about 27,000, so the limit separates the two with a wide margin.
-set unannotated_limit 100
+# Tie cells and unread SRAM outputs drive no wire, which leaves 185 drivers of each slice without
+# parasitics, 172 of them the tag SRAM's unused bits. A copy whose SPEF was not read shows about
+# 35,000, so the limit separates the two with a wide margin.
+set unannotated_limit 1000
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> total_unannotated]} {
     fail "no annotation summary in report_parasitic_annotation"
