@@ -35,7 +35,7 @@ that command and is not part of the hand-off.
 
 The figures below come from release run R6 unless they name another run. R6 is a clean
 ``make signoff`` of commit f034c81, in which the slice signed off. The top's flow stopped there at
-global routing and was built again at commit @@R6:top_commit@@, whose changes after f034c81 leave
+global routing and was built again at commit 5fd3a52, whose changes after f034c81 leave
 the RTL, the slice, the floorplan and the pins as they were. Pin positions were read from the top's
 floorplan in R6, the top's chain lengths from its scan stitching and the slice's from R6's scan
 shift simulation.
@@ -147,11 +147,10 @@ the two levels add, so the limit is shared as follows.
 Level         Share    Measured (estimate)                                   Run
 ============  =======  ====================================================  ========================
 Slice         0.5%     0.23% on VDD, 0.27% on VSS                            R6
-Top           2.5%     @@R6:top_ir_vdd@@ on VDD, @@R6:top_ir_vss@@ on VSS    R6
 Top           2.5%     1.08% on VDD, 0.98% on VSS                            G4, drop check alone
 ============  =======  ====================================================  ========================
 
-The power figures are those of sign-off's power check in R6, at TT, at 1.176 ns and with the
+The power figures are those of sign-off's power check in R6, where it reported, at TT, at 1.176 ns and with the
 activity of the testbench's sustained workload. Each SRAM counts its typical view's power and, where
 that falls short of the stated 1.5 mW (2.5 mW for the 256x128), the difference. Only the 256x128
 falls short, by 0.08 mW, which is counted as 0.1 mW. The views are typical only, so every power and
@@ -161,8 +160,8 @@ drop figure is an estimate.
 Item                   Power (estimate)             Basis
 =====================  ===========================  ==========================================
 One slice              22.04 mW                     of which 14.51 mW in its five SRAMs
-Whole block            @@R6:block_power@@           eight slices and the top, 0.163 mm2
-Power density          @@R6:block_power_density@@   whole block over its die
+Whole block            not reached in R6            eight slices and the top, 0.163 mm2
+Power density          not reached in R6            whole block over its die
 =====================  ===========================  ==========================================
 
 Run G4 counted 180 mW for the block under the same SRAM model, with each slice at 21.03 mW.
@@ -182,7 +181,7 @@ specification*, section Clock tree.
 =========  ======================  ==============================  ===========================
 Clock      Period                  Mean insertion (R6)             Relation
 =========  ======================  ==============================  ===========================
-clk        1.176 ns (850 MHz)      @@R6:clk_insertion_ss@@ at SS   asynchronous to ``reg_clk``
+clk        1.176 ns (850 MHz)      672.9 ps at SS, 463.0 at FF     asynchronous to ``reg_clk``
 reg_clk    10 ns                   not measured                    asynchronous to ``clk``
 both       10 ns in mode shift                                     ``scan_en`` high
 =========  ======================  ==============================  ===========================
@@ -192,7 +191,7 @@ their clock 644.3 ps after the ``clk`` pin at SS and 432.0 ps at FF.
 
 The constraints take 35 ps of setup and 8 ps of hold uncertainty in both modes, and 5% of on-chip
 variation on cells and nets (10% on the SRAMs). Core skew through the hierarchy was
-@@R6:skew_ss@@ at SS and @@R6:skew_ff@@ at FF in R6, against 100 ps. Run K2 gave 89.0 ps and
+85.1 ps at SS and 51.5 ps at FF in R6, against 100 ps. Run K2 gave 89.0 ps and
 47.9 ps.
 
 Resets
@@ -234,8 +233,8 @@ as if the block's registers were clocked at its ``clk`` pin plus the block's mea
 which the timing views carry.
 
 Measured from the ``clk`` pin, the inputs therefore need a long hold and a negative setup time. In
-R6's SS view ``tex_req_valid[0]`` has a hold requirement of @@R6:tex_req_valid0_hold_ss@@ and a
-setup requirement of @@R6:tex_req_valid0_setup_ss@@. The chip's tree must reach the block's
+R6's SS view ``tex_req_valid[0]`` has a hold requirement of about 390 ps and a
+setup requirement of about 7 ps. The chip's tree must reach the block's
 ``clk`` pin earlier than the registers that talk to it by about the block's insertion delay, or
 the chip must carry that hold itself.
 
@@ -319,24 +318,24 @@ Open items
 ==========
 
 The slice signed off whole in R6 (SIGNOFF PASS), with setup at +20.0 ps at SS and hold at +7.7 ps
-at FF. The top's sign-off in R6 gave @@R6:top_verdict@@, with setup at @@R6:top_setup_ss@@ and
-hold at @@R6:top_hold_ff@@. The block is signed off only when both levels pass in one build and
+at FF. The top's sign-off in R6 gave no verdict, because the run was stopped before its DRC check had ended, with setup at +8.1 ps at SS and
+hold at +0.9 ps at FF in mode func and -3.4 ps at FF in mode shift, from scan_in[10] to slice 0. The block is signed off only when both levels pass in one build and
 the project's own checks pass on it. The following items are open:
 
 - The top's static drop missed its 2.5% share in R4 (3.64% on VDD and 3.56% on VSS). The grid now
   has M8 straps at 5.4 um, M9 straps 2 um wide and no row on the slices' north edge, with the same
   bump sites. The drop check alone gave 1.08% and 0.98% on that grid in run G4, and R6's sign-off
-  gave @@R6:top_ir_vdd@@ and @@R6:top_ir_vss@@.
+  stopped before its drop check reported.
 - Core skew through the hierarchy failed in R4 (118.6 ps at SS). The designed trunk and tree met
   the limit in run K2 by 11 ps at SS, but the top's registers lay 55.6 ps from the slices' mean
   against a planned share of 30 ps (*Top clock tree: trunk, slice tree and register taps*). R6
-  gave @@R6:skew_ss@@ at SS.
+  gave 85.1 ps at SS.
 - The top has far more cells than the planned 16,000. With the router's crosstalk repair off,
   the top of run N1 had 37,224 logic cells at global routing, against 46,289 in B0. The slice
   places 34,205 cells in R6 (sign-off's count) after the waiter path, and the block
-  @@R6:block_placed_cells@@ against about 232,000.
+  has 312,730 routed logic cells by our own count against about 232,000.
 - The top's layer RC table was fitted again in run C2 on the new grid, where the previous table
   missed M7's capacitance by -5.8%. R6's correlation check on the top gave
-  @@R6:top_rc_correlation@@.
+  a pass, every layer within 1.1% and the wire delay within -1.1%.
 - The stage margins were widened after they failed on R4, and R6 is their first test. It gave
-  @@R6:stage_margins@@.
+  misses at four stages by 2 to 19 ps, which stand in the pending list.

@@ -51,18 +51,29 @@ G2   translator  ir check                                                       
 G3   translator  ir check                                                                     translator_grid.rst
 G4   translator  ir check                                                                     translator_grid.rst
 G5   translator  ir check                                                                     translator_grid.rst
+N1   translator  final            +35.3     0         +11.2                  0                translator_repair_growth.rst
+I1   slice       final            +22.4     0         +10.2                  0                rc_correlation.rst
+I1   translator  final            +45.2     0         +10.4                  0                rc_correlation.rst
+R6   slice       sign-off, PASS   +20.0     0         +7.7                   0    5,060       release_1_0.rst
+R6a  translator  global route                                                                 release_1_0.rst
+R6b  translator  final            +29.5     0         -0.7                   0                release_1_0.rst
+R6c  translator  final            +29.8     0         +3.5                   0                release_1_0.rst
+R6c  translator  sign-off, stop   +8.1      0         -3.4 [#]_                   5,164       release_1_0.rst
 ===  ==========  ===============  ========  ========  =========  ==========  ===  ==========  ==========================
 
 .. [#] Tracks above the capacity we set, which is the router's less 25%, on 1,750 gcell edges.
    Every such edge still had free tracks, and detailed routing ended with no violation.
+.. [#] In mode shift at FF, from the timing report of a sign-off that was stopped before its DRC
+   check ended. Mode func holds by +0.9 ps at FF.
 
 Other records: trial_synthesis.rst (cell count and ``MISS_ENTRIES``), bench_first.rst (first
 bench run on the RTL), mutants_first.rst (the first mutant runs), murphi.rst (protocol models),
 flat_first.rst (flat timing and skew through the hierarchy), translator_clock_tree.rst (the top's
 designed clock tree, with the skew of each K run), translator_grid.rst (the top's power grid and
 static drop, runs G1 to G5), translator_repair_growth.rst (the top's cells by stage, B0 and N1),
-fill_credit_loop.rst (the fill credit loops).
-The figures of the last whole sign-off of each level are in signoff.csv, from run R4, the release
-build at commit 856f660 (rtl_freeze.rst, signoff_release.rst). Other records of R4: rc_correlation.rst,
-stage_margins.rst and placed_counts.rst hold the first figures of their checks, and R4's own checks are
-in signoff_release.rst.
+fill_credit_loop.rst (the fill credit loops and what limits the sustained rate). B0 in
+translator_repair_growth.rst is the same build as K0. I1 is an integration build of the new
+waiter path, clock tree and grid, on which the top's layer RC table was fitted again (run C2).
+The figures of the last whole sign-off of each level are in signoff.csv, from run R6, the build of
+release 1.0 (release_1_0.rst). R4, the earlier release build at commit 856f660, is recorded in
+signoff_release.rst.

@@ -1,21 +1,23 @@
 name,figure,value
-slice,bench_cycles,3314
+slice,bench_cycles,7960
+slice,bench_merged_requests_per_cycle,8
+slice,bench_merged_translation_requests_per_cycle,2.971
 slice,bench_requests_per_cycle,8
-slice,bench_sustained_end_ns,3662.1
-slice,bench_sustained_requests_per_cycle,4.885
-slice,bench_sustained_start_ns,1310.1
-slice,cell_area_um2,4595.21
+slice,bench_sustained_end_ns,3477.4
+slice,bench_sustained_requests_per_cycle,5.211
+slice,bench_sustained_start_ns,1125.4
+slice,cell_area_um2,5060.27
 slice,core_area_um2,14796.3
 slice,die_area_um2,15060.6
 slice,excepted_endpoints,0
 slice,exceptions,2
-slice,hold_slack_ns,0.004592
+slice,hold_slack_ns,0.007722
 slice,period_ns,1.176
-slice,power_mw,29.4289
-slice,setup_slack_ns,0.021539
-slice,synth_cells,26431
-slice,timed_endpoints,24556
-slice,wire_length_um,245423
+slice,power_mw,22.0434
+slice,setup_slack_ns,0.020022
+slice,synth_cells,29191
+slice,timed_endpoints,26670
+slice,wire_length_um,259043
 translator,bench_cycles,3314
 translator,bench_requests_per_cycle,8
 translator,bench_sustained_end_ns,3662.1
