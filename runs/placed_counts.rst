@@ -92,3 +92,56 @@ Failing inputs
 By hand, a truncated copy of the placed slice DEF and a file that is not DEF each ended with
 ``could not be read (ODB-0421)`` and exit 1. No input was made with a logic cell outside the
 three Vt flavours, so that failure has not been seen.
+
+Release run R6
+==============
+
+The tables below were written by ``make placed-counts`` (checks/placed_counts.tcl) on the build of
+run R6, the slice of commit f034c81 and the top of commit 5fd3a52 (runs/release_1_0.rst), and are
+copied here unchanged. The first figures above are R4's.
+
+Logic cells are every standard cell but taps and fill, and the plan's counts are read against them.
+Fill includes decaps. Macros are the SRAMs and, in the top, the slices.
+
+=======================  ======  =========  ============  =====================  =====  ======  ======
+Level                    Stage   All cells  Without taps  Without taps and fill  Taps   Macros  Plan
+=======================  ======  =========  ============  =====================  =====  ======  ======
+slice                    placed  34466      32475         32475                  1991   5       27000
+slice                    routed  152853     150862        34205                  1991   5       27000
+top                      placed  37421      34656         34656                  2765   8       16000
+top                      routed  1013098    1010333       39090                  2765   8       16000
+block (top + 8 x slice)  placed  313149     294456        294456                 18693  40      232000
+block (top + 8 x slice)  routed  2235922    2217229       312730                 18693  40      232000
+=======================  ======  =========  ============  =====================  =====  ======  ======
+
+The SLVT share is read by count of logic cells and must not exceed 28.0%.
+
+=======================  ======  ======  =====  ====  ======  =======  =======  ========  ===========  ======
+Level                    Stage   RVT     LVT    SLVT  SLVT %  RVT um2  LVT um2  SLVT um2  SLVT % area  Result
+=======================  ======  ======  =====  ====  ======  =======  =======  ========  ===========  ======
+slice                    placed  31427   800    248   0.8     4753.0   108.1    32.2      0.7          pass
+slice                    routed  32981   1089   135   0.4     4869.6   169.0    21.7      0.4          pass
+top                      placed  28520   3937   2199  6.3     4161.0   339.5    160.7     3.4          pass
+top                      routed  33223   3233   2634  6.7     4523.7   354.5    204.6     4.0          pass
+block (top + 8 x slice)  placed  279936  10337  4183  1.4     42185.2  1203.9   418.4     1.0          pass
+block (top + 8 x slice)  routed  297071  11945  3714  1.2     43480.8  1706.2   377.9     0.8          pass
+=======================  ======  ======  =====  ====  ======  =======  =======  ========  ===========  ======
+
+Utilisation is logic cells and taps over the core less the macros and their halos, without fill.
+
+=====  ======  ==================  =============  =============  ======
+Level  Stage   Cells and taps um2  Free core um2  Utilisation %  Plan %
+=====  ======  ==================  =============  =============  ======
+slice  placed  4951.3              8392.2         59.0           53
+slice  routed  5118.3              8392.2         61.0           53
+top    placed  4741.9              33818.4        14.0           none
+top    routed  5163.4              33818.4        15.3           none
+=====  ======  ==================  =============  =============  ======
+
+Inputs
+------
+
+- slice placed: translator_slice from build/slice/pnr/5_detail_place.def
+- slice routed: translator_slice from build/slice/pnr/10_final.def
+- top placed: texture_translator from build/translator/pnr/5_detail_place.def
+- top routed: texture_translator from build/translator/pnr/10_final.def
