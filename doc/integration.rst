@@ -147,6 +147,7 @@ the two levels add, so the limit is shared as follows.
 Level         Share    Measured (estimate)                                   Run
 ============  =======  ====================================================  ========================
 Slice         0.5%     0.23% on VDD, 0.27% on VSS                            R6
+Top           2.5%     1.13% on VDD, 1.02% on VSS                            R6c
 Top           2.5%     1.08% on VDD, 0.98% on VSS                            G4, drop check alone
 ============  =======  ====================================================  ========================
 
@@ -160,8 +161,8 @@ drop figure is an estimate.
 Item                   Power (estimate)             Basis
 =====================  ===========================  ==========================================
 One slice              22.04 mW                     of which 14.51 mW in its five SRAMs
-Whole block            not reached in R6            eight slices and the top, 0.163 mm2
-Power density          not reached in R6            whole block over its die
+Whole block            188.7 mW                     eight slices and the top's 12.4 mW, 0.163 mm2
+Power density          1.16 W/mm2                   whole block over its die
 =====================  ===========================  ==========================================
 
 Run G4 counted 180 mW for the block under the same SRAM model, with each slice at 21.03 mW.
@@ -325,7 +326,7 @@ the project's own checks pass on it. The following items are open:
 - The top's static drop missed its 2.5% share in R4 (3.64% on VDD and 3.56% on VSS). The grid now
   has M8 straps at 5.4 um, M9 straps 2 um wide and no row on the slices' north edge, with the same
   bump sites. The drop check alone gave 1.08% and 0.98% on that grid in run G4, and R6's sign-off
-  stopped before its drop check reported.
+  gave 1.13% and 1.02%, which passes.
 - Core skew through the hierarchy failed in R4 (118.6 ps at SS). The designed trunk and tree met
   the limit in run K2 by 11 ps at SS, but the top's registers lay 55.6 ps from the slices' mean
   against a planned share of 30 ps (*Top clock tree: trunk, slice tree and register taps*). R6

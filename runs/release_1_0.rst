@@ -42,23 +42,25 @@ Sign-off
 =========================  ========================  ==========================================
 Figure                     Slice (R6, SIGNOFF PASS)  Top (R6c, not finished)
 =========================  ========================  ==========================================
-Setup at SS, func          +20.0 ps                  +8.1 ps (timing report)
-Hold at FF, func           +7.7 ps                   +0.9 ps (timing report)
+Setup at SS, func          +20.0 ps                  +8.1 ps
+Hold at FF, func           +7.7 ps                   +0.9 ps
 Hold at FF, shift          +7.7 ps                   -3.4 ps, scan_in[10] to slice 0 (fails)
-Static drop                0.23% VDD, 0.27% VSS      not reached; 1.08% VDD, 0.98% VSS in G4
-Power, workload at TT      22.0 mW                   not reached
+Static drop                0.23% VDD, 0.27% VSS      1.13% VDD, 1.02% VSS (pass)
+Power, workload at TT      22.0 mW                   188.7 mW for the block (pass)
 DRC                        0 beyond stock blocks     not finished
 LVS                        pass                      pass
 Equivalence                pass                      pass
 Crossings                  pass                      pass
 Design, size, structure    pass                      pass
 Mutants                    86.7% all, 80% control    not reached
-Coverage                   100% lines, branches      not reached
+Coverage                   100% lines, branches      pass
 Logic cells (own count)    34,205                    39,090
 Die                        116.208 x 129.600 um      986.904 x 164.970 um
 =========================  ========================  ==========================================
 
-Power and drop are estimates, because the SRAMs have typical views only. The SRAM power adds
+The block's power is the top's own cells (12.4 mW, from the power check's instances.tsv) and eight
+slices at the 22.04 mW of the slice's own run, as the check counts them. Power and drop are
+estimates, because the SRAMs have typical views only. The SRAM power adds
 only what each view falls short of its stated power (doc/spec.rst, "Routing layers and power
 grid"). ``runs/signoff.csv`` holds the slice's recorded figures from R6, and still the top's from
 R4, since the top's run did not reach its record.
@@ -102,8 +104,11 @@ Not run or not finished
 
 - The top's DRC, and with it the DRC of the new power grid, did not finish. The grid passed LVS in
   R6c. A DRC run on an earlier build of the same grid was stopped after 60 of its 337 windows.
-- The top's ir, power, gate-level simulation, mutant, coverage and record checks did not report
-  before the run was stopped.
+- The top's mutant, routing and record checks and the checks that come after DRC did not report
+  before the run was stopped. Every other check of the top reported: lock, size, structure,
+  design, crossings, equivalence, LVS, placement, RTL, coverage, bench, grid, power, macros,
+  parasitics, electrical, corners, gate-level simulation and ir pass, and slack fails on the one
+  endpoint above.
 - ``--release`` was not run at either level, since items are open.
 - The top's hold miss in mode shift and the flat timing miss are not fixed. Both want a scripted
   ECO on the routed top, which was not written.
