@@ -219,9 +219,11 @@ $(TRANSLATOR_PNR)/6_cts.odb: $(call stamp,translator-cts,$(TRANSLATOR_ROUTED_SET
 	$(call run_layout,translator,flow/translator_clock_tree.tcl,6_cts,FLOW_TREE_OPTIONS=$(abspath $(PNR_TREE_OPTIONS_TRANSLATOR)))
 	$(call run_layout,translator,flow/shift_hold.tcl,6_cts_shift,FLOW_STAGE=6_cts FLOW_SDC=$(abspath $(TRANSLATOR_SHIFT_SDC)))
 
+# Global route ends with a second hold repair in shift mode, after the taps and slice clocks moved.
 $(TRANSLATOR_PNR)/7_global_route.odb: $(call stamp,translator-global-route,$(TRANSLATOR_ROUTED_SETTINGS) flow/global_route.tcl \
-		flow/slice_clocks.tcl) $(TRANSLATOR_PNR)/6_cts.odb
+		flow/slice_clocks.tcl flow/shift_hold.tcl) $(TRANSLATOR_PNR)/6_cts.odb
 	$(call run_layout,translator,flow/global_route.tcl,7_global_route)
+	$(call run_layout,translator,flow/shift_hold.tcl,7_global_route_shift,FLOW_STAGE=7_global_route FLOW_SDC=$(abspath $(TRANSLATOR_SHIFT_SDC)))
 
 $(TRANSLATOR_PNR)/8_detail_route.odb: $(call stamp,translator-detail-route,$(TRANSLATOR_ROUTED_SETTINGS) flow/detail_route.tcl) $(TRANSLATOR_PNR)/7_global_route.odb
 	$(call run_layout,translator,flow/detail_route.tcl,8_detail_route)

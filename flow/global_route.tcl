@@ -61,9 +61,47 @@ if {[info exists ::env(FLOW_BLOCK_CLOCK)]} {
 }
 repair_electrical
 repair_timing -setup -skip_buffer_removal
+repair_hold 5
 # The top's flop-to-flop paths between clock taps lose a few picoseconds of hold from global to
-# detailed routes, so the top sets a larger margin here than the slice's 5 ps.
-repair_hold [expr {[info exists route_hold_margin] ? $route_hold_margin : 5}]
+# detailed routes, so the top repairs them again to a larger margin. The port buffers that meet a
+# slice pin are held untouched in this pass: the slices carry their own hold cells on their port
+# pins, and on R6's top this pass made texture port buffers into 40 ps delay cells, which took
+# 25 ps of the port's setup budget in flat timing. Port paths to the top's own flops keep the
+# larger margin, since their budget counts from a register on another tap.
+if {[info exists route_hold_margin]} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set port_nets {}
+  set port_cells {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      set nets {}
+      set to_slice 0
+      foreach pin [$inst getITerms] {
+        set pin_net [$pin getNet]
+        if {$pin_net eq "NULL" || [$pin_net getSigType] ne "SIGNAL"} continue
+        lappend nets $pin_net
+        foreach other [$pin_net getITerms] {
+          if {[[[$other getInst] getMaster] isBlock]} { set to_slice 1 }
+        }
+      }
+      if {$to_slice} {
+        lappend port_cells $inst
+        lappend port_nets $net {*}$nets
+      }
+    }
+  }
+  puts "hold margin $route_hold_margin ps away from [llength $port_cells] port buffers at slice pins"
+  foreach object [concat $port_nets $port_cells] { $object setDoNotTouch 1 }
+  repair_hold $route_hold_margin
+  foreach object [concat $port_nets $port_cells] { $object setDoNotTouch 0 }
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental \
