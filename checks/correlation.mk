@@ -53,11 +53,11 @@ rc-correlation-bad: $(CORRELATION_TECH)
 	echo "the check failed on the bad table as it should"
 
 # STAGE MARGINS
-# Each stage's margin in ps is the larger of what runs C1 and R4 needed on their 200 worst
-# endpoints, rounded up to 5 ps. C1's margins alone failed on R4 at both levels. A negative
-# margin is a stage that is pessimistic on every one of them.
-STAGE_MARGINS_slice := 3_global_place 260 5_detail_place 205 6_cts 85 7_global_route -5
-STAGE_MARGINS_translator := 3_global_place 480 5_detail_place 455 6_cts 140 7_global_route 0
+# Each stage's margin in ps is the largest of what runs C1, R4 and R6 needed on their 200 worst
+# endpoints, rounded up to 5 ps. C1's margins alone failed on R4 at both levels, and those of C1
+# and R4 failed on R6. A negative margin is a stage that is pessimistic on every one of them.
+STAGE_MARGINS_slice := 3_global_place 260 5_detail_place 215 6_cts 95 7_global_route 0
+STAGE_MARGINS_translator := 3_global_place 480 5_detail_place 455 6_cts 160 7_global_route 0
 MARGINS := $(CORRELATION)/margins
 MARGIN_STAGES := 3_global_place 5_detail_place 6_cts 7_global_route
 MARGIN_FINAL_INPUTS = MARGIN_OUT=$(MARGINS) MARGIN_TECH=$(CORRELATION_TECH) MARGIN_DEF=$(CORRELATION_PNR)/10_final.def \
