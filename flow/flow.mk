@@ -219,10 +219,12 @@ $(TRANSLATOR_PNR)/6_cts.odb: $(call stamp,translator-cts,$(TRANSLATOR_ROUTED_SET
 	$(call run_layout,translator,flow/translator_clock_tree.tcl,6_cts,FLOW_TREE_OPTIONS=$(abspath $(PNR_TREE_OPTIONS_TRANSLATOR)))
 	$(call run_layout,translator,flow/shift_hold.tcl,6_cts_shift,FLOW_STAGE=6_cts FLOW_SDC=$(abspath $(TRANSLATOR_SHIFT_SDC)))
 
-# Global route ends with a second hold repair in shift mode, after the taps and slice clocks moved.
+# Global route ends by taking out the tree stage's delay cells that the moved taps left idle, and
+# with a second hold repair in shift mode.
 $(TRANSLATOR_PNR)/7_global_route.odb: $(call stamp,translator-global-route,$(TRANSLATOR_ROUTED_SETTINGS) flow/global_route.tcl \
-		flow/slice_clocks.tcl flow/shift_hold.tcl) $(TRANSLATOR_PNR)/6_cts.odb
+		flow/slice_clocks.tcl flow/translator_hold_trim.tcl flow/shift_hold.tcl) $(TRANSLATOR_PNR)/6_cts.odb
 	$(call run_layout,translator,flow/global_route.tcl,7_global_route)
+	$(call run_layout,translator,flow/translator_hold_trim.tcl,7_global_route_trim)
 	$(call run_layout,translator,flow/shift_hold.tcl,7_global_route_shift,FLOW_STAGE=7_global_route FLOW_SDC=$(abspath $(TRANSLATOR_SHIFT_SDC)))
 
 $(TRANSLATOR_PNR)/8_detail_route.odb: $(call stamp,translator-detail-route,$(TRANSLATOR_ROUTED_SETTINGS) flow/detail_route.tcl) $(TRANSLATOR_PNR)/7_global_route.odb
