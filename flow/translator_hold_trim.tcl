@@ -21,6 +21,28 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[string match $pattern $master]} { set is_hold 1 }
   }
   if {!$is_hold} continue
+  # A cell on a port's net stays unless the net on its other side meets only plain buffers, which
+  # this step never removes, so that every port keeps a buffer.
+  set at_port 0
+  set other_nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getBTerms]] > 0} { set at_port 1 } else { lappend other_nets $net }
+  }
+  if {$at_port} {
+    set beside_logic 0
+    foreach net $other_nets {
+      foreach other [$net getITerms] {
+        set other_master [[[$other getInst] getMaster] getName]
+        if {[$other getInst] ne $inst && ![string match BUF* $other_master]} {
+          set beside_logic 1
+        }
+      }
+    }
+    set at_port $beside_logic
+  }
+  if {$at_port} continue
   set pin [get_pins -quiet "[get_full_name [sta::db_inst_to_sta $inst]]/Y"]
   if {$pin eq ""} continue
   if {[get_property $pin slack_max] < 60 && [get_property $pin slack_min] > 25} {
@@ -66,6 +88,16 @@ proc repair_short_paths {margin at_slice_pins} {
 if {[llength $trim] > 0} {
   global_route -start_incremental
   remove_buffers $trim
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
+        stop_stage "port [$bterm getName] meets [[$iterm getInst] getName] with no buffer after the removal"
+      }
+    }
+  }
   estimate_parasitics -global_routing
   repair_short_paths 5 1
   repair_short_paths $route_hold_margin 0
