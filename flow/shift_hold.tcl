@@ -31,7 +31,20 @@ estimate_parasitics -global_routing
 set margin 5
 set short_ends [find_timing_paths -path_delay min -corner FF -group_path_count 1000 \
   -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}] -sort_by_slack]
-puts "shift hold: [llength $short_ends] endpoints short of $margin ps at FF"
+# Only scan paths are repaired here, those that start at a scan input or end at a scan data pin.
+# A functional port path is timed in func as well, where its setup is, and the shift repair, which
+# sees only the shift mode's 10 ns period, put 120 ps on tex_rsp_ready[0] into slice 0 for 1.3 ps
+# of shift hold and took func setup to -65 ps (R7c, stopped).
+set scan_ends {}
+foreach path_end $short_ends {
+  set start [get_full_name [lindex [[$path_end path] pins] end]]
+  set end [get_full_name [[$path_end path] pin]]
+  if {[string match scan_in* $start] || [string match */SI $end] || [string match */scan_in* $end]} {
+    lappend scan_ends $path_end
+  }
+}
+puts "shift hold: [llength $short_ends] endpoints short of $margin ps at FF, [llength $scan_ends] on scan paths"
+set short_ends $scan_ends
 if {[llength $short_ends] > 0} {
   set free_nets {}
   set free_cells {}
