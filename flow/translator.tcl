@@ -15,8 +15,9 @@ set port_strip_height 4.0
 set slice_grid 0.192
 
 # LAYER RC
-# The generated table, with the platform's cut resistances over its fitted ones.
-set tech_layer_rc [file join $flow_dir translator_layer_rc.tcl]
+# The generated table, with the platform's cut resistances over its fitted ones. The file is named
+# from this one's folder, since the checks read these settings on their own.
+set tech_layer_rc [file join [file dirname [file normalize [info script]]] translator_layer_rc.tcl]
 
 # ROUTING
 # The top owns M1 to M7 for signals. M8 and M9 carry power only.
