@@ -318,25 +318,19 @@ at the block's edge until that is done.
 Open items
 ==========
 
-The slice signed off whole in R6 (SIGNOFF PASS), with setup at +20.0 ps at SS and hold at +7.7 ps
-at FF. The top's sign-off in R6 gave no verdict, because the run was stopped before its DRC check had ended, with setup at +8.1 ps at SS and
-hold at +0.9 ps at FF in mode func and -3.4 ps at FF in mode shift, from scan_in[10] to slice 0. The block is signed off only when both levels pass in one build and
-the project's own checks pass on it. The following items are open:
+Both levels signed off whole in release run R7 (runs/release_1_0.rst): the slice with setup at
++20.0 ps at SS and hold at +7.7 ps at FF, and the top (R7d) with setup at +11.4 ps at SS and hold
+at +12.0 ps at FF in both modes, static drop 1.13% on VDD and 1.02% on VSS, and core skew through
+the hierarchy of 76.6 ps at SS. Figures elsewhere in these notes that name R6 were not measured
+again on R7 unless this section gives them. The following items are open:
 
-- The top's static drop missed its 2.5% share in R4 (3.64% on VDD and 3.56% on VSS). The grid now
-  has M8 straps at 5.4 um, M9 straps 2 um wide and no row on the slices' north edge, with the same
-  bump sites. The drop check alone gave 1.08% and 0.98% on that grid in run G4, and R6's sign-off
-  gave 1.13% and 1.02%, which passes.
-- Core skew through the hierarchy failed in R4 (118.6 ps at SS). The designed trunk and tree met
-  the limit in run K2 by 11 ps at SS, but the top's registers lay 55.6 ps from the slices' mean
-  against a planned share of 30 ps (*Top clock tree: trunk, slice tree and register taps*). R6
-  gave 85.1 ps at SS.
-- The top has far more cells than the planned 16,000. With the router's crosstalk repair off,
-  the top of run N1 had 37,224 logic cells at global routing, against 46,289 in B0. The slice
-  places 34,205 cells in R6 (sign-off's count) after the waiter path, and the block
-  has 312,730 routed logic cells by our own count against about 232,000.
-- The top's layer RC table was fitted again in run C2 on the new grid, where the previous table
-  missed M7's capacitance by -5.8%. R6's correlation check on the top gave
-  a pass, every layer within 1.1% and the wire delay within -1.1%.
-- The stage margins were widened after they failed on R4, and R6 is their first test. It gave
-  misses at four stages by 2 to 19 ps, which stand in the pending list.
+- Flat timing misses setup in mode func at SS by 12.1 ps on 6 port paths into slices 0 and 1 and
+  on ``inv_valid``. Each meets the hierarchical sign-off. The top's registers sit up to 43.4 ps
+  from the slices' mean at SS, against a planned share of 30 ps.
+- The top's global route stage exceeds its stage margin by 5.6 ps on 14 of 200 endpoints.
+- The top's flow counts the platform's cut resistances, as sign-off's extraction does; the slice's
+  flow and the layer RC check still take the fitted 0.5 ohm a cut.
+- The top has far more cells than the planned 16,000: 37,795 routed logic cells in R7d by our own
+  count (21,652 by sign-off's), and the block 311,435 (255,108 by sign-off's) against about
+  232,000.
+- The hand-off views were last made on R6's build; ``make handoff`` was not run on R7's.

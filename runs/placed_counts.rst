@@ -93,12 +93,13 @@ By hand, a truncated copy of the placed slice DEF and a file that is not DEF eac
 ``could not be read (ODB-0421)`` and exit 1. No input was made with a logic cell outside the
 three Vt flavours, so that failure has not been seen.
 
-Release run R6
+Release run R7
 ==============
 
 The tables below were written by ``make placed-counts`` (checks/placed_counts.tcl) on the build of
-run R6, the slice of commit f034c81 and the top of commit 5fd3a52 (runs/release_1_0.rst), and are
-copied here unchanged. The first figures above are R4's.
+run R7, the slice of R7 and the top of R7d at commit 39ee977 (runs/release_1_0.rst), and are copied
+here unchanged. R6's tables, which they replace, gave the routed top 39,090 logic cells and the
+block 312,730. The first figures above are R4's.
 
 Logic cells are every standard cell but taps and fill, and the plan's counts are read against them.
 Fill includes decaps. Macros are the SRAMs and, in the top, the slices.
@@ -108,10 +109,10 @@ Level                    Stage   All cells  Without taps  Without taps and fill 
 =======================  ======  =========  ============  =====================  =====  ======  ======
 slice                    placed  34466      32475         32475                  1991   5       27000
 slice                    routed  152853     150862        34205                  1991   5       27000
-top                      placed  37421      34656         34656                  2765   8       16000
-top                      routed  1013098    1010333       39090                  2765   8       16000
-block (top + 8 x slice)  placed  313149     294456        294456                 18693  40      232000
-block (top + 8 x slice)  routed  2235922    2217229       312730                 18693  40      232000
+top                      placed  34274      31509         31509                  2765   8       16000
+top                      routed  1015401    1012636       37795                  2765   8       16000
+block (top + 8 x slice)  placed  310002     291309        291309                 18693  40      232000
+block (top + 8 x slice)  routed  2238225    2219532       311435                 18693  40      232000
 =======================  ======  =========  ============  =====================  =====  ======  ======
 
 The SLVT share is read by count of logic cells and must not exceed 28.0%.
@@ -121,10 +122,10 @@ Level                    Stage   RVT     LVT    SLVT  SLVT %  RVT um2  LVT um2  
 =======================  ======  ======  =====  ====  ======  =======  =======  ========  ===========  ======
 slice                    placed  31427   800    248   0.8     4753.0   108.1    32.2      0.7          pass
 slice                    routed  32981   1089   135   0.4     4869.6   169.0    21.7      0.4          pass
-top                      placed  28520   3937   2199  6.3     4161.0   339.5    160.7     3.4          pass
-top                      routed  33223   3233   2634  6.7     4523.7   354.5    204.6     4.0          pass
-block (top + 8 x slice)  placed  279936  10337  4183  1.4     42185.2  1203.9   418.4     1.0          pass
-block (top + 8 x slice)  routed  297071  11945  3714  1.2     43480.8  1706.2   377.9     0.8          pass
+top                      placed  27969   2383   1157  3.7     4317.2   276.5    105.4     2.2          pass
+top                      routed  32400   2808   2587  6.8     4429.6   324.2    214.2     4.3          pass
+block (top + 8 x slice)  placed  279385  8783   3141  1.1     42341.4  1141.0   363.1     0.8          pass
+block (top + 8 x slice)  routed  296248  11520  3667  1.2     43386.6  1676.0   387.6     0.9          pass
 =======================  ======  ======  =====  ====  ======  =======  =======  ========  ===========  ======
 
 Utilisation is logic cells and taps over the core less the macros and their halos, without fill.
@@ -134,8 +135,8 @@ Level  Stage   Cells and taps um2  Free core um2  Utilisation %  Plan %
 =====  ======  ==================  =============  =============  ======
 slice  placed  4951.3              8392.2         59.0           53
 slice  routed  5118.3              8392.2         61.0           53
-top    placed  4741.9              33818.4        14.0           none
-top    routed  5163.4              33818.4        15.3           none
+top    placed  4779.8              33818.4        14.1           none
+top    routed  5048.7              33818.4        14.9           none
 =====  ======  ==================  =============  =============  ======
 
 Inputs

@@ -153,3 +153,20 @@ Wire delay    -3.9%                             -1.1%
 Both levels pass on R6, every layer within 3.4% and the wire delay within 3.9%. Single paths still
 stray by up to a third, as before. ``make rc-correlation-bad`` was not run again after the
 check's change to path matching.
+
+Release run R7
+==============
+
+``make rc-correlation`` on both levels of R7's build (the slice of R7, the top of R7d), with the
+tables of runs C1 and C2 unchanged:
+
+======  ===========================  ===================  =======
+Level   Worst layer, capacitance     Wire delay, 200      Result
+======  ===========================  ===================  =======
+slice   M6 +3.4%                     -3.9%                pass
+top     M6 -4.3%                     +3.1%                pass
+======  ===========================  ===================  =======
+
+Both compare the table with the kit's extraction as the LEF leaves it, about 0.5 ohm a cut. The
+top's flow now counts the platform's cut resistances over the table's (runs/translator_hold.rst),
+which sign-off's extraction also counts, and this check does not see them yet.

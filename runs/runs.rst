@@ -59,12 +59,22 @@ R6a  translator  global route                                                   
 R6b  translator  final            +29.5     0         -0.7                   0                release_1_0.rst
 R6c  translator  final            +29.8     0         +3.5                   0                release_1_0.rst
 R6c  translator  sign-off, stop   +8.1      0         -3.4 [#]_                   5,164       release_1_0.rst
+H0   translator  final            +29.2     0         +4.0                   0                translator_hold.rst
+H1   translator  final            +48.7     0         +4.2                   0                translator_hold.rst
+R7   slice       sign-off, PASS   +20.0     0         +7.7                   0    5,060       release_1_0.rst
+R7a  translator  sign-off, stop   +30.7     0         +3.0                   0                release_1_0.rst
+R7b  translator  sign-off, FAIL   +21.4     0         -12.2                  0    5,027       release_1_0.rst
+V1   translator  final [#]_       +24.5     0         +13.3                  0                translator_hold.rst
+R7c  translator  final            -65.1               +12.7                  0                release_1_0.rst
+R7d  translator  final            +23.3     0         +10.1                  0                release_1_0.rst
+R7d  translator  sign-off, PASS   +11.4     0         +12.0                  0    4,968       release_1_0.rst
 ===  ==========  ===============  ========  ========  =========  ==========  ===  ==========  ==========================
 
 .. [#] Tracks above the capacity we set, which is the router's less 25%, on 1,750 gcell edges.
    Every such edge still had free tracks, and detailed routing ended with no violation.
 .. [#] In mode shift at FF, from the timing report of a sign-off that was stopped before its DRC
    check ended. Mode func holds by +0.9 ps at FF.
+.. [#] Timed in the router on the parasitics of sign-off's own extraction of V1's layout.
 
 Other records: trial_synthesis.rst (cell count and ``MISS_ENTRIES``), bench_first.rst (first
 bench run on the RTL), mutants_first.rst (the first mutant runs), murphi.rst (protocol models),
@@ -74,6 +84,7 @@ static drop, runs G1 to G5), translator_repair_growth.rst (the top's cells by st
 fill_credit_loop.rst (the fill credit loops and what limits the sustained rate). B0 in
 translator_repair_growth.rst is the same build as K0. I1 is an integration build of the new
 waiter path, clock tree and grid, on which the top's layer RC table was fitted again (run C2).
-The figures of the last whole sign-off of each level are in signoff.csv, from run R6, the build of
-release 1.0 (release_1_0.rst). R4, the earlier release build at commit 856f660, is recorded in
+The figures of the last whole sign-off of each level are in signoff.csv, from run R7 (the slice)
+and R7d (the top), the build of release 1.0 (release_1_0.rst). translator_hold.rst records H0, H1
+and V1, the top's hold repair and cut resistances. R6 was the earlier release candidate. R4, the earlier release build at commit 856f660, is recorded in
 signoff_release.rst.

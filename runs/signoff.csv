@@ -18,21 +18,23 @@ slice,setup_slack_ns,0.020022
 slice,synth_cells,29191
 slice,timed_endpoints,26670
 slice,wire_length_um,259043
-translator,bench_cycles,3314
+translator,bench_cycles,7960
+translator,bench_merged_requests_per_cycle,8
+translator,bench_merged_translation_requests_per_cycle,2.971
 translator,bench_requests_per_cycle,8
-translator,bench_sustained_end_ns,3662.1
-translator,bench_sustained_requests_per_cycle,4.885
-translator,bench_sustained_start_ns,1310.1
-translator,cell_area_um2,5767.13
+translator,bench_sustained_end_ns,3477.4
+translator,bench_sustained_requests_per_cycle,5.211
+translator,bench_sustained_start_ns,1125.4
+translator,cell_area_um2,4968.05
 translator,core_area_um2,161567
 translator,die_area_um2,162810
-translator,excepted_endpoints,2088
+translator,excepted_endpoints,2104
 translator,exceptions,10
-translator,hold_slack_ns,0.004854
+translator,hold_slack_ns,0.011959
 translator,max_delays_ns,1.176
 translator,period_ns,1.176
-translator,power_mw,247.468
-translator,setup_slack_ns,0.026854
-translator,synth_cells,21127
-translator,timed_endpoints,32608
-translator,wire_length_um,756189
+translator,power_mw,188.574
+translator,setup_slack_ns,0.011366
+translator,synth_cells,21660
+translator,timed_endpoints,32624
+translator,wire_length_um,728517

@@ -125,3 +125,31 @@ trunk's wide wires, which the global route stage's estimate also leaves out, so 
 crossbar's port registers lose up to 159 ps from the tree to extraction. These margins are left as
 they are and the miss stands in ``signoff/pending``. Widening them to R6's needs would again make
 them hold by construction on the runs that set them.
+
+Third derivation, tested on R7
+==============================
+
+The margins now stand at the largest that runs C1, R4 and R6 needed, rounded up to 5 ps
+(``checks/correlation.mk``). Release run R7 is the first whole run that they were not derived
+from; its top (R7d) is also the first built with the platform's cut resistances and the hold trim
+after global route (runs/translator_hold.rst).
+
+=====  ==============  ===========  =================  ====  =======
+Level  Stage           Margin (ps)  Needed on R7 (ps)  Over  Result
+=====  ==============  ===========  =================  ====  =======
+slice  global place    260          217.2              0     pass
+slice  detail place    215          211.4              0     pass
+slice  clock tree      95           93.3               0     pass
+slice  global route    0            -2.8               0     pass
+top    global place    480          453.3              0     pass
+top    detail place    455          425.0              0     pass
+top    clock tree      160          119.2              0     pass
+top    global route    0            5.6                14    fails
+=====  ==============  ===========  =================  ====  =======
+
+The slice passes, but its layout is the same as R6's, one of the runs the margins came from, so
+the slice's test is not an independent one. At the top, the global route stage is no longer
+pessimistic on every endpoint: its worst is ``g_slice[0].u_slice/tex_req_valid``, 5.6 ps more
+optimistic than extraction. The top's clock tree stage needs 119.2 ps where R6 needed 158.6; the
+tree stage now counts the trunk's cut resistances, which is the likely reason, not tested apart. The top's global route margin is the third
+attempt's miss and stays in ``signoff/pending``.
