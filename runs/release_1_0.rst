@@ -4,9 +4,12 @@ Release 1.0
 
 Release 1.0 is commit 46adc1f: the second RTL freeze (commit afce4bc) with the flow as committed
 there. Its build is run R7, whose top was built at 39ee977; 46adc1f only names the top's layer RC
-file from the settings' own folder, the same file, after the layer RC check could not read it. The slice signs off whole in R7 and the top in R7d: SIGNOFF PASS at both levels, each
-with every check of its configuration run. Of the project's own checks, flat timing fails, and
-the top's global route stage exceeds its stage margin.
+file from the settings' own folder, the same file, after the layer RC check could not read it.
+The slice signs off whole in R7 and the top in R7d: SIGNOFF PASS at both levels in one build,
+each with every check of its configuration run. The top was not built from a clean checkout of
+one commit, so one clean ``make signoff`` at the release commit is still to be run. Of the
+project's own checks, flat timing fails, and the top's global route stage exceeds its stage
+margin.
 
 How R7 ran
 ==========
@@ -18,8 +21,10 @@ How R7 ran
   hold trim after global route and changes no file that the slice's stages read. The top's first
   sign-off, R7a, met setup and hold but failed its port buffer check, and was stopped.
 - Each later fix changed only the top's own files, and the top was built again in the same
-  folder, from the stage that the change touched, with its whole sign-off with ``--record`` and
-  then every own check (the same steps as the ``signoff`` target after the slice):
+  folder, from the stage that the change touched. R7b and R7d ran the top's whole sign-off with
+  ``--record`` and then every own check (the same steps as the ``signoff`` target after the
+  slice); R7a's sign-off was stopped after it reported its failing check, and R7c was stopped
+  before its sign-off reported, on the flow's own final timing:
 
   ====  =======  ====================================================  ==========================
   Run   Commit   Change                                                Result
@@ -31,9 +36,10 @@ How R7 ran
   ====  =======  ====================================================  ==========================
 
   The top's layer RC check first stopped on R7d's build, since it reads the top's settings on
-  its own and they named a folder variable of the flow; it passed once 46adc1f named the file
-  from the settings' own folder. runs/translator_hold.rst traces each change to its cause. The slice's files, and so its sign-off,
-  stand unchanged for every one of them.
+  its own and they named a folder variable of the flow; it was run again, and passed, once
+  46adc1f named the file from the settings' own folder. runs/translator_hold.rst traces each
+  change to its cause. The slice's files, and so its sign-off, stand unchanged for every one of
+  them.
 
 Sign-off
 ========
