@@ -37,6 +37,7 @@ set out_dir [setting CORR_OUT]
 set def_file [need_file [setting CORR_DEF]]
 set sdc_file [need_file [setting CORR_SDC]]
 set rules_file [need_file [setting CORR_RULES]]
+set cuts_file [need_file [setting CORR_CUTS]]
 set level_file [need_file [setting CORR_LEVEL_SETTINGS]]
 # The table under test is the level's own unless another is named, such as a scaled copy.
 set ::env(FLOW_LEVEL) $level
@@ -132,6 +133,23 @@ foreach layer [$tech getLayers] {
 }
 if {$routed_layers eq ""} {
   puts "FAIL no layer of $judged_layers lies between $first_layer and $last_layer"
+  exit 1
+}
+
+# CUT RESISTANCES
+# The LEF states no cut resistance, so the extraction would give each cut about 0.5 ohm. Sign-off's
+# extraction sets the platform's, 6 to 17 ohm, into the database first, and so does this one.
+set cuts 0
+set channel [open $cuts_file]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_layer_rc\s+-via\s+(V\d)\s+-resistance\s+(\S+)\s*$} $line -> name r]} {
+    set_layer_rc -via $name -resistance $r
+    incr cuts
+  }
+}
+close $channel
+if {$cuts != 8} {
+  puts "FAIL $cuts_file gives $cuts cut resistances, not V1 to V8"
   exit 1
 }
 

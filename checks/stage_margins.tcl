@@ -88,6 +88,22 @@ if {$step eq "final"} {
     read_lef [need_file $::env(MARGIN_BLOCK_LEF)]
   }
   read_def [need_file [setting MARGIN_DEF]]
+
+  # The LEF states no cut resistance, so the platform's go into the database first, as in
+  # sign-off's extraction.
+  set cuts 0
+  set channel [open [need_file [setting MARGIN_CUTS]]]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set_layer_rc\s+-via\s+(V\d)\s+-resistance\s+(\S+)\s*$} $line -> name r]} {
+      set_layer_rc -via $name -resistance $r
+      incr cuts
+    }
+  }
+  close $channel
+  if {$cuts != 8} {
+    puts "FAIL $::env(MARGIN_CUTS) gives $cuts cut resistances, not V1 to V8"
+    exit 1
+  }
   extract_parasitics -ext_model_file [need_file [setting MARGIN_RULES]]
   set spef [file join $out_dir final.spef]
   write_spef $spef

@@ -10,7 +10,7 @@ SLICE_VIEWS := $(SLICE_PNR)/translator_slice.lef $(foreach corner,ss tt ff,$(SLI
 
 FLOW_COMMON := flow/common.tcl $(wildcard flow/cells/*.txt)
 SLICE_SETTINGS := $(FLOW_COMMON) flow/slice.tcl $(wildcard constraints/slice_*.sdc)
-TRANSLATOR_SETTINGS := $(FLOW_COMMON) flow/translator.tcl flow/translator_layer_rc.tcl $(wildcard constraints/translator_*.sdc) $(PNR_SETTINGS_translator)
+TRANSLATOR_SETTINGS := $(FLOW_COMMON) flow/translator.tcl $(wildcard constraints/translator_*.sdc) $(PNR_SETTINGS_translator)
 
 FLOW_ENV_slice = FLOW_NETLIST=$(abspath $(SLICE_NETLIST)) FLOW_SDC=$(abspath $(SLICE_SDC))
 FLOW_ENV_translator = FLOW_NETLIST=$(abspath $(TRANSLATOR_NETLIST)) FLOW_SDC=$(abspath $(TRANSLATOR_SDC)) \

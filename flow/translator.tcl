@@ -14,11 +14,6 @@ set port_strip_height 4.0
 # Slices go on a grid that keeps their M5 pins and M6 supply pins on the top's tracks.
 set slice_grid 0.192
 
-# LAYER RC
-# The generated table, with the platform's cut resistances over its fitted ones. The file is named
-# from this one's folder, since the checks read these settings on their own.
-set tech_layer_rc [file join [file dirname [file normalize [info script]]] translator_layer_rc.tcl]
-
 # ROUTING
 # The top owns M1 to M7 for signals. M8 and M9 carry power only.
 set min_routing_layer M2

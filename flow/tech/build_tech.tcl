@@ -276,12 +276,12 @@ foreach layer $layers {
 write_file [file join $out tracks.tcl] $tracks
 
 # LAYER RC
-# M2 to M7 and the vias V1 to V6 are fitted to the extraction of each level's routed layout by
-# checks/rc_correlation.tcl, the slice's in run C1 of the layer RC correlation record and the
-# top's again in run C2, on the grid whose M8 straps stand over M7 at 5.4 um. Each level has its own
-# table, because the top's M6 carries a third more capacitance per um than the slice's. The other
-# layers keep the platform's values, but M8 and M9, which carry only power and have none there,
-# take the sheet resistance per um of the extraction rules at minimum width.
+# M2 to M7 are fitted to the extraction of each level's routed layout by checks/rc_correlation.tcl,
+# the slice's in run C1 of the layer RC correlation record and the top's again in run C2, on the
+# grid whose M8 straps stand over M7 at 5.4 um. Each level has its own table, because the top's M6
+# carries a third more capacitance per um than the slice's. The other layers and every cut keep the
+# platform's values, as sign-off's extraction does, but M8 and M9, which carry only power and have
+# none there, take the sheet resistance per um of the extraction rules at minimum width.
 set fitted_layers {
     slice {
         M2 {3.107E-02 1.752E-01}
@@ -301,7 +301,6 @@ set fitted_layers {
     }
 }
 set fit_runs {slice C1 translator C2}
-set fitted_vias {V1 5.632E-04 V2 5.348E-04 V3 5.632E-04 V4 4.329E-04 V5 4.558E-04 V6 3.801E-04}
 
 set rc_source [need_file [file join $platform setRC.tcl]]
 set layer_rc {}
@@ -328,11 +327,8 @@ foreach level {8 9} {
     }
     dict set layer_rc M$level "set_layer_rc -layer M$level -resistance [lindex $values 3]"
 }
-foreach {name values} $fitted_vias {
-    dict set via_rc $name "set_layer_rc -via $name -resistance $values"
-}
 foreach {flow_level layers} $fitted_layers {
-    set rc_text "# $stamp\n# M2 to M7 and V1 to V6 fitted by checks/rc_correlation.tcl, run [dict get $fit_runs $flow_level], on the $flow_level's routed layout.\n"
+    set rc_text "# $stamp\n# M2 to M7 fitted by checks/rc_correlation.tcl, run [dict get $fit_runs $flow_level], on the $flow_level's routed layout.\n"
     foreach level {1 2 3 4 5 6 7 8 9} {
         if {[dict exists $layers M$level]} {
             lassign [dict get $layers M$level] resistance capacitance

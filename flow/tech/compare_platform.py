@@ -129,12 +129,11 @@ kit_rc = dict(re.findall(r"^(set_(?:layer|wire)_rc -(?:layer|via|signal|clock)\s
 for level in ("slice", "translator"):
     text = read(os.path.join(arguments.tech, f"layer_rc_{level}.tcl"))
     built_rc = dict(re.findall(r"^(set_(?:layer|wire)_rc -(?:layer|via|signal|clock)\s?\S*) (.*)$", text, re.MULTILINE))
-    fitted = re.search(r"# (M\d) to (M\d) and (V\d) to (V\d) fitted", text)
+    fitted = re.search(r"# (M\d) to (M\d) fitted", text)
     fitted_names = set()
     if fitted:
-        first, last, first_via, last_via = (int(value[1:]) for value in fitted.groups())
+        first, last = (int(value[1:]) for value in fitted.groups())
         fitted_names = {f"set_layer_rc -layer M{level}" for level in range(first, last + 1)}
-        fitted_names |= {f"set_layer_rc -via V{level}" for level in range(first_via, last_via + 1)}
     kept = [name for name in kit_rc if built_rc.get(name) == kit_rc[name]]
     changed = [name.split()[-1] for name in kit_rc if name in built_rc and built_rc[name] != kit_rc[name] and name not in fitted_names]
     dropped = [name.split()[-1] for name in kit_rc if name not in built_rc]
