@@ -230,8 +230,11 @@ $(TRANSLATOR_PNR)/7_global_route.odb: $(call stamp,translator-global-route,$(TRA
 $(TRANSLATOR_PNR)/8_detail_route.odb: $(call stamp,translator-detail-route,$(TRANSLATOR_ROUTED_SETTINGS) flow/detail_route.tcl) $(TRANSLATOR_PNR)/7_global_route.odb
 	$(call run_layout,translator,flow/detail_route.tcl,8_detail_route)
 
-$(TRANSLATOR_PNR)/9_fill.odb: $(call stamp,translator-fill,$(TRANSLATOR_ROUTED_SETTINGS) flow/fill.tcl) $(TRANSLATOR_PNR)/8_detail_route.odb
+# The top's routed database gets a threshold swap on paths short of setup after the final extraction.
+$(TRANSLATOR_PNR)/9_fill.odb: $(call stamp,translator-fill,$(TRANSLATOR_ROUTED_SETTINGS) flow/fill.tcl flow/translator_eco.tcl) \
+		$(TRANSLATOR_PNR)/8_detail_route.odb
 	$(call run_layout,translator,flow/fill.tcl,9_fill)
+	$(call run_layout,translator,flow/translator_eco.tcl,9_fill_eco)
 
 $(TRANSLATOR_PNR)/10_final.odb: $(call stamp,translator-final,$(TRANSLATOR_ROUTED_SETTINGS) flow/final.tcl) $(TRANSLATOR_PNR)/9_fill.odb
 	$(call run_layout,translator,flow/final.tcl,10_final)

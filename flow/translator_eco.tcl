@@ -1,0 +1,117 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir corners.tcl]
+
+# SETUP ECO BY THRESHOLD SWAP
+# Global route estimates the top's trunk and taps with the wires' plain layer values, and the
+# extraction moves the taps against each other by 20 to 30 ps. On the top of run R9 that turned
+# +1.9 ps on global routes into -30.2 ps on the routed layout, on fill port paths whose hold
+# cells were sized against the estimated taps. On the routed and filled database, with the final
+# extraction, each cell on a path short of the target moves to its faster threshold twin (RVT to
+# LVT, LVT to SLVT where the cell lists allow it). The twins share outline, pins and every layer
+# but the threshold implant, so no wire moves. A swap that takes hold at either corner below the
+# floor is undone.
+load_stage_corners 9_fill
+set extraction_rules [file join $::env(FLOW_HOME) platforms asap7 rcx_patterns.rules]
+extract_parasitics -ext_model_file $extraction_rules
+set spef [file join $results 9_fill_eco.spef]
+write_spef $spef
+foreach corner $flow_corners {
+  read_spef -corner $corner $spef
+}
+
+set setup_target 25
+set hold_floor 10
+set rounds 8
+set dont_use [cell_list dont_use]
+set hold_cells [cell_list hold]
+set sequential_masters {*DFF* SDF* ICG* DHL* DLL*}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The faster twin of a master, or nothing where the lists bar it. Delay cells go no further than
+# LVT, as the hold cell list allows.
+proc faster_twin {master} {
+  if {[regexp {^(.+_ASAP7_75t_)(R|L)$} $master -> base flavour] == 0} {
+    return ""
+  }
+  set twin $base[expr {$flavour eq "R" ? "L" : "SL"}]
+  if {[matches_any $master $::hold_cells]} {
+    return [expr {[matches_any $twin $::hold_cells] ? $twin : ""}]
+  }
+  if {[matches_any $twin $::dont_use] || [get_lib_cells -quiet */$twin] eq ""} {
+    return ""
+  }
+  return $twin
+}
+
+proc worst_hold {inst} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set swapped 0
+set undone 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  set short_ends [find_timing_paths -path_delay max -corner SS -group_path_count 2000 \
+    -endpoint_path_count 1 -slack_max $setup_target -sort_by_slack]
+  if {[llength $short_ends] == 0} {
+    break
+  }
+  set candidates {}
+  foreach path_end $short_ends {
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      if {[string first / $name] < 0 || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {[[$db_inst getMaster] isBlock] || [[$db_inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      if {[matches_any [[$db_inst getMaster] getName] $::sequential_masters]} {
+        continue
+      }
+      dict set candidates [get_full_name $inst] $inst
+    }
+  }
+  set round_swaps 0
+  dict for {name inst} $candidates {
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    set twin [faster_twin $master]
+    if {$twin eq ""} {
+      continue
+    }
+    replace_cell $inst $twin
+    if {[worst_hold $inst] < $hold_floor} {
+      replace_cell $inst $master
+      incr undone
+    } else {
+      incr round_swaps
+    }
+  }
+  incr swapped $round_swaps
+  puts "eco round $round: [llength $short_ends] endpoints short of $setup_target ps, $round_swaps swaps"
+  if {$round_swaps == 0} {
+    break
+  }
+}
+puts "eco: $swapped cells moved to a faster threshold, $undone swaps undone for hold"
+
+# The extraction is dropped with the session, and the stage's database keeps the layout alone.
+file delete $spef
+report_corner_timing 9_fill_eco
+save_stage 9_fill
