@@ -318,19 +318,21 @@ at the block's edge until that is done.
 Open items
 ==========
 
-Both levels signed off whole in release run R7 (runs/release_1_0.rst): the slice with setup at
-+20.0 ps at SS and hold at +7.7 ps at FF, and the top (R7d) with setup at +11.4 ps at SS and hold
-at +12.0 ps at FF in both modes, static drop 1.13% on VDD and 1.02% on VSS, and core skew through
-the hierarchy of 76.6 ps at SS. Figures elsewhere in these notes that name R6 were not measured
-again on R7 unless this section gives them. The following items are open:
+Both levels signed off whole in release 1.0's run R8 (runs/release_1_0.rst), a clean build of
+commit 86e09de: the slice with setup at +20.0 ps at SS and hold at +7.7 ps at FF, and the top with
+setup at +11.4 ps at SS and hold at +12.0 ps at FF in both modes, static drop 1.13% on VDD and
+1.02% on VSS, and core skew through the hierarchy of 76.6 ps at SS. ``make handoff`` made the
+hand-off views from R8's databases. Figures elsewhere in these notes that name R6 were not
+measured again on R8 unless this section gives them. The following items are open:
 
 - Flat timing misses setup in mode func at SS by 12.1 ps on 6 port paths into slices 0 and 1 and
   on ``inv_valid``. Each meets the hierarchical sign-off. The top's registers sit up to 43.4 ps
   from the slices' mean at SS, against a planned share of 30 ps.
 - The top's global route stage exceeds its stage margin by 5.6 ps on 14 of 200 endpoints.
-- The top's flow counts the platform's cut resistances, as sign-off's extraction does; the slice's
-  flow and the layer RC check still take the fitted 0.5 ohm a cut.
-- The top has far more cells than the planned 16,000: 37,795 routed logic cells in R7d by our own
+- Release 1.0's slice flow takes cut resistances of about 0.5 ohm, where sign-off's extraction
+  counts the platform's 6.3 to 17.2 ohm, so its views and its mean register clock arrival rest on
+  the smaller values. Commits after the release count them at both levels; their run R9 signs off
+  both levels and passes flat timing (runs/slice_cut_resistance.rst), but it is no release build.
+- The top has far more cells than the planned 16,000: 37,795 routed logic cells in R8 by our own
   count (21,652 by sign-off's), and the block 311,435 (255,108 by sign-off's) against about
   232,000.
-- The hand-off views were last made on R6's build; ``make handoff`` was not run on R7's.

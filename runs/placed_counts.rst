@@ -98,7 +98,7 @@ Release run R7
 
 The tables below were written by ``make placed-counts`` (checks/placed_counts.tcl) on the build of
 run R7, the slice of R7 and the top of R7d at commit 39ee977 (runs/release_1_0.rst), and are copied
-here unchanged. R6's tables, which they replace, gave the routed top 39,090 logic cells and the
+here unchanged. Release 1.0's clean run R8 built the same layouts and gave the same tables. R6's tables, which they replace, gave the routed top 39,090 logic cells and the
 block 312,730. The first figures above are R4's.
 
 Logic cells are every standard cell but taps and fill, and the plan's counts are read against them.
@@ -146,3 +146,48 @@ Inputs
 - slice routed: translator_slice from build/slice/pnr/10_final.def
 - top placed: texture_translator from build/translator/pnr/5_detail_place.def
 - top routed: texture_translator from build/translator/pnr/10_final.def
+
+Run R9
+======
+
+The tables below were written by ``make placed-counts`` on the build of run R9, the slice of R9
+at commit 4e111df and the top of R9a at 9e4fe5e (runs/slice_cut_resistance.rst), and are copied
+here unchanged. The top's threshold swap moved 722 cells to a faster flavour.
+
+Logic cells are every standard cell but taps and fill, and the plan's counts are read against them.
+Fill includes decaps. Macros are the SRAMs and, in the top, the slices.
+
+=======================  ======  =========  ============  =====================  =====  ======  ======
+Level                    Stage   All cells  Without taps  Without taps and fill  Taps   Macros  Plan
+=======================  ======  =========  ============  =====================  =====  ======  ======
+slice                    placed  34411      32420         32420                  1991   5       27000
+slice                    routed  152996     151005        34146                  1991   5       27000
+top                      placed  37226      34461         34461                  2765   8       16000
+top                      routed  1014234    1011469       39005                  2765   8       16000
+block (top + 8 x slice)  placed  312514     293821        293821                 18693  40      232000
+block (top + 8 x slice)  routed  2238202    2219509       312173                 18693  40      232000
+=======================  ======  =========  ============  =====================  =====  ======  ======
+
+The SLVT share is read by count of logic cells and must not exceed 28.0%.
+
+=======================  ======  ======  =====  =====  ======  =======  =======  ========  ===========  ======
+Level                    Stage   RVT     LVT    SLVT   SLVT %  RVT um2  LVT um2  SLVT um2  SLVT % area  Result
+=======================  ======  ======  =====  =====  ======  =======  =======  ========  ===========  ======
+slice                    placed  28763   2417   1240   3.8     4486.7   289.6    125.7     2.6          pass
+slice                    routed  32604   1349   193    0.6     4841.1   185.0    27.0      0.5          pass
+top                      placed  29539   3144   1778   5.2     4268.7   260.9    130.3     2.8          pass
+top                      routed  32225   4800   1980   5.1     4425.3   474.5    145.8     2.9          pass
+block (top + 8 x slice)  placed  259643  22480  11698  4.0     40162.2  2578.1   1136.0    2.6          pass
+block (top + 8 x slice)  routed  293057  15592  3524   1.1     43154.1  1954.5   362.2     0.8          pass
+=======================  ======  ======  =====  =====  ======  =======  =======  ========  ===========  ======
+
+Utilisation is logic cells and taps over the core less the macros and their halos, without fill.
+
+=====  ======  ==================  =============  =============  ======
+Level  Stage   Cells and taps um2  Free core um2  Utilisation %  Plan %
+=====  ======  ==================  =============  =============  ======
+slice  placed  4960.1              8392.2         59.1           53
+slice  routed  5111.2              8392.2         60.9           53
+top    placed  4740.5              33818.4        14.0           none
+top    routed  5126.3              33818.4        15.2           none
+=====  ======  ==================  =============  =============  ======

@@ -170,3 +170,17 @@ top     M6 -4.3%                     +3.1%                pass
 Both compare the table with the kit's extraction as the LEF leaves it, about 0.5 ohm a cut. The
 top's flow now counts the platform's cut resistances over the table's (runs/translator_hold.rst),
 which sign-off's extraction also counts, and this check does not see them yet.
+
+Run R9 (commit 4e111df) is the first whose tables and whose check both count the platform's cut
+resistances; the check now sets them into the database before it extracts. The fitted layers are
+unchanged:
+
+======  ===========================  ===================  =======
+Level   Worst layer, capacitance     Wire delay, 200      Result
+======  ===========================  ===================  =======
+slice   M6 +3.2%                     -2.9%                pass
+top     M6 -2.6%                     -3.0%                pass
+======  ===========================  ===================  =======
+
+The top's figures are those of R9a. The check was also run on R7's slice with the new table and
+reference before R9, and gave -3.0% wire delay with the same capacitance errors.

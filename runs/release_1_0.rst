@@ -2,50 +2,46 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 46adc1f: the second RTL freeze (commit afce4bc) with the flow as committed
-there. Its build is run R7, whose top was built at 39ee977; 46adc1f only names the top's layer RC
-file from the settings' own folder, the same file, after the layer RC check could not read it.
-The slice signs off whole in R7 and the top in R7d: SIGNOFF PASS at both levels in one build,
-each with every check of its configuration run. The top was not built from a clean checkout of
-one commit, so one clean ``make signoff`` at the release commit is still to be run. Of the
-project's own checks, flat timing fails, and the top's global route stage exceeds its stage
-margin.
+Release 1.0 is commit 86e09de: the second RTL freeze (commit afce4bc) with the flow of commit
+46adc1f, after which only documents changed. Its build is run R8, one ``make signoff THREADS=8
+SIGNOFF_JOBS=7`` on a clean checkout of 86e09de in an empty build folder. Both levels pass their
+whole sign-off in R8 (SIGNOFF PASS), each with every check of its configuration run and with
+``--record``. Of the project's own checks, flat timing fails, and the top's global route stage
+exceeds its stage margin.
 
-How R7 ran
+How R8 ran
 ==========
 
-- ``make signoff THREADS=8 SIGNOFF_JOBS=10`` started on a clean checkout of commit 52f45aa in an
-  empty build folder, and built and signed off the slice: SIGNOFF PASS, with the same figures as
-  R6.
-- Before the top's stages began, the checkout was moved to commit ab18ff7, which adds the top's
-  hold trim after global route and changes no file that the slice's stages read. The top's first
-  sign-off, R7a, met setup and hold but failed its port buffer check, and was stopped.
-- Each later fix changed only the top's own files, and the top was built again in the same
-  folder, from the stage that the change touched. R7b and R7d ran the top's whole sign-off with
-  ``--record`` and then every own check (the same steps as the ``signoff`` target after the
-  slice); R7a's sign-off was stopped after it reported its failing check, and R7c was stopped
-  before its sign-off reported, on the flow's own final timing:
+- The slice was synthesised, laid out and signed off in one pass: SIGNOFF PASS.
+- The top was laid out and its sign-off began. After 25 minutes a stop command meant for another
+  build's sign-off matched this one's command line too and ended it. The top's sign-off and the
+  own checks were run again in the same folder, with no file changed, by the steps of the
+  ``signoff`` target that follow the slice (``make signoff-translator`` and each own check). make
+  rebuilt nothing, since every stage's inputs were unchanged.
+- ``make handoff`` then wrote the hand-off views of both levels from R8's databases, and its
+  manifest records that the slice's views are those that the top's sign-off read.
 
-  ====  =======  ====================================================  ==========================
-  Run   Commit   Change                                                Result
-  ====  =======  ====================================================  ==========================
-  R7a   ab18ff7  hold trim after global route                          port buffer check fails
-  R7b   8688501  the trim keeps each port's buffer                     hold -12.2 ps at FF
-  R7c   bc49747  the platform's cut resistances at the top             stopped, flow setup -65 ps
-  R7d   39ee977  shift repair on global routes for scan paths only     SIGNOFF PASS
-  ====  =======  ====================================================  ==========================
+R8 gives every sign-off figure of R7 and R7d to the digit, and the same routed layouts (the
+slice's DEF has the same checksum). R7 built the same files in one folder in steps: the slice
+from a clean checkout of 52f45aa, then the top after each fix to the top's own hold repair and
+layer RC:
 
-  The top's layer RC check first stopped on R7d's build, since it reads the top's settings on
-  its own and they named a folder variable of the flow; it was run again, and passed, once
-  46adc1f named the file from the settings' own folder. runs/translator_hold.rst traces each
-  change to its cause. The slice's files, and so its sign-off, stand unchanged for every one of
-  them.
+====  =======  ====================================================  ==========================
+Run   Commit   Change                                                Result
+====  =======  ====================================================  ==========================
+R7a   ab18ff7  hold trim after global route                          port buffer check fails
+R7b   8688501  the trim keeps each port's buffer                     hold -12.2 ps at FF
+R7c   bc49747  the platform's cut resistances at the top             stopped, flow setup -65 ps
+R7d   39ee977  shift repair on global routes for scan paths only     SIGNOFF PASS
+====  =======  ====================================================  ==========================
+
+runs/translator_hold.rst traces each change to its cause.
 
 Sign-off
 ========
 
 =========================  ========================  ==========================================
-Figure                     Slice (R7, SIGNOFF PASS)  Top (R7d, SIGNOFF PASS)
+Figure                     Slice (R8, SIGNOFF PASS)  Top (R8, SIGNOFF PASS)
 =========================  ========================  ==========================================
 Setup at SS, func          +20.0 ps                  +11.4 ps
 Hold at FF, func           +7.7 ps                   +12.0 ps
@@ -65,14 +61,14 @@ Die                        116.208 x 129.600 um      986.904 x 164.970 um
 =========================  ========================  ==========================================
 
 The block's power is the top's own cells and eight slices at the 22.04 mW of the slice's own run,
-as the check counts them.
+as the check counts them. ``runs/signoff.csv`` holds the figures that R8 recorded, which equal
+R7's and R7d's.
 
 Power and drop are estimates, because the SRAMs have typical views only; the SRAM power adds
 only what each view falls short of its stated power (doc/spec.rst, "Routing layers and power
-grid"). ``runs/signoff.csv`` holds the figures recorded by the slice's R7 run and the top's R7d
-run.
+grid").
 
-Own checks on R7
+Own checks on R8
 ================
 
 ==================  ========  =========================================================
@@ -101,23 +97,19 @@ last two). R6 had 29.5 and 57.7 ps.
 Against the README
 ==================
 
-Each row of the README's targets table was read against the report or log that it names: the
-slice's rows against its R7 report, the top's against R7d's report and timing reports, the own
-checks' rows against their outputs in R7d's build, and the rate rows against the workload run's
-figures in both reports.
+Each row of the README's targets table under release 1.0 was read against R8's report or log: the
+sign-off rows against both levels' report.json, the own checks' rows against their outputs in
+R8's build, and the rate rows against the workload run's figures in both reports. The hand-off
+manifest was read against the top's sign-off report of R8.
 
 Not run or not finished
 =======================
 
 - ``--release`` was not run at either level, since items are open (signoff/pending).
-- ``make handoff`` was not run on R7's build. After 46adc1f the top's settings hash differs, so
-  make began to rebuild the top from its floorplan, and that rebuild was stopped at its second
-  stage; R7d's databases from global placement on were left as they were. The hand-off views and
-  manifest were last made on R6 (doc/integration.rst).
-- The slice's flow still estimates and extracts with the fitted cut resistances of about 0.5 ohm,
-  where sign-off's extraction takes the platform's 8 to 17 ohm. The slice signs off with 20 ps of
-  setup to spare, but its flow's figures are not yet timed the same way.
-- The layer RC check compares the fitted table against the kit's extraction without the
-  platform's cut resistances, so it does not see the cut resistance that sign-off counts.
-- The surviving mutants that the top's and the slice's sign-off list (two and three at the top,
-  four and four at the slice, in the all and control sets) have no better test yet.
+- R8's own layer RC and stage margin checks, at 86e09de, extract without the platform's cut
+  resistances. With them, R8's slice needs more than its margin at the tree and global route
+  stages (runs/slice_cut_resistance.rst).
+- The surviving mutants of R8's mutant check (two and three at the top, four and four at the
+  slice, in the all and control sets) got better tests only after the release, in commit 7ef3566,
+  which catches ten of the thirteen when run against the release's mutated netlists. Slice 12, top
+  102 and slice 19 still survive (README).

@@ -68,6 +68,13 @@ V1   translator  final [#]_       +24.5     0         +13.3                  0  
 R7c  translator  final            -65.1               +12.7                  0                release_1_0.rst
 R7d  translator  final            +23.3     0         +10.1                  0                release_1_0.rst
 R7d  translator  sign-off, PASS   +11.4     0         +12.0                  0    4,968       release_1_0.rst
+R8   slice       sign-off, PASS   +20.0     0         +7.7                   0    5,060       release_1_0.rst
+R8   translator  sign-off, PASS   +11.4     0         +12.0                  0    4,968       release_1_0.rst
+R9   slice       final            +23.7     0         +9.8                   0                slice_cut_resistance.rst
+R9   slice       sign-off, PASS   +37.1     0         +8.1                   0    5,053       slice_cut_resistance.rst
+R9   translator  final            -30.2               +10.0                  0                slice_cut_resistance.rst
+R9a  translator  final            +7.8      0         +10.0                  0                slice_cut_resistance.rst
+R9a  translator  sign-off, PASS   +35.6     0         +4.9                   0    5,046       slice_cut_resistance.rst
 ===  ==========  ===============  ========  ========  =========  ==========  ===  ==========  ==========================
 
 .. [#] Tracks above the capacity we set, which is the router's less 25%, on 1,750 gcell edges.
@@ -84,7 +91,9 @@ static drop, runs G1 to G5), translator_repair_growth.rst (the top's cells by st
 fill_credit_loop.rst (the fill credit loops and what limits the sustained rate). B0 in
 translator_repair_growth.rst is the same build as K0. I1 is an integration build of the new
 waiter path, clock tree and grid, on which the top's layer RC table was fitted again (run C2).
-The figures of the last whole sign-off of each level are in signoff.csv, from run R7 (the slice)
-and R7d (the top), the build of release 1.0 (release_1_0.rst). translator_hold.rst records H0, H1
+The figures of the last whole sign-off of each level are in signoff.csv, from run R8, the clean
+build of release 1.0 at commit 86e09de (release_1_0.rst), which equal those of R7 (the slice) and
+R7d (the top). R9 and R9a built the commits after the release that give both levels the
+platform's cut resistances and add the top's threshold swap (slice_cut_resistance.rst). translator_hold.rst records H0, H1
 and V1, the top's hold repair and cut resistances. R6 was the earlier release candidate. R4, the earlier release build at commit 856f660, is recorded in
 signoff_release.rst.

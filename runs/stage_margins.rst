@@ -153,3 +153,27 @@ pessimistic on every endpoint: its worst is ``g_slice[0].u_slice/tex_req_valid``
 optimistic than extraction. The top's clock tree stage needs 119.2 ps where R6 needed 158.6; the
 tree stage now counts the trunk's cut resistances, which is the likely reason, not tested apart. The top's global route margin is the third
 attempt's miss and stays in ``signoff/pending``.
+
+Release run R8 gave the same table, on the same layouts. From commit 4e111df the check's
+reference extraction sets the platform's cut resistances, as sign-off's does, so the margins
+above were derived against a different reference. On run R9, the first built and checked with
+the cuts, they fail at both levels:
+
+=====  ==============  ===========  =================  ====  =======
+Level  Stage           Margin (ps)  Needed on R9 (ps)  Over  Result
+=====  ==============  ===========  =================  ====  =======
+slice  global place    260          248.1              0     pass
+slice  detail place    215          330.7              41    fails
+slice  clock tree      95           49.2               0     pass
+slice  global route    0            -1.6               0     pass
+top    global place    480          447.3              0     pass
+top    detail place    455          418.1              0     pass
+top    clock tree      160          119.6              0     pass
+top    global route    0            27.8               9     fails
+=====  ==============  ===========  =================  ====  =======
+
+The top's figures are those of R9a, built again from its fill stage with the threshold swap.
+The slice's detailed placement gap comes from an SRAM data pin whose clock is ideal before the
+tree, the top's global route gap from fill data registers on the tap that extraction moved
+against global route's estimate (runs/slice_cut_resistance.rst). New margins need runs with the
+cuts to derive them from and one more to test them on.
