@@ -110,6 +110,7 @@ Not run or not finished
   resistances. With them, R8's slice needs more than its margin at the tree and global route
   stages (runs/slice_cut_resistance.rst).
 - The surviving mutants of R8's mutant check (two and three at the top, four and four at the
-  slice, in the all and control sets) got better tests only after the release, in commit 7ef3566,
-  which catches ten of the thirteen when run against the release's mutated netlists. Slice 12, top
-  102 and slice 19 still survive (README).
+  slice, in the all and control sets) have no better test in the bench. Tests that catch ten of
+  the thirteen against the release's mutated netlists were written after the release (branch
+  ``bench-mutant-tests``), but they made the bench too slow to compile for the test command and
+  were taken out again (README).
