@@ -111,6 +111,6 @@ Not run or not finished
   stages (runs/slice_cut_resistance.rst).
 - The surviving mutants of R8's mutant check (two and three at the top, four and four at the
   slice, in the all and control sets) have no better test in the bench. Tests that catch ten of
-  the thirteen against the release's mutated netlists were written after the release (branch
-  ``bench-mutant-tests``), but they made the bench too slow to compile for the test command and
-  were taken out again (README).
+  the thirteen against the release's mutated netlists were written after the release (commit
+  7ef3566), but they made the bench too slow to compile for the test command and were taken out
+  again by the next commit (README).
