@@ -46,10 +46,7 @@ if {[info exists option(block_lib)] && $option(block_lib) ne ""} {
 read_lef $tech_lef
 flow_source $tech_layer_rc
 
-# Hold cells stay free for hold repair in layout.
-set barred [concat [read_cell_list [file join $option(cells) dont_use.txt]] \
-                   [read_cell_list [file join $option(cells) hold.txt]]]
-set_dont_use $barred
+set_dont_use [read_cell_list [file join $option(cells) dont_use.txt]]
 
 set tie_high [lindex [read_cell_list [file join $option(cells) tie.txt]] 0]
 set tie_low [lindex [read_cell_list [file join $option(cells) tie.txt]] 1]
