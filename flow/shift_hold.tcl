@@ -27,10 +27,11 @@ if {!$routed} {
 # fill port paths that already met 5 ps in shift (R6's top, two endpoints short). So it works
 # here only on the cells and nets of the paths that end short of the 5 ps margin, and all others
 # are held untouched for the repair and freed after it.
-estimate_parasitics -global_routing
+estimate_global_routing
+report_hold_counts "shift, before the repair"
 set margin 5
 set short_ends [find_timing_paths -path_delay min -corner FF -group_path_count 1000 \
-  -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}] -sort_by_slack]
+  -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
 # Only scan paths are repaired here, those that start at a scan input or end at a scan data pin.
 # A functional port path is timed in func as well, where its setup is, and the shift repair, which
 # sees only the shift mode's 10 ns period, put 120 ps on tex_rsp_ready[0] into slice 0 for 1.3 ps
@@ -71,6 +72,7 @@ if {[llength $short_ends] > 0} {
   global_route -end_incremental \
     -congestion_report_file [file join $results ${stage}.congestion_shift.rpt]
 }
-estimate_parasitics -global_routing
+estimate_global_routing
+report_hold_counts "shift, after the repair"
 report_corner_timing ${stage}_shift
 save_stage $stage

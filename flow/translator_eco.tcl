@@ -23,7 +23,6 @@ set setup_target 25
 set hold_floor 10
 set rounds 8
 set dont_use [cell_list dont_use]
-set hold_cells [cell_list hold]
 set sequential_masters {*DFF* SDF* ICG* DHL* DLL*}
 
 proc matches_any {name patterns} {
@@ -35,16 +34,12 @@ proc matches_any {name patterns} {
   return 0
 }
 
-# The faster twin of a master, or nothing where the lists bar it. Delay cells go no further than
-# LVT, as the hold cell list allows.
+# The faster twin of a master, or nothing where the lists bar it.
 proc faster_twin {master} {
   if {[regexp {^(.+_ASAP7_75t_)(R|L)$} $master -> base flavour] == 0} {
     return ""
   }
   set twin $base[expr {$flavour eq "R" ? "L" : "SL"}]
-  if {[matches_any $master $::hold_cells]} {
-    return [expr {[matches_any $twin $::hold_cells] ? $twin : ""}]
-  }
   if {[matches_any $twin $::dont_use] || [get_lib_cells -quiet */$twin] eq ""} {
     return ""
   }

@@ -3,7 +3,7 @@ source [file join $flow_dir corners.tcl]
 
 # HOLD CELLS THAT OUTLIVE THE TREE
 # The tree stage repairs hold on the clocks as they stand before global route, which then moves
-# the taps and the slices' clocks by delay cells. Some paths keep delay cells that they no longer
+# the taps and the slices' clocks by delay cells. Some paths keep hold cells that they no longer
 # need: on R6's top, routed again from its tree stage, l2_fill_data[211] ran through six of them
 # to a fill port register, 56 ps above hold on global routes and 29 ps above setup, and failed
 # setup by 4.5 ps in flat timing. Here the cells on paths with more than 25 ps of hold and less
@@ -11,16 +11,12 @@ source [file join $flow_dir corners.tcl]
 # 5 ps at slice pins as in the global route stage and the stage's larger margin at registers,
 # working only on those paths.
 load_stage_corners 7_global_route
-estimate_parasitics -global_routing
-set hold_masters [cell_list hold]
+estimate_global_routing
+report_hold_counts "before the trim"
+# Hold repair names each cell that it adds hold and a number, and this step takes out no other.
 set trim {}
 foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  set is_hold 0
-  foreach pattern $hold_masters {
-    if {[string match $pattern $master]} { set is_hold 1 }
-  }
-  if {!$is_hold} continue
+  if {![regexp {(^|[./])hold[0-9]+$} [$inst getName]]} continue
   # A cell on a port's net stays unless the net on its other side meets only plain buffers, which
   # this step never removes, so that every port keeps a buffer.
   set at_port 0
@@ -49,14 +45,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend trim [sta::db_inst_to_sta $inst]
   }
 }
-puts "hold trim: [llength $trim] delay cells on paths with hold above 25 ps and setup below 60 ps"
+puts "hold trim: [llength $trim] hold cells on paths with hold above 25 ps and setup below 60 ps"
 
 # REPAIR ON SHORT PATHS ALONE
 # Endpoints short of the margin at FF, at slice pins or at registers, have their paths' cells and
 # nets freed for the repair, and everything else is held untouched.
 proc repair_short_paths {margin at_slice_pins} {
   set short_ends [find_timing_paths -path_delay min -corner FF -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}] -sort_by_slack]
+    -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
   set free_nets {}
   set free_cells {}
   set count 0
@@ -82,7 +78,7 @@ proc repair_short_paths {margin at_slice_pins} {
   repair_hold $margin
   unset_dont_touch [get_nets *]
   unset_dont_touch [get_cells *]
-  estimate_parasitics -global_routing
+  estimate_global_routing
 }
 
 if {[llength $trim] > 0} {
@@ -93,19 +89,21 @@ if {[llength $trim] > 0} {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
+      if {![string match BUF* [$master getName]]} {
         stop_stage "port [$bterm getName] meets [[$iterm getInst] getName] with no buffer after the removal"
       }
     }
   }
-  estimate_parasitics -global_routing
+  estimate_global_routing
+  report_hold_counts "after the removal"
   repair_short_paths 5 1
   repair_short_paths $route_hold_margin 0
   detailed_placement
   check_placement -verbose
   global_route -end_incremental \
     -congestion_report_file [file join $results 7_global_route.congestion_trim.rpt]
-  estimate_parasitics -global_routing
+  estimate_global_routing
 }
+report_hold_counts "after the trim"
 report_corner_timing 7_global_route_trim
 save_stage 7_global_route
