@@ -208,6 +208,36 @@ proc load_stage {name} {
   read_db [file join $::results $name.odb]
   read_libraries SS
   read_constraints
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_planned_latencies
+  }
+}
+
+# PLANNED CLOCK LATENCIES
+# Before the tree the clocks are ideal, but a slice's timing view counts the slice's own insertion
+# delay into every arc at its pins. The top's tree balances the top's registers against the
+# slices' registers, which the slice's insertion delay puts after the slice's clock pin, so each
+# slice pin takes that delay back as a negative latency. Paths into a slice were otherwise
+# optimistic, and paths out of it pessimistic, by about 400 ps. The trunk reaches every slice
+# pin and tap at one planned delay, which adds nothing between them.
+proc set_planned_latencies {} {
+  if {![info exists ::env(FLOW_BLOCK_CLOCK)]} {
+    return
+  }
+  foreach file $::env(FLOW_BLOCK_CLOCK) {
+    uplevel #0 [list source $file]
+  }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm clk] ne "NULL"} {
+      lappend pins [get_pins [get_full_name [sta::db_inst_to_sta $inst]]/clk]
+    }
+  }
+  if {[llength $pins] == 0} {
+    stop_stage "no slice clock pin for the planned latencies"
+  }
+  set_clock_latency [expr {-$::slice_register_arrival(SS)}] $pins
+  puts [format "planned latency %.1f ps at %d slice clock pins" [expr {-$::slice_register_arrival(SS)}] [llength $pins]]
 }
 
 proc save_stage {name} {

@@ -41,7 +41,7 @@ global_route \
   -congestion_report_file [file join $results 7_global_route.congestion.rpt] \
   -verbose
 
-estimate_parasitics -global_routing
+estimate_global_routing
 puts "before repair on global routes"
 report_checks -path_delay max -corner SS -format slack_only
 report_checks -path_delay min -corner FF -format slack_only
@@ -54,10 +54,10 @@ if {[info exists ::env(FLOW_BLOCK_CLOCK)]} {
   source [file join $flow_dir slice_clocks.tcl]
   balance_tap_clocks [check_macros]
   read_constraints_after_tree
-  estimate_parasitics -global_routing
+  estimate_global_routing
   balance_slice_clocks [check_macros]
   read_constraints_after_tree
-  estimate_parasitics -global_routing
+  estimate_global_routing
 }
 repair_electrical
 repair_timing -setup -skip_buffer_removal
@@ -120,7 +120,7 @@ check_constraints
 check_macros
 check_supplies 1
 
-estimate_parasitics -global_routing
+estimate_global_routing
 report_corner_timing 7_global_route
 if {[info exists ::env(FLOW_BLOCK_CLOCK)]} {
   report_clock_balance [check_macros]

@@ -100,8 +100,8 @@ set sync_first_stage *meta*
 set utilisation_target {}
 
 # HOLD REPAIR ON GLOBAL ROUTES
-# Paths between two clock taps lose up to about 15 ps of hold from global to detailed routes,
-# because the global routes' estimate misses the trunk's wide wires. In the first release run the
-# fill crossbar's paths to slice 4's spine flops ended 1 ps short of hold at FF with 5 ps of
-# margin, and again with 12.
-set route_hold_margin 25
+# Flop paths of the top lose some hold from global to detailed routes. While the estimate priced
+# the trunk over M2, paths between two taps lost up to about 15 ps, and the margin was 25 ps. With
+# the trunk priced at its rule, no endpoint within 35 ps of hold on global routes lost more than
+# 11.4 ps to the final extraction (run D1).
+set route_hold_margin 15
