@@ -49,11 +49,15 @@ $(FLAT)/clock_skew_%.status: FORCE
 		$(TIMER) checks/clock_skew.tcl > $(FLAT)/clock_skew_$*.log 2>&1; \
 		echo $$? > $@
 
-# A limit of 10 ps lies below any measured skew, so the session must stop with exit 1 over the limit.
+# A limit of 10 ps and shares of 1 ps lie below any measured skew, so the session must stop with
+# exit 1 and name the total and each share.
 .PHONY: clock-skew-bad
 clock-skew-bad:
 	@mkdir -p $(FLAT)/bad
-	$(SKEW_INPUTS) SKEW_OUT=$(FLAT)/bad SKEW_CORNER=FF SKEW_LIMIT=10 \
+	$(SKEW_INPUTS) SKEW_OUT=$(FLAT)/bad SKEW_CORNER=FF SKEW_LIMIT=10 SKEW_SHARES="within 1 between 1 top 1" \
 		$(TIMER) checks/clock_skew.tcl > $(FLAT)/bad/clock_skew.log 2>&1; \
 		test $$? -eq 1
 	grep 'FAIL FF: skew [0-9.]* ps over the limit of 10.0 ps' $(FLAT)/bad/clock_skew.log
+	grep 'FAIL FF: within slices [0-9.]* ps over the share of 1.0 ps' $(FLAT)/bad/clock_skew.log
+	grep 'FAIL FF: between slice clock pins [0-9.]* ps over the share of 1.0 ps' $(FLAT)/bad/clock_skew.log
+	grep "FAIL FF: top against slices' mean [0-9.]* ps over the share of 1.0 ps" $(FLAT)/bad/clock_skew.log

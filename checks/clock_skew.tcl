@@ -3,6 +3,9 @@ set top_folder $::env(SKEW_TOP)
 set slice_folder $::env(SKEW_SLICE)
 set out_folder $::env(SKEW_OUT)
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 100.0}]
+# Shares of the skew as the specification plans them: inside a slice, between slice clock pins,
+# and between the top's registers and the slices' mean.
+set share_limits [expr {[info exists ::env(SKEW_SHARES)] ? $::env(SKEW_SHARES) : {within 40.0 between 30.0 top 30.0}}]
 set report_file [file join $out_folder clock_skew_$corner.txt]
 file delete $report_file
 
@@ -107,20 +110,41 @@ set top_offset [expr {max(abs([tcl::mathfunc::max {*}$sinks(top)] - $slice_mean)
 set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
 
 # REPORT
-set result [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
+proc verdict {value limit} {
+    expr {$value <= $limit ? "PASS" : "FAIL"}
+}
+set shares [dict create within $within_slices between $between_slices top $top_offset]
+foreach share {within between top} {
+    if {![dict exists $share_limits $share] || ![string is double -strict [dict get $share_limits $share]]} {
+        fail "no limit for the share $share in '$share_limits'"
+    }
+}
 set lines {}
 lappend lines "core clock skew at $corner over [llength [concat $register_pins $sram_pins]] sinks ([llength $sram_pins] SRAM clock pins)"
 lappend lines [format "  latest arrival            %7.1f ps  %s" [lindex $latest 1] [lindex $latest 0]]
 lappend lines [format "  earliest arrival          %7.1f ps  %s" [lindex $earliest 1] [lindex $earliest 0]]
-lappend lines [format "  skew                      %7.1f ps  limit %.1f ps  %s" $skew $skew_limit $result]
-lappend lines [format "  within slices (worst)     %7.1f ps" $within_slices]
-lappend lines [format "  between slice clock pins  %7.1f ps" $between_slices]
-lappend lines [format "  top against slices' mean  %7.1f ps  (top %d sinks, slices' mean %.1f ps)" $top_offset [llength $sinks(top)] $slice_mean]
+lappend lines [format "  skew                      %7.1f ps  limit %.1f ps  %s" $skew $skew_limit [verdict $skew $skew_limit]]
+lappend lines [format "  within slices (worst)     %7.1f ps  share %.1f ps  %s" $within_slices \
+    [dict get $share_limits within] [verdict $within_slices [dict get $share_limits within]]]
+lappend lines [format "  between slice clock pins  %7.1f ps  share %.1f ps  %s" $between_slices \
+    [dict get $share_limits between] [verdict $between_slices [dict get $share_limits between]]]
+lappend lines [format "  top against slices' mean  %7.1f ps  share %.1f ps  %s  (top %d sinks, slices' mean %.1f ps)" $top_offset \
+    [dict get $share_limits top] [verdict $top_offset [dict get $share_limits top]] [llength $sinks(top)] $slice_mean]
 set channel [open $report_file w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
-if {$result ne "PASS"} { fail [format "skew %.1f ps over the limit of %.1f ps" $skew $skew_limit] }
+set faults {}
+if {$skew > $skew_limit} { lappend faults [format "skew %.1f ps over the limit of %.1f ps" $skew $skew_limit] }
+foreach {share label} {within "within slices" between "between slice clock pins" top "top against slices' mean"} {
+    if {[dict get $shares $share] > [dict get $share_limits $share]} {
+        lappend faults [format "%s %.1f ps over the share of %.1f ps" $label [dict get $shares $share] [dict get $share_limits $share]]
+    }
+}
+if {[llength $faults] > 0} {
+    foreach fault [lrange $faults 0 end-1] { puts "clock skew: FAIL $corner: $fault" }
+    fail [lindex $faults end]
+}
 
 } error]} {
     fail "session stopped: [lindex [split $error \n] 0]"

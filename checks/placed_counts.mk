@@ -33,3 +33,16 @@ placed-counts-bad:
 		test $$? -eq 1
 	grep 'placed counts: FAIL slice: the routed database .*/missing.def is missing' $(COUNTS)/bad/missing.log
 	@echo "the placed counts failed on both bad inputs as they should"
+
+# HOLD CELLS BY STAGE
+# Cells that hold repair added, delay cells and buffers off the clock nets, at each stage of one
+# level from the tree on (LEVEL=slice or translator).
+HOLD_STAGES := 6_cts 7_global_route 8_detail_route 10_final
+
+.PHONY: hold-cells
+hold-cells:
+	@mkdir -p $(COUNTS)
+	@HOLD_LEFS="$(COUNTS_LEFS)" HOLD_LEVEL=$(or $(LEVEL),slice) HOLD_PNR=$(BUILD)/$(or $(LEVEL),slice)/pnr \
+		HOLD_STAGES="$(HOLD_STAGES)" HOLD_TABLE=$(COUNTS)/hold_cells_$(or $(LEVEL),slice).txt \
+		$(OPENROAD) -no_init -no_splash -exit -threads 1 checks/hold_cells.tcl > $(COUNTS)/hold_cells_$(or $(LEVEL),slice).log 2>&1; \
+		status=$$?; grep -E "^(level|slice|translator|hold cells)" $(COUNTS)/hold_cells_$(or $(LEVEL),slice).log; exit $$status

@@ -150,7 +150,11 @@ if {$step eq "stage"} {
     load_stage $stage
     set corner_option {}
   }
-  estimate_parasitics -$estimate
+  if {$estimate eq "global_routing"} {
+    estimate_global_routing
+  } else {
+    estimate_parasitics -$estimate
+  }
 
   set wanted [read_slacks $endpoint_file]
   set pins {}
