@@ -35,7 +35,7 @@ proc set_clock_wires {} {
 # TRUNK ESTIMATES ON GLOBAL ROUTES
 # The global router leads long pieces of the trunk's wide nets over M2, which the estimate then
 # prices at M2's narrow wires, while the detailed router builds them on M6 and M7 at the rule's
-# width. On global routes the slices' registers' mean came 159 ps after the extraction's (run B0).
+# width. On global routes the slices' registers' mean came 159 ps after the extraction's (run E0).
 # The trunk's nets therefore keep the placement estimate, which prices them at the rule's width on
 # their own layers, and every other net takes its global route's.
 proc trunk_nets {} {

@@ -103,5 +103,5 @@ set utilisation_target {}
 # Flop paths of the top lose some hold from global to detailed routes. While the estimate priced
 # the trunk over M2, paths between two taps lost up to about 15 ps, and the margin was 25 ps. With
 # the trunk priced at its rule, no endpoint within 35 ps of hold on global routes lost more than
-# 11.4 ps to the final extraction (run D1).
+# 11.4 ps to the final extraction (run E1).
 set route_hold_margin 15
