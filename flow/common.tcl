@@ -214,13 +214,30 @@ proc load_stage {name} {
 }
 
 # PLANNED CLOCK LATENCIES
-# Before the tree the clocks are ideal, but a slice's timing view counts the slice's own insertion
-# delay into every arc at its pins. The top's tree balances the top's registers against the
-# slices' registers, which the slice's insertion delay puts after the slice's clock pin, so each
-# slice pin takes that delay back as a negative latency. Paths into a slice were otherwise
-# optimistic, and paths out of it pessimistic, by about 400 ps. The trunk reaches every slice
-# pin and tap at one planned delay, which adds nothing between them.
+# Before the tree the clocks are ideal, and every clock pin is timed at the registers' mean. Where
+# the tree will clock a pin well before that mean, the pin takes the planned offset as its latency.
+# A clock gate stands above its registers' leaf buffers, so its enable is captured that much
+# earlier. The SRAM clock pins are balanced to the registers' mean by the tree stage and keep none.
 proc set_planned_latencies {} {
+  if {[info exists ::clock_gate_latency]} {
+    set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "name == CLK"]
+    if {[llength $pins] == 0} {
+      stop_stage "no clock gate for the planned clock gate latency"
+    }
+    set_clock_latency $::clock_gate_latency $pins
+    set_clock_latency 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == GCLK"]
+    puts [format "planned latency %.1f ps at %d clock gates" $::clock_gate_latency [llength $pins]]
+  }
+  set_planned_slice_latencies
+}
+
+# A slice's timing view counts the slice's own insertion delay into every arc at its pins. The
+# top's tree balances the top's registers against the slices' registers, which the slice's
+# insertion delay puts after the slice's clock pin, so each slice pin takes that delay back as a
+# negative latency. Paths into a slice were otherwise optimistic, and paths out of it pessimistic,
+# by about 190 ps. The trunk reaches every slice pin and tap at one planned delay, which adds
+# nothing between them.
+proc set_planned_slice_latencies {} {
   if {![info exists ::env(FLOW_BLOCK_CLOCK)]} {
     return
   }

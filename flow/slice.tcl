@@ -44,6 +44,10 @@ set strap_pitch_m6 4.32
 # PLACEMENT
 set place_density 0.62
 
+# The tree clocks each clock gate 74 to 93 ps before the registers' mean at SS, 86 ps at the
+# median (run E1), and placement times the gates' enables with that offset.
+set clock_gate_latency -85.0
+
 # SCAN
 # Each pair: clock port and number of chains, numbered in that order on scan_in and scan_out.
 set scan_chains {clk 7}
