@@ -35,6 +35,12 @@ foreach iterm [concat $slice_pins $top_sinks] {
 set trunk_y [expr {[[[$block findBTerm clk] getBBox] yMin] / double($dbu)}]
 set slice_bottom [expr {[[[[lindex $slice_pins 0] getInst] getBBox] yMin] / double($dbu)}]
 set leaf_y [expr {$slice_bottom - $spine_edge_band - 2 * $tech_row_height}]
+
+# The tree below the centre runs on a line of its own, midway between the trunk and the leaves.
+# On the trunk's line the west half ran back along the trunk, and where the router found no room
+# for a second wide wire it took that branch down to M2 to M4: slices 0 to 3 took their clock
+# 90 ps late (run E2).
+set tree_y [expr {($trunk_y + $leaf_y) / 2.0}]
 set trunk_master [[ord::get_db] findMaster $clock_trunk_cell]
 if {$trunk_master eq "NULL"} {
   stop_stage "no clock cell $clock_trunk_cell"
@@ -69,7 +75,8 @@ proc clock_wire {name net from to} {
   return $net
 }
 
-# A node of the binary tree stands midway between the nodes of its two halves.
+# A node of the binary tree stands midway between the nodes of its two halves, on the tree's line.
+# The centre node stands on the trunk's line, and a riser above it takes the clock to the tree's.
 proc node_x {pins} {
   if {[llength $pins] == 1} {
     return [pin_x [lindex $pins 0]]
@@ -80,7 +87,10 @@ proc node_x {pins} {
 
 # Each leaf drives one slice pin, and a tap beside it, on the same net, drives the top's registers
 # nearest that slice.
-proc clock_branch {name net from pins} {
+proc clock_branch {name net from pins {line ""}} {
+  if {$line eq ""} {
+    set line $::tree_y
+  }
   set x [node_x $pins]
   if {[llength $pins] == 1} {
     set net [clock_wire $name $net $from [list $x $::leaf_y]]
@@ -89,11 +99,14 @@ proc clock_branch {name net from pins} {
     lappend ::tap_nets [clock_buffer clock_tap_$index $net [expr {$x + $::clock_tap_offset}] $::leaf_y]
     return
   }
-  set net [clock_wire $name $net $from [list $x $::trunk_y]]
-  set net [clock_buffer ${name}_node $net $x $::trunk_y]
+  set net [clock_wire $name $net $from [list $x $line]]
+  set net [clock_buffer ${name}_node $net $x $line]
+  if {$line != $::tree_y} {
+    set net [clock_buffer ${name}_riser $net $x $::tree_y]
+  }
   set half [expr {[llength $pins] / 2}]
-  clock_branch ${name}_0 $net [list $x $::trunk_y] [lrange $pins 0 $half-1]
-  clock_branch ${name}_1 $net [list $x $::trunk_y] [lrange $pins $half end]
+  clock_branch ${name}_0 $net [list $x $::tree_y] [lrange $pins 0 $half-1]
+  clock_branch ${name}_1 $net [list $x $::tree_y] [lrange $pins $half end]
 }
 
 # TRUNK AND SLICE TREE
@@ -101,7 +114,7 @@ set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set trunk_nets {}
 set tap_nets {}
 set root_net [clock_buffer clock_root $clock_net $core_left $trunk_y]
-clock_branch clock_tree $root_net [list $core_left $trunk_y] $slice_pins
+clock_branch clock_tree $root_net [list $core_left $trunk_y] $slice_pins $trunk_y
 
 # WIDE WIRES
 # The trunk's wires are five times the minimum width from M4 up, a width that the layers' width
