@@ -23,15 +23,23 @@ proc cell_list {name} {
   return $patterns
 }
 
-# The tree builder's own options for this level come from a committed file, which is one of the
-# tree stage's inputs, so that a new option redoes the stage.
+# The tree builder's and the placer's own options come from committed files, which are inputs of
+# their stages, so that a new option redoes the stage.
 proc tree_options {} {
-  if {![info exists ::env(FLOW_TREE_OPTIONS)]} {
+  return [tool_options FLOW_TREE_OPTIONS]
+}
+
+proc place_options {} {
+  return [tool_options FLOW_PLACE_OPTIONS]
+}
+
+proc tool_options {variable} {
+  if {![info exists ::env($variable)]} {
     return {}
   }
-  set file $::env(FLOW_TREE_OPTIONS)
+  set file $::env($variable)
   if {![file readable $file]} {
-    stop_stage "the tree options file $file can't be read"
+    stop_stage "the options file $file can't be read"
   }
   set channel [open $file]
   set options {}

@@ -42,8 +42,9 @@ $(SLICE_PNR)/1_floorplan.odb: $(call stamp,slice-floorplan,$(SLICE_SETTINGS) flo
 $(SLICE_PNR)/2_scan_swap.odb: $(call stamp,slice-scan-swap,$(SLICE_SETTINGS) flow/scan_swap.tcl) $(SLICE_PNR)/1_floorplan.odb
 	$(call run_layout,slice,flow/scan_swap.tcl,2_scan_swap)
 
-$(SLICE_PNR)/3_global_place.odb: $(call stamp,slice-global-place,$(SLICE_SETTINGS) flow/global_place.tcl) $(SLICE_PNR)/2_scan_swap.odb
-	$(call run_layout,slice,flow/global_place.tcl,3_global_place)
+$(SLICE_PNR)/3_global_place.odb: $(call stamp,slice-global-place,$(SLICE_SETTINGS) flow/global_place.tcl $(PNR_PLACE_OPTIONS)) \
+		$(SLICE_PNR)/2_scan_swap.odb
+	$(call run_layout,slice,flow/global_place.tcl,3_global_place,FLOW_PLACE_OPTIONS=$(abspath $(PNR_PLACE_OPTIONS)))
 
 $(SLICE_PNR)/4_scan_stitch.odb: $(call stamp,slice-scan-stitch,$(SLICE_SETTINGS) flow/scan_stitch.tcl) $(SLICE_PNR)/3_global_place.odb
 	$(call run_layout,slice,flow/scan_stitch.tcl,4_scan_stitch)
@@ -79,8 +80,9 @@ $(TRANSLATOR_PNR)/1_floorplan.odb: $(call stamp,translator-floorplan,$(TRANSLATO
 $(TRANSLATOR_PNR)/2_scan_swap.odb: $(call stamp,translator-scan-swap,$(TRANSLATOR_SETTINGS) flow/scan_swap.tcl) $(TRANSLATOR_PNR)/1_floorplan.odb
 	$(call run_layout,translator,flow/scan_swap.tcl,2_scan_swap)
 
-$(TRANSLATOR_PNR)/3_global_place.odb: $(call stamp,translator-global-place,$(TRANSLATOR_SETTINGS) flow/global_place.tcl) $(TRANSLATOR_PNR)/2_scan_swap.odb
-	$(call run_layout,translator,flow/global_place.tcl,3_global_place)
+$(TRANSLATOR_PNR)/3_global_place.odb: $(call stamp,translator-global-place,$(TRANSLATOR_SETTINGS) flow/global_place.tcl \
+		$(PNR_PLACE_OPTIONS)) $(TRANSLATOR_PNR)/2_scan_swap.odb
+	$(call run_layout,translator,flow/global_place.tcl,3_global_place,FLOW_PLACE_OPTIONS=$(abspath $(PNR_PLACE_OPTIONS)))
 
 $(TRANSLATOR_PNR)/4_scan_stitch.odb: $(call stamp,translator-scan-stitch,$(TRANSLATOR_SETTINGS) flow/scan_stitch.tcl) $(TRANSLATOR_PNR)/3_global_place.odb
 	$(call run_layout,translator,flow/scan_stitch.tcl,4_scan_stitch)

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 2_scan_swap
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density {*}[place_options]
 
 # STAGE CHECKS
 check_constraints
