@@ -119,10 +119,14 @@ clock_branch clock_tree $root_net [list $core_left $trunk_y] $slice_pins $trunk_
 # WIDE WIRES
 # The trunk's wires are five times the minimum width from M4 up, a width that the layers' width
 # tables allow, and twice the spacing. At the minimum width, resistance doubled the estimated
-# delay of each 125 um run. M1 to M3 keep their own width for pin access.
+# delay of each 125 um run. M1 to M3 keep their own width for pin access. The short nets from
+# the leaf buffers to a slice pin and to a tap's tree keep the plain rule: a wide wire into the
+# slice's M5 clock pin left spacing faults at the pin on seven slices (run E4).
 create_ndr -name clock_trunk -width {M1:M3 *1 M4:M7 *5} -spacing {M1:M3 *1 M4:M7 *2}
 foreach name $trunk_nets {
-  assign_ndr -ndr clock_trunk -net $name
+  if {![string match clock_slice_* $name] && ![string match clock_tap_* $name]} {
+    assign_ndr -ndr clock_trunk -net $name
+  }
 }
 
 # TAPS
