@@ -200,14 +200,23 @@ module texture_translator_tb;
     repeat (count) @(negedge clk);
   endtask
 
+  // A failing step only raises the failure, and one process reports it, because every step that can fail is
+  // compiled into its caller
+  event failed;
+
   task automatic finish_failed(string reason);
     $display("ERROR cycle %0d: %s", cycle, reason);
+    finished = 1;
+    -> failed;
+  endtask
+
+  initial begin
+    @(failed);
     show_outstanding();
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH FAIL");
-    finished = 1;
     $finish;
-  endtask
+  end
 
   function automatic void show_outstanding();
     for (int unit = 0; unit < SLICES; unit++) begin
@@ -362,6 +371,7 @@ module texture_translator_tb;
     check(tex_rsp_valid === 8'd0, "responses left over after the drain");
     $display("requests accepted %0d, responses %0d, hit latencies checked %0d (worst %0d cycles)",
              total_accepted(), total_responses(), fast_checked, fast_latency_worst);
+    if (finished) return;
     $display("FIGURE cycles %0d", cycle);
     if (error_count > 0) begin
       $display("%0d errors", error_count);
@@ -2675,8 +2685,13 @@ module texture_translator_tb;
   endtask
 
   // RUN
+  // Each test runs in a process of its own, so that it compiles to a function of its own and the functions build in
+  // parallel
+  string test_name;
+  bit test_started = 0;
+  bit test_done = 0;
+
   initial begin
-    string test_name;
     int seed;
     reset_model();
     core_reset_seen();
@@ -2701,21 +2716,11 @@ module texture_translator_tb;
     wait_cycles(2);
 
     case (test_name)
-      "smoke": test_smoke();
-      "workload": test_workload();
-      "reset_core": test_reset_core();
-      "reset_reg": test_reset_reg();
-      "invalidate": test_invalidate();
-      "fill_whole": test_fill_whole();
-      "fill_race": test_fill_race();
-      "table_full": test_table_full();
-      "credit_withhold": test_credit_withhold();
-      "descriptor": test_descriptor();
-      "random": test_random();
-      "review": test_review();
-      "review_rates": test_review_rates();
+      "smoke", "workload", "reset_core", "reset_reg", "invalidate", "fill_whole", "fill_race", "table_full", "credit_withhold",
+      "descriptor", "random", "review", "review_rates": test_started = 1;
       default: finish_failed($sformatf("unknown test %s", test_name));
     endcase
+    wait (test_done);
 
     // Hits on what the run left cached
     if (test_name == "credit_withhold") begin
@@ -2726,6 +2731,110 @@ module texture_translator_tb;
       hit_pass(32, 1, SLICES * 32);
     end
     finish_test();
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "smoke") begin
+      test_smoke();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_reg") begin
+      test_reset_reg();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "invalidate") begin
+      test_invalidate();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "fill_whole") begin
+      test_fill_whole();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "fill_race") begin
+      test_fill_race();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "table_full") begin
+      test_table_full();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "credit_withhold") begin
+      test_credit_withhold();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "descriptor") begin
+      test_descriptor();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "review") begin
+      test_review();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "review_rates") begin
+      test_review_rates();
+      test_done = 1;
+    end
   end
 
 endmodule
