@@ -19,6 +19,7 @@ module register_port_driver
 
   int window_format = -1;
   int ack_cycles = 0;
+  int release_delay = 0;             // reg_clk cycles that reg_req stays high after reg_ack rises
   realtime ack_rise_time = 0.0;
   realtime core_reset_fall_time = 0.0;
   realtime core_reset_rise_time = 0.0;
@@ -70,6 +71,16 @@ module register_port_driver
     rdata = reg_rdata;
     if (write && reg_rdata !== 32'd0) begin
       fail($sformatf("register write to %02h acknowledged with read data %08h", address, reg_rdata));
+    end
+
+    // A slow master keeps reg_req high for a while, and the acknowledge must stay high with it
+    for (int held = 0; held < release_delay; held++) begin
+      @(negedge reg_clk);
+      if (!reg_rst_n) begin
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack !== 1'b1) fail($sformatf("register access to %02h: reg_ack fell while reg_req was held high", address));
     end
     reg_req = 1'b0;
     forever begin

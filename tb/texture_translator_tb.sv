@@ -494,6 +494,496 @@ module texture_translator_tb;
     $display("PARAM %08h: %0d miss entries", value, miss_entries);
   endtask
 
+  // DIRECTED CASES
+  // Each row is a case that its run takes where it calls run_cases, once for every value from first to last. Each
+  // kind of case runs in a process of its own, so that its steps are compiled once however many rounds it takes.
+  typedef enum int {
+    RUN_INVALIDATE,
+    RUN_FILL_RACE,
+    RUN_TABLE_FULL,
+    RUN_CREDIT_WITHHOLD,
+    RUN_DESCRIPTOR
+  } case_run_t;
+
+  typedef enum int {
+    CASE_SECTOR_FILLS,
+    CASE_UNCOMPRESSED_ROW,
+    CASE_SPARSE_HITS,
+    CASE_REPLACEMENT_ORDER,
+    CASE_FULL_ENTRY,
+    CASE_STALLED_REPLAY,
+    CASE_REUSED_PRIMARY,
+    CASE_BLOCKED_INVALIDATE,
+    CASE_SLOW_MASTER
+  } case_kind_t;
+
+  typedef struct packed {
+    int run;
+    int kind;
+    int first;
+    int last;
+    int phase;                       // page range of the first value
+    int held;                        // misses held ahead of the case
+    int late;                        // cycles added to each unit's request
+    int stagger;                     // cycles added per unit, modulo 4
+  } case_row_t;
+
+  localparam int CASE_ROWS = 11;
+  localparam case_row_t CASES[CASE_ROWS] = '{
+    //  run                  kind                     first last phase held late stagger
+    '{RUN_INVALIDATE,      CASE_SECTOR_FILLS,        0,   23,   7,    0,   0,   0},
+    '{RUN_FILL_RACE,       CASE_UNCOMPRESSED_ROW,    0,   0,    10,   0,   0,   0},
+    '{RUN_FILL_RACE,       CASE_SPARSE_HITS,         0,   4,    11,   0,   0,   0},
+    '{RUN_FILL_RACE,       CASE_REPLACEMENT_ORDER,   0,   0,    12,   0,   0,   0},
+    '{RUN_TABLE_FULL,      CASE_FULL_ENTRY,          0,   3,    5,    7,   0,   0},
+    '{RUN_TABLE_FULL,      CASE_FULL_ENTRY,          0,   3,    16,   7,   3,   1},
+    '{RUN_TABLE_FULL,      CASE_FULL_ENTRY,          0,   3,    20,   16,  3,   1},
+    '{RUN_TABLE_FULL,      CASE_STALLED_REPLAY,      0,   0,    15,   0,   0,   0},
+    '{RUN_TABLE_FULL,      CASE_REUSED_PRIMARY,      0,   2,    14,   0,   0,   0},
+    '{RUN_CREDIT_WITHHOLD, CASE_BLOCKED_INVALIDATE,  0,   11,   1,    0,   0,   0},
+    '{RUN_DESCRIPTOR,      CASE_SLOW_MASTER,         6,   6,    0,    0,   0,   0}
+  };
+
+  case_row_t active_row;
+  int active_value;
+  bit case_busy = 0;
+
+  task automatic run_cases(int run);
+    foreach (CASES[row]) begin
+      if (CASES[row].run != run) continue;
+      for (int value = CASES[row].first; value <= CASES[row].last; value++) begin
+        active_row = CASES[row];
+        active_value = value;
+        case_busy = 1;
+        wait (!case_busy);
+      end
+    end
+  endtask
+
+  // One process for each kind of case
+  initial forever begin
+    wait (case_busy && active_row.kind == CASE_SECTOR_FILLS);
+    case_sector_fills(active_value, active_row.phase);
+    case_busy = 0;
+  end
+
+  initial forever begin
+    wait (case_busy && active_row.kind == CASE_UNCOMPRESSED_ROW);
+    case_uncompressed_row(active_row.phase);
+    case_busy = 0;
+  end
+
+  initial forever begin
+    wait (case_busy && active_row.kind == CASE_SPARSE_HITS);
+    case_sparse_hits(active_value, active_row.first, active_row.last, active_row.phase);
+    case_busy = 0;
+  end
+
+  initial forever begin
+    wait (case_busy && active_row.kind == CASE_REPLACEMENT_ORDER);
+    case_replacement_order(active_row.phase);
+    case_busy = 0;
+  end
+
+  initial forever begin
+    wait (case_busy && active_row.kind == CASE_FULL_ENTRY);
+    case_full_entry(active_value, active_row.phase + active_value, active_row.held, active_row.late, active_row.stagger);
+    case_busy = 0;
+  end
+
+  initial forever begin
+    wait (case_busy && active_row.kind == CASE_STALLED_REPLAY);
+    case_stalled_replay(active_row.phase);
+    case_busy = 0;
+  end
+
+  initial forever begin
+    wait (case_busy && active_row.kind == CASE_REUSED_PRIMARY);
+    case_reused_primary(active_value, active_row.phase);
+    case_busy = 0;
+  end
+
+  initial forever begin
+    wait (case_busy && active_row.kind == CASE_BLOCKED_INVALIDATE);
+    case_blocked_invalidate(active_value, active_row.phase + active_value);
+    case_busy = 0;
+  end
+
+  initial forever begin
+    wait (case_busy && active_row.kind == CASE_SLOW_MASTER);
+    case_slow_master(active_value);
+    case_busy = 0;
+  end
+
+  // Metadata fills of every slice against a sector invalidate
+  // Every unit misses on the same sector, in unit order two cycles apart, so that the L2 sends their fills in unit
+  // order two cycles apart. The fills are released 0 to 23 cycles after the misses are on the L2 port and 24 cycles
+  // before the invalidate of the sector is raised, so that in some round each unit's fill lands in every cycle of
+  // the window in which the invalidate travels.
+  task automatic case_sector_fills(int delay, int phase);
+    bit [31:0] page;
+    bit [26:0] key;
+    int tiles[$];
+    longint start;
+    page = page_number(phase, 0, delay);
+    key = current_key(page, 4);
+    for (int unit = 0; unit < SLICES; unit++) warm(unit, page, 0);
+    drain(2000);
+    set_hold(1);
+    changed_tiles(key, sector_generation(key), sector_generation(key) + 1, tiles);
+    if (tiles.size() == 0) tiles.push_back(0);
+    start = cycle;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      push_request(unit, address_of(page, 4, tiles[0]), 1, 12'd0, 12'd0, int'(start) + 2 * unit);
+    end
+    for (int unit = 0; unit < SLICES; unit++) wait_key_request(unit, 1, {11'd0, key}, 100);
+    bump_sector(key);
+    fork
+      automatic int release_delay = delay;
+      automatic bit [37:0] release_address = {11'd0, key};
+      begin
+        wait_cycles(release_delay);
+        for (int unit = 0; unit < SLICES; unit++) release_fill(unit, 1, release_address);
+      end
+    join_none
+    wait_cycles(24);
+    invalidate(INVALIDATE_SECTOR, {5'd0, key});
+    wait_cycles(12);
+    set_hold(0);
+    drain(2000);
+    for (int unit = 0; unit < SLICES; unit++) push_request(unit, address_of(page, 4, tiles[0] + 32), 1);
+    drain(2000);
+  endtask
+
+  // Uncompressed requests on the row of a metadata fill
+  // After an invalidate-all every set is empty, so a fill takes way 0 and a request that finds no tag reports way 0
+  // too. Uncompressed requests to the missing sector read no codes, so they must not hold back its sector write. A
+  // second miss on another sector among them must then find the fill engine free and be answered at about the lone
+  // latency, like the first.
+  task automatic case_uncompressed_row(int phase);
+    bench_request misses[$];
+    bench_request stream[$];
+    int worst;
+    invalidate(INVALIDATE_ALL, 32'd0);
+    for (int unit = 0; unit < SLICES; unit++) warm(unit, page_number(phase, unit, 0), 0, 0);
+    drain(2000);
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      bit [31:0] page;
+      page = page_number(phase, unit, 0);
+      misses.push_back(queue_request(unit, address_of(page, 4 + unit % 4, 0), 1));
+      for (int index = 0; index < 100; index++) begin
+        stream.push_back(queue_request(unit, address_of(page, 4 + unit % 4, index + 1), 0));
+        if (index == 10) misses.push_back(queue_request(unit, address_of(page, unit % 4, 0), 1));
+      end
+    end
+    wait_answered(stream, 2000, "uncompressed requests on the fill's row");
+    worst = 0;
+    foreach (misses[i]) begin
+      int latency;
+      latency = int'(misses[i].response_cycle - misses[i].accept_cycle);
+      if (latency > worst) worst = latency;
+      check(latency <= LONE_MISS_LATENCY + 8,
+            $sformatf("unit %0d: a metadata miss among uncompressed requests to a filling sector was answered after %0d cycles",
+                      misses[i].unit, latency));
+    end
+    $display("uncompressed requests on the fill's row: metadata misses answered within %0d cycles", worst);
+    l2_latency_min = 1;
+    l2_latency_max = 1;
+    drain(2000);
+  endtask
+
+  // Sparse hits around a metadata fill
+  // A hit on a cached sector every fifth cycle, at five phases across units and rounds, so that in some round a hit
+  // enters M1 in the cycle of the fill's tag write while the cycles before it left M1 empty. The hit must read the
+  // tags again and never be taken for a miss, so its sector is fetched only once.
+  task automatic case_sparse_hits(int round, int first, int last, int phase);
+    longint start;
+    if (round == first) begin
+      for (int unit = 0; unit < SLICES; unit++) begin
+        warm(unit, page_number(phase, unit, 0), 1);
+        warm(unit, page_number(phase, unit, 1), 0, 0);
+      end
+      drain(2000);
+    end
+    start = cycle + 4;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      int offset;
+      offset = (unit + round) % 5;
+      void'(queue_request(unit, address_of(page_number(phase, unit, 1), 2 + round, 0), 1, int'(start)));
+      for (int index = 0; index < 16; index++) begin
+        void'(queue_request(unit, address_of(page_number(phase, unit, 0), 1, index), 1, int'(start) + 1 + offset + 5 * index));
+      end
+    end
+    drain(2000);
+    if (round == last) begin
+      for (int unit = 0; unit < SLICES; unit++) begin
+        longint fetched;
+        fetched = key_requests(unit, 1, {11'd0, current_key(page_number(phase, unit, 0), 1)});
+        check(fetched == 1, $sformatf("unit %0d: a cached sector hit every fifth cycle around fills was fetched %0d times",
+                                      unit, fetched));
+      end
+    end
+  endtask
+
+  // Replacement order in every metadata set
+  // After an invalidate-all each set of every slice takes six sectors in turn. The first four fill the invalid ways
+  // 0 to 3 and leave the pointer at way 0, the fifth replaces way 0 and the sixth way 1, so the fifth sector must
+  // still hit afterwards.
+  task automatic case_replacement_order(int phase);
+    bit [31:0] pages[SLICES][8][6];
+    invalidate(INVALIDATE_ALL, 32'd0);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int low = 0; low < 8; low++) begin
+        for (int turn = 0; turn < 6; turn++) begin
+          pages[unit][low][turn] = page_with_frame_bits(phase, unit, turn, 3'(low));
+          warm(unit, pages[unit][low][turn], 0, 0);
+        end
+      end
+    end
+    drain(3000);
+    for (int turn = 0; turn < 6; turn++) begin
+      for (int unit = 0; unit < SLICES; unit++) begin
+        for (int low = 0; low < 8; low++) begin
+          for (int sector = 0; sector < 8; sector++) push_request(unit, address_of(pages[unit][low][turn], sector, turn), 1);
+        end
+      end
+      drain(4000);
+    end
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int low = 0; low < 8; low++) begin
+        for (int sector = 0; sector < 8; sector++) push_request(unit, address_of(pages[unit][low][4], sector, 9), 1);
+      end
+    end
+    drain(3000);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      int refetched;
+      refetched = 0;
+      for (int low = 0; low < 8; low++) begin
+        for (int sector = 0; sector < 8; sector++) begin
+          longint fetched;
+          fetched = key_requests(unit, 1, {11'd0, current_key(pages[unit][low][4], sector)});
+          if (fetched != 1) begin
+            refetched++;
+            if (refetched == 1) begin
+              fail($sformatf("unit %0d: the fifth sector of set %0d was fetched %0d times, so a later fill replaced it", unit,
+                             8 * low + sector, fetched));
+            end
+          end
+        end
+      end
+      check(refetched == 0, $sformatf("unit %0d: %0d of 64 sets lost their fifth sector", unit, refetched));
+    end
+
+    // Six sectors in a set leave the bench unsure which are cached, so the hit pass gets fresh entries
+    invalidate(INVALIDATE_ALL, 32'd0);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 4; index++) warm(unit, page_number(phase + 1, unit, index), index);
+    end
+  endtask
+
+  // A request that meets a full entry at its fill
+  // The held misses take the lowest entries, so the next page takes the entry after them and its eight requests fill
+  // that entry. Its fill is then released and one more request follows, so that it takes an overflow entry just
+  // before the fill, takes one at the edge of the fill with the PPN from the full entry's key, or reads the installed
+  // page just after it. The frames are chosen with bit 6 set.
+  task automatic case_full_entry(int round, int phase, int held, int late, int stagger);
+    bit [31:0] pages[SLICES];
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int candidate = 0; candidate < 4096; candidate++) begin
+        bit [31:0] page;
+        bit [23:0] frame;
+        page = page_number(phase, unit, 100 + candidate);
+        frame = page_frame(page, page_generation(page));
+        if (frame[6]) begin
+          pages[unit] = page;
+          break;
+        end
+      end
+    end
+    set_hold(1);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < held; index++) push_request(unit, address_of(page_number(phase, unit, index), 0, index), 0);
+      for (int index = 0; index < 8; index++) push_request(unit, address_of(pages[unit], index, 3 * index), 0);
+    end
+    for (int unit = 0; unit < SLICES; unit++) wait_key_request(unit, 0, {6'd0, pages[unit]}, 400);
+    wait_cycles(20);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      release_fill(unit, 0, {6'd0, pages[unit]});
+      push_request(unit, address_of(pages[unit], 1, 25), 0, 12'd0, 12'd0, int'(cycle) + round + late + stagger * (unit % 4));
+    end
+    wait_cycles(60);
+    set_hold(0);
+    drain(3000);
+  endtask
+
+  // A stalled replay holds no pipeline slot
+  // Held metadata misses leave eight entries free, so that all eight requests to a missing page are admitted. The
+  // page takes one entry and each of its waiters needs a chained entry, so the replay stalls at the last waiter.
+  // Requests outside their extent must then still be taken one per cycle.
+  task automatic case_stalled_replay(int phase);
+    bench_request burst[SLICES][$];
+    longint sent_before[SLICES];
+    int waited;
+    bit waiting;
+    register_write(8'h0B, make_descriptor(1, 12'd7, 12'd7));
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < (miss_entries - 2) / 7; index++) warm(unit, page_number(phase, unit, index), 0);
+    end
+    drain(2000);
+    set_hold(1);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      sent_before[unit] = l2_requests_by_slice[unit][1];
+      for (int index = 0; index < miss_entries - 8; index++) begin
+        push_request(unit, address_of(page_number(phase, unit, index / 7), 1 + index % 7, index % 32), 1);
+      end
+    end
+    for (int unit = 0; unit < SLICES; unit++) wait_l2_requests(unit, 1, sent_before[unit] + longint'(miss_entries - 8), 400);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int sector = 0; sector < 8; sector++) push_request(unit, address_of(page_number(phase, unit, 100), sector, sector), 1);
+    end
+    for (int unit = 0; unit < SLICES; unit++) wait_key_request(unit, 0, {6'd0, page_number(phase, unit, 100)}, 400);
+    wait_cycles(60);
+    for (int unit = 0; unit < SLICES; unit++) release_fill(unit, 0, {6'd0, page_number(phase, unit, 100)});
+    wait_cycles(80);
+
+    // Forty requests outside the extent of format 11 on every unit
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 40; index++) begin
+        bench_request request;
+        request = make_request(unit, address_of(page_number(phase, unit, 200 + index), index % 8, index), 11, 12'd100, 12'd0);
+        issue_queue[unit].push_back(request);
+        burst[unit].push_back(request);
+      end
+    end
+    waited = 0;
+    waiting = 1;
+    while (waiting && waited < 400) begin
+      @(negedge clk);
+      waited++;
+      waiting = 0;
+      for (int unit = 0; unit < SLICES; unit++) begin
+        if (issue_queue[unit].size() > 0 || presenting[unit]) waiting = 1;
+      end
+    end
+    for (int unit = 0; unit < SLICES; unit++) begin
+      longint span;
+      span = burst[unit][39].accept_cycle - burst[unit][0].accept_cycle + 1;
+      check(!waiting && span <= 42, $sformatf("unit %0d: 40 requests outside their extent took %0d cycles beside a stalled replay",
+                                              unit, span));
+    end
+    set_hold(0);
+    drain(3000);
+  endtask
+
+  // A primary reused while its overflow waits to replay
+  // Page A takes entry 0 with eight waiters and C three entries with 24. Held metadata misses then take 0, 7 or 14
+  // more entries by round, and four more requests to A take an overflow entry at 4, 11 or 18. The metadata fills are
+  // let through first, and then both translation fills together with a stream of new pages, so that a new page
+  // takes entry 0 as soon as A's waiters there have replayed, and its fill lands while C's waiters still replay. The
+  // overflow must then replay A's waiters with A's frame.
+  task automatic case_reused_primary(int round, int phase);
+    bit [31:0] first_page;
+    bit [31:0] between_page;
+    longint released;
+    first_page = page_number(phase, 0, 100 * round);
+    between_page = page_number(phase, 0, 100 * round + 1);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < round; index++) warm(unit, page_number(phase, unit, 100 * round + 50 + index), 0);
+    end
+    drain(2000);
+    set_hold(1);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 8; index++) push_request(unit, address_of(first_page, index, index), 0);
+      for (int index = 0; index < 24; index++) push_request(unit, address_of(between_page, index % 8, index), 0);
+      for (int index = 0; index < 7 * round; index++) begin
+        push_request(unit, address_of(page_number(phase, unit, 100 * round + 50 + index / 7), 1 + index % 7, index), 1);
+      end
+      for (int index = 0; index < 4; index++) push_request(unit, address_of(first_page, index, 8 + index), 0);
+    end
+    for (int unit = 0; unit < SLICES; unit++) begin
+      wait_key_request(unit, 0, {6'd0, first_page}, 400);
+      wait_key_request(unit, 0, {6'd0, between_page}, 400);
+    end
+    wait_cycles(80);
+
+    // The held metadata misses complete first, so that the new pages find free entries
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 7 * round; index++) begin
+        release_fill(unit, 1, {11'd0, current_key(page_number(phase, unit, 100 * round + 50 + index / 7), 1 + index % 7)});
+      end
+    end
+    wait_cycles(40 * round);
+    released = cycle;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      release_fill(unit, 0, {6'd0, first_page});
+      release_fill(unit, 0, {6'd0, between_page});
+      for (int index = 0; index < 20; index++) begin
+        bit [31:0] page;
+        page = page_number(phase, unit, 100 * round + 10 + index);
+        release_fill(unit, 0, {6'd0, page});
+        push_request(unit, address_of(page, 0, index), 0, 12'd0, 12'd0, int'(released) + 4 + index);
+      end
+    end
+    wait_cycles(150);
+    set_hold(0);
+    drain(3000);
+  endtask
+
+  // Page invalidate behind a miss that waits at M2
+  // Channel 3 keeps its credits, unit 7 uses them up and every other unit fills its queue for channel 3, so a
+  // further miss X on channel 3 waits at M2. X and a miss on channel 0 right behind it are presented at offsets that
+  // sweep the arrival of a page invalidate, so that on some unit in some round the invalidate waits in M1 between
+  // them. It must still clear the page, which every unit requests again once it is done.
+  task automatic case_blocked_invalidate(int round, int phase);
+    bit [31:0] page;
+    longint raise_cycle;
+    page = page_number(phase, 0, 2);
+    for (int unit = 0; unit < SLICES; unit++) warm(unit, page, 0, 2);
+    drain(2000);
+    l2_withhold[3] = 1;
+    for (int index = 0; index < 4; index++) push_request(7, address_of(page_number(phase, 7, 3 + 4 * index), 0, index), 2);
+    while (l2_buffered[3] < 4) @(negedge clk);
+    for (int unit = 0; unit < 7; unit++) begin
+      for (int index = 0; index < 4; index++) push_request(unit, address_of(page_number(phase, unit, 3 + 4 * index), 0, index), 2);
+    end
+    wait_cycles(40);
+    raise_cycle = cycle + 10;
+    for (int unit = 0; unit < 7; unit++) begin
+      int offset;
+      offset = round + unit - 6;
+      push_request(unit, address_of(page_number(phase, unit, 19), 0, 5), 2, 12'd0, 12'd0, int'(raise_cycle) + offset);
+      push_request(unit, address_of(page_number(phase, unit, 20), 0, 6), 2, 12'd0, 12'd0, int'(raise_cycle) + offset);
+    end
+    while (cycle < raise_cycle) @(negedge clk);
+    bump_page(page);
+    invalidate_start(INVALIDATE_PAGE, page);
+    wait_cycles(30);
+    l2_withhold[3] = 0;
+    invalidate_wait();
+    drain(2000);
+    for (int unit = 0; unit < SLICES; unit++) push_request(unit, address_of(page, 1, 7), 2);
+    drain(2000);
+  endtask
+
+  // Master slow to lower its request
+  // reg_req stays high for the given number of reg_clk cycles after each acknowledge, and reg_ack must stay high
+  // until it falls.
+  task automatic case_slow_master(int release_delay);
+    bit [31:0] first_value;
+    bit [31:0] second_value;
+    first_value = make_descriptor(3, 12'd200, 12'd50);
+    second_value = make_descriptor(1, 12'd40, 12'd40);
+    u_register.release_delay = release_delay;
+    register_write(8'h0A, first_value);
+    register_expect(8'h0A, first_value);
+    register_expect(ADDRESS_ID, ID_VALUE);
+    register_write(8'h0A, second_value);
+    register_expect(8'h0A, second_value);
+    u_register.release_delay = 0;
+  endtask
+
   // TEST: SMOKE
   task automatic test_smoke();
     check_first_access();
@@ -1238,6 +1728,7 @@ module texture_translator_tb;
       end
       drain(2000);
     end
+    run_cases(RUN_INVALIDATE);
     l2_latency_min = 2;
     l2_latency_max = 6;
 
@@ -1515,6 +2006,8 @@ module texture_translator_tb;
     release_fill(0, 0, {6'd0, page_number(3, 0, 2)});
     wait_cycles(100);
     set_hold(0);
+    drain(3000);
+    run_cases(RUN_FILL_RACE);
   endtask
 
   // TEST: TABLE FULL
@@ -1613,41 +2106,9 @@ module texture_translator_tb;
     set_hold(0);
     drain(3000);
 
-    // A request that meets a full entry at its fill
-    // Seven held misses take the lowest entries, so the next page takes entry 7 and its eight requests fill that
-    // entry. Its fill is then released and one more request follows, one cycle later in each round, so that it takes
-    // an overflow entry just before the fill or reads the installed page just after it. The frames are chosen with
-    // bit 6 set.
+    // Full entries at their fill, a stalled replay and a reused primary
     register_write(8'h00, make_descriptor(0, 12'hFFF, 12'hFFF));
-    for (int round = 0; round < 4; round++) begin
-      bit [31:0] pages[SLICES];
-      for (int unit = 0; unit < SLICES; unit++) begin
-        for (int candidate = 0; candidate < 4096; candidate++) begin
-          bit [31:0] page;
-          bit [23:0] frame;
-          page = page_number(5 + round, unit, 100 + candidate);
-          frame = page_frame(page, page_generation(page));
-          if (frame[6]) begin
-            pages[unit] = page;
-            break;
-          end
-        end
-      end
-      set_hold(1);
-      for (int unit = 0; unit < SLICES; unit++) begin
-        for (int index = 0; index < 7; index++) push_request(unit, address_of(page_number(5 + round, unit, index), 0, index), 0);
-        for (int index = 0; index < 8; index++) push_request(unit, address_of(pages[unit], index, 3 * index), 0);
-      end
-      for (int unit = 0; unit < SLICES; unit++) wait_key_request(unit, 0, {6'd0, pages[unit]}, 400);
-      wait_cycles(20);
-      for (int unit = 0; unit < SLICES; unit++) begin
-        release_fill(unit, 0, {6'd0, pages[unit]});
-        push_request(unit, address_of(pages[unit], 1, 25), 0, 12'd0, 12'd0, int'(cycle) + round);
-      end
-      wait_cycles(60);
-      set_hold(0);
-      drain(3000);
-    end
+    run_cases(RUN_TABLE_FULL);
   endtask
 
   // Metadata misses on cached pages until the given number of entries is taken, with every fill held
@@ -1707,6 +2168,8 @@ module texture_translator_tb;
                       SLICES * stream));
     end
     l2_withhold[1] = 0;
+    drain(3000);
+    run_cases(RUN_CREDIT_WITHHOLD);
   endtask
 
   // TEST: DESCRIPTOR
@@ -1741,6 +2204,7 @@ module texture_translator_tb;
     register_expect(8'h06, values[4]);
     register_expect(8'h09, values[5]);
     check(worst_ack <= 8, $sformatf("a descriptor write took %0d reg_clk cycles to acknowledge", worst_ack));
+    run_cases(RUN_DESCRIPTOR);
   endtask
 
   // TEST: RANDOM
