@@ -514,6 +514,7 @@ module texture_translator_tb;
     CASE_STALLED_REPLAY,
     CASE_REUSED_PRIMARY,
     CASE_BLOCKED_INVALIDATE,
+    CASE_SET_READ,
     CASE_SLOW_MASTER
   } case_kind_t;
 
@@ -528,13 +529,14 @@ module texture_translator_tb;
     int stagger;                     // cycles added per unit, modulo 4
   } case_row_t;
 
-  localparam int CASE_ROWS = 11;
+  localparam int CASE_ROWS = 12;
   localparam case_row_t CASES[CASE_ROWS] = '{
     //  run                  kind                     first last phase held late stagger
     '{RUN_INVALIDATE,      CASE_SECTOR_FILLS,        0,   23,   7,    0,   0,   0},
     '{RUN_FILL_RACE,       CASE_UNCOMPRESSED_ROW,    0,   0,    10,   0,   0,   0},
     '{RUN_FILL_RACE,       CASE_SPARSE_HITS,         0,   4,    11,   0,   0,   0},
     '{RUN_FILL_RACE,       CASE_REPLACEMENT_ORDER,   0,   0,    12,   0,   0,   0},
+    '{RUN_FILL_RACE,       CASE_SET_READ,            0,   23,   20,   0,   0,   0},
     '{RUN_TABLE_FULL,      CASE_FULL_ENTRY,          0,   3,    5,    7,   0,   0},
     '{RUN_TABLE_FULL,      CASE_FULL_ENTRY,          0,   3,    16,   7,   3,   1},
     '{RUN_TABLE_FULL,      CASE_FULL_ENTRY,          0,   3,    20,   16,  3,   1},
@@ -606,6 +608,12 @@ module texture_translator_tb;
   initial forever begin
     wait (case_busy && active_row.kind == CASE_BLOCKED_INVALIDATE);
     case_blocked_invalidate(active_value, active_row.phase + active_value);
+    case_busy = 0;
+  end
+
+  initial forever begin
+    wait (case_busy && active_row.kind == CASE_SET_READ);
+    case_set_read(active_value, active_row.first, active_row.last, active_row.phase);
     case_busy = 0;
   end
 
@@ -965,6 +973,59 @@ module texture_translator_tb;
     drain(2000);
     for (int unit = 0; unit < SLICES; unit++) push_request(unit, address_of(page, 1, 7), 2);
     drain(2000);
+  endtask
+
+  // Set read of a metadata fill against one free cycle
+  // Unit 0 hits a cached sector in every cycle while a fill of another sector of the page lands. One request of the
+  // stream, at a position swept across the fill, goes to format 0, which this run keeps uncompressed, so it needs
+  // neither a tag read nor a sector read. Without it the fill costs the stream three refused requests, for its set
+  // read, its sector write and its tag write. The free request saves the set read wherever it enters M1 in one of
+  // the four cycles from the cycle after the first beat to the sector write, and one more refusal at two positions
+  // where it meets the writes, so over the sweep it saves exactly six.
+  int set_read_refused[$];
+
+  task automatic case_set_read(int position, int first, int last, int phase);
+    bench_request stream[$];
+    bit [31:0] page;
+    bit [26:0] key;
+    longint start;
+    int saved;
+    int outside;
+    string profile;
+    page = page_number(phase, 0, position);
+    key = current_key(page, 1);
+    warm(0, page, 0);
+    drain(2000);
+    set_hold(1);
+    push_request(0, address_of(page, 1, 0), 1);
+    wait_key_request(0, 1, {11'd0, key}, 200);
+    wait_cycles(10);
+    start = cycle + 2;
+    for (int index = 0; index < 48; index++) begin
+      stream.push_back(queue_request(0, address_of(page, 0, index % 32), index == position ? 0 : 1, int'(start) + index));
+    end
+    while (cycle < start + 2) @(negedge clk);
+    release_fill(0, 1, {11'd0, key});
+    wait_answered(stream, 1000, "set read against a free cycle");
+    set_hold(0);
+    drain(2000);
+    if (position == first) set_read_refused.delete();
+    set_read_refused.push_back(int'(stream[47].accept_cycle - stream[0].accept_cycle + 1) - 48);
+    if (position == last) begin
+      saved = 0;
+      outside = 0;
+      profile = "";
+      foreach (set_read_refused[i]) begin
+        saved += 3 - set_read_refused[i];
+        if (set_read_refused[i] < 1 || set_read_refused[i] > 3) outside++;
+        profile = $sformatf("%s %0d", profile, set_read_refused[i]);
+      end
+      $display("set read: refused requests by position of the free cycle:%s", profile);
+      check(outside == 0 && set_read_refused[0] == 3 && set_read_refused[$] == 3,
+            $sformatf("set read: a fill cost the stream other than one to three refused requests:%s", profile));
+      check(saved == 6, $sformatf("set read: the free cycle saved %0d refused requests over the sweep, expected 6:%s", saved,
+                                  profile));
+    end
   endtask
 
   // Master slow to lower its request
