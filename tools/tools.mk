@@ -123,7 +123,7 @@ PNR_TREE_OPTIONS_SLICE := tools/tree_options_slice.txt
 PNR_TREE_OPTIONS_TRANSLATOR := tools/tree_options_translator.txt
 
 # The placer's own options at both levels. The stage margins are derived on two other layouts of the
-# same flow, with PNR_PLACE_OPTIONS=tools/place_options_draw_2.txt and tools/place_options_draw_3.txt.
+# same flow, with PNR_PLACE_OPTIONS=tools/place_options_draw_1.txt and tools/place_options_draw_2.txt.
 PNR_PLACE_OPTIONS ?= tools/place_options.txt
 
 # Router settings of the top, read by the floorplan stage and kept in its database.
