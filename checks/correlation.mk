@@ -54,11 +54,12 @@ rc-correlation-bad: $(CORRELATION_TECH)
 	echo "the check failed on the bad table as it should"
 
 # STAGE MARGINS
-# Each stage's margin in ps is the largest of what runs C1, R4 and R6 needed on their 200 worst
-# endpoints, rounded up to 5 ps. C1's margins alone failed on R4 at both levels, and those of C1
-# and R4 failed on R6. A negative margin is a stage that is pessimistic on every one of them.
-STAGE_MARGINS_slice := 3_global_place 260 5_detail_place 215 6_cts 95 7_global_route 0
-STAGE_MARGINS_translator := 3_global_place 480 5_detail_place 455 6_cts 160 7_global_route 0
+# Each stage's margin in ps is the largest of what runs E4 and E5 needed on their 200 worst
+# endpoints, rounded up to 5 ps. The two runs are one flow on the placer's first and second draws,
+# and the release run, on its third, tests the margins. A negative margin would be a stage that is
+# pessimistic on every endpoint of both.
+STAGE_MARGINS_slice := 3_global_place 305 5_detail_place 270 6_cts 55 7_global_route 15
+STAGE_MARGINS_translator := 3_global_place 405 5_detail_place 380 6_cts 80 7_global_route 50
 MARGINS := $(CORRELATION)/margins
 MARGIN_STAGES := 3_global_place 5_detail_place 6_cts 7_global_route
 MARGIN_FINAL_INPUTS = MARGIN_OUT=$(MARGINS) MARGIN_TECH=$(CORRELATION_TECH) MARGIN_DEF=$(CORRELATION_PNR)/10_final.def \
