@@ -106,6 +106,46 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 puts "eco: $swapped cells moved to a faster threshold, $undone swaps undone for hold"
 
+# SLEW ON THE SCAN ENABLE
+# Case analysis holds scan_en constant in both modes, so the stage reports see no slew on its
+# tree, where sign-off's electrical check does: on the top of run R10 eight scan enable pins of the
+# fill crossbar saw 342 ps at SS against the cells' limit of 320 ps. With the enable freed, each
+# driver of a net whose scan enable pins come within 10% of that limit moves to its faster
+# threshold twin, which keeps outline and pins. The enable is constant in both modes, so no timed
+# path changes.
+set enable [get_ports -quiet scan_en]
+set slew_bound 290.0
+if {$enable ne ""} {
+  unset_case_analysis $enable
+  for {set round 1} {$round <= 3} {incr round} {
+    set slow_nets {}
+    set worst 0.0
+    foreach pin [get_pins -quiet -hierarchical */SE] {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $slew_bound} {
+        lappend slow_nets [get_full_name [get_nets -of_objects $pin]]
+      }
+    }
+    puts [format "scan enable round %d: worst slew %.1f ps, %d nets over %.0f ps" $round $worst \
+      [llength [lsort -unique $slow_nets]] $slew_bound]
+    set round_swaps 0
+    foreach net [lsort -unique $slow_nets] {
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+      set master [get_property $driver ref_name]
+      set twin [faster_twin $master]
+      if {$twin ne ""} {
+        replace_cell $driver $twin
+        incr round_swaps
+      }
+    }
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+  set_case_analysis 0 $enable
+}
+
 # The extraction is dropped with the session, and the stage's database keeps the layout alone.
 file delete $spef
 report_corner_timing 9_fill_eco
