@@ -483,14 +483,16 @@ Clock tree
 ----------
 
 ``clk`` enters at the west edge, at the height of the spine, and a trunk runs east along the spine to a point midway between the clock pins of slices 3 and 4.
-From there a binary tree on the same line splits at the midpoint of each half, each quarter and each pair of slices, and every leaf stands just under the spine-edge band below its slice's clock pin.
+There a riser takes the clock north to a line of its own, midway between the trunk and the leaves, on which a binary tree splits at the midpoint of each half, each quarter and each pair of slices, and every leaf stands just under the spine-edge band below its slice's clock pin.
+On the trunk's own line the west half ran back along the trunk, and where the router found no room for a second wide wire it took that branch down to M2 to M4, so that slices 0 to 3 took their clock 90 ps late (run E2 of *Clock estimates and hold repair*).
 The pins share one x offset within their slices, so every path from the root to a slice pin has the same length and the same cells.
 In this row of slices a trunk to the centre is no longer than the straight run to the farthest slice, so no balanced tree could reach the slices earlier.
 
 - Every buffer of the trunk and the tree is a BUFx16f, and repeaters stand at most 125 um apart, one slice pitch.
-  This gives 9 buffers from the port to each slice pin.
-- The trunk's wires take a non-default rule of five times the minimum width on M4 to M7, a width that the layers' width tables allow, and twice the spacing.
+  This gives 10 buffers from the port to each slice pin, the riser among them.
+- The trunk's and the tree's wires take a non-default rule of five times the minimum width on M4 to M7, a width that the layers' width tables allow, and twice the spacing.
   At the minimum width the resistance of a 125 um run doubled its delay.
+  The short nets from a leaf buffer to its slice pin and to its tap keep the plain rule, since a wide wire into the slice's M5 pin left spacing faults there.
   The trunk and the upper levels of the tree route on M6 and M7 alone, so that every branch runs on the same layers.
 - Each leaf drives one slice pin and, from the same net, a tap beside it.
   Every register of the top joins the tap of the slice whose pin lies nearest along the spine, so the tap of a centre slice takes up to about 1,750 registers and an end slice about 240.
@@ -500,6 +502,11 @@ In this row of slices a trunk to the centre is no longer than the straight run t
   The global-route stage balances the taps again on its own estimate, and adds or removes a delay buffer where a tap has moved.
 - A slice pin takes delay buffers only where its slice's registers run more than 15 ps ahead of the top's registers' mean at SS.
   None were needed after the tree, and global route added one, on slice 7.
+- The global router leads long pieces of the trunk's wide nets over M2, where the detailed router builds them on M6 and M7 at the rule's width.
+  On global routes the trunk's nets therefore keep their placement estimate, which prices them at the rule's width, and every other net takes its global route's.
+  Priced over M2, the slices' registers' mean came 159 ps after the extraction's, and the taps ended up to 46 ps from the slices' mean after routing.
+- Before the tree the clocks are ideal.
+  Each slice pin then takes the slice's own insertion delay back as a negative latency, since the slice's timing view counts it into every arc at the slice's pins, and each of the slice's clock gates is timed 85 ps early, as its tree will clock it.
 
 The slice's routed views carry the mean arrival at the slice's registers for each corner, which the top's balance reads.
 Each slice builds its own tree with its SRAM clock pins on the register tree.
@@ -773,6 +780,11 @@ Clock buffers of the trunk, taps and leaves          19
 The fill crossbar drives every beat of four channels to all eight slices along the spine, and the
 register block broadcasts its writes the same way, so most repeaters sit on those nets. The hold
 cells sit on the L2 fill ports and on paths between two clock taps (runs/translator_repair_growth.rst).
+
+The platform's don't-use list bars the HB delay cells, so hold repair now pads short paths with
+the platform's hold cell (BUFx2, RVT) and the other buffers that the lists allow. A buffer delays a
+short path less than a delay cell did, so the hold cells grew in number
+(*Clock estimates and hold repair*).
 
 Protocol models
 ===============

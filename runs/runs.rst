@@ -75,6 +75,18 @@ R9   slice       sign-off, PASS   +37.1     0         +8.1                   0  
 R9   translator  final            -30.2               +10.0                  0                slice_cut_resistance.rst
 R9a  translator  final            +7.8      0         +10.0                  0                slice_cut_resistance.rst
 R9a  translator  sign-off, PASS   +35.6     0         +4.9                   0    5,046       slice_cut_resistance.rst
+E0   slice       final            +23.7     0         +9.8                   0                clock_estimates.rst
+E0   translator  final            +7.8      0         +10.0                  0                clock_estimates.rst
+E1   slice       final            +16.7     0         +9.3                   0                clock_estimates.rst
+E1   translator  final            +31.0     0         +16.8                  0                clock_estimates.rst
+E2   slice       final            +11.4     0         +9.6                   0                clock_estimates.rst
+E2   translator  final            -28.1               -71.7                  0                clock_estimates.rst
+E4   translator  detailed route                                                   14          clock_estimates.rst
+E4   translator  final            +16.9     0         -8.8                   0                clock_estimates.rst
+E5   slice       final            +14.1     0         +9.2                   0                clock_estimates.rst
+E5   translator  final            +30.1     0         +15.9                  0                clock_estimates.rst
+E6   slice       final            +11.9     0         +6.6                   0                clock_estimates.rst
+E6   translator  final            +45.1     0         +15.5                  0                clock_estimates.rst
 ===  ==========  ===============  ========  ========  =========  ==========  ===  ==========  ==========================
 
 .. [#] Tracks above the capacity we set, which is the router's less 25%, on 1,750 gcell edges.
@@ -95,5 +107,9 @@ The figures of the last whole sign-off of each level are in signoff.csv, from ru
 build of release 1.0 at commit 86e09de (release_1_0.rst), which equal those of R7 (the slice) and
 R7d (the top). R9 and R9a built the commits after the release that give both levels the
 platform's cut resistances and add the top's threshold swap (slice_cut_resistance.rst). translator_hold.rst records H0, H1
-and V1, the top's hold repair and cut resistances. R6 was the earlier release candidate. R4, the earlier release build at commit 856f660, is recorded in
+and V1, the top's hold repair and cut resistances. E0 to E6 (clock_estimates.rst) take the delay
+cells out of hold repair, price the clock as it is built in the estimates and derive the stage
+margins again; E3 repeated E2 at another thread count to the last figure, and E4's first layout
+of the top stopped at detailed routing with 14 faults at the slice clock pins. bench_mutant_tests.rst
+records the bench's mutant tests and its compile time. R6 was the earlier release candidate. R4, the earlier release build at commit 856f660, is recorded in
 signoff_release.rst.
