@@ -149,6 +149,8 @@ Level         Share    Measured (estimate)                                   Run
 Slice         0.5%     0.23% on VDD, 0.27% on VSS                            R6
 Top           2.5%     1.13% on VDD, 1.02% on VSS                            R6c
 Top           2.5%     1.08% on VDD, 0.98% on VSS                            G4, drop check alone
+Slice         0.5%     0.28% on the worse rail                               R11 (release 1.1)
+Top           2.5%     1.13% on VDD, 1.03% on VSS                            R11 (release 1.1)
 ============  =======  ====================================================  ========================
 
 The power figures are those of sign-off's power check in R6, where it reported, at TT, at 1.176 ns and with the
@@ -187,13 +189,15 @@ reg_clk    10 ns                   not measured                    asynchronous 
 both       10 ns in mode shift                                     ``scan_en`` high
 =========  ======================  ==============================  ===========================
 
-On sign-off's extraction of run K2, which built the committed tree, the slices' registers took
-their clock 644.3 ps after the ``clk`` pin at SS and 432.0 ps at FF.
+On sign-off's extraction of run K2, the slices' registers took their clock 644.3 ps after the
+``clk`` pin at SS and 432.0 ps at FF. Release 1.1's run R11 built the tree as it stands now, with
+the tree below the centre on a line of its own, and there they took it 646.5 ps after the pin at
+SS and 434.9 ps at FF.
 
 The constraints take 35 ps of setup and 8 ps of hold uncertainty in both modes, and 5% of on-chip
 variation on cells and nets (10% on the SRAMs). Core skew through the hierarchy was
 85.1 ps at SS and 51.5 ps at FF in R6, against 100 ps. Run K2 gave 89.0 ps and
-47.9 ps.
+47.9 ps, and R11 38.4 ps and 31.4 ps.
 
 Resets
 ======
@@ -318,21 +322,19 @@ at the block's edge until that is done.
 Open items
 ==========
 
-Both levels signed off whole in release 1.0's run R8 (runs/release_1_0.rst), a clean build of
-commit 86e09de: the slice with setup at +20.0 ps at SS and hold at +7.7 ps at FF, and the top with
-setup at +11.4 ps at SS and hold at +12.0 ps at FF in both modes, static drop 1.13% on VDD and
-1.02% on VSS, and core skew through the hierarchy of 76.6 ps at SS. ``make handoff`` made the
-hand-off views from R8's databases. Figures elsewhere in these notes that name R6 were not
-measured again on R8 unless this section gives them. The following items are open:
+Release 1.1's run R11 (runs/release_1_1.rst), a clean build of commit da4f6ea, gives SIGNOFF PASS
+at both levels: the slice with setup at +12.8 ps at SS and hold at +6.6 ps at FF, and the top with
+setup at +38.1 ps at SS and hold at +13.5 ps at FF in both modes, static drop 1.13% on VDD
+and 1.03% on VSS, and core skew through the hierarchy of 38.4 ps at SS. Flat timing passes in both
+modes at SS and FF, with +25.3 ps of setup and +6.6 ps of hold at the worst. ``make handoff`` made
+the hand-off views from R11's databases. Figures elsewhere in these notes that name R6 or K2 were
+not measured again on R11 unless they say so. The block is not signed off by the specification's
+rule, because one of the project's own checks fails:
 
-- Flat timing misses setup in mode func at SS by 12.1 ps on 6 port paths into slices 0 and 1 and
-  on ``inv_valid``. Each meets the hierarchical sign-off. The top's registers sit up to 43.4 ps
-  from the slices' mean at SS, against a planned share of 30 ps.
-- The top's global route stage exceeds its stage margin by 5.6 ps on 14 of 200 endpoints.
-- Release 1.0's slice flow takes cut resistances of about 0.5 ohm, where sign-off's extraction
-  counts the platform's 6.3 to 17.2 ohm, so its views and its mean register clock arrival rest on
-  the smaller values. Commits after the release count them at both levels; their run R9 signs off
-  both levels and passes flat timing (runs/slice_cut_resistance.rst), but it is no release build.
-- The top has far more cells than the planned 16,000: 37,795 routed logic cells in R8 by our own
-  count (21,652 by sign-off's), and the block 311,435 (255,108 by sign-off's) against about
-  232,000.
+- The stage margins, derived on two other layouts of the same flow, are exceeded at the slice's
+  clock tree stage: 68.4 ps needed against a margin of 55 ps. The margins concern the flow's own
+  estimates, not the delivered timing.
+- The top has far more cells than the planned 16,000: 39,133 routed logic cells in R11 by our own
+  count, and the block 319,309 against about 232,000.
+- Hold repair uses buffers alone, the platform's BUFx2 hold cell among them, since the platform's
+  don't-use list bars the delay cells. The routed slice has 2,029 hold cells and the top 3,351.

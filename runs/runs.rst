@@ -87,6 +87,10 @@ E5   slice       final            +14.1     0         +9.2                   0  
 E5   translator  final            +30.1     0         +15.9                  0                clock_estimates.rst
 E6   slice       final            +11.9     0         +6.6                   0                clock_estimates.rst
 E6   translator  final            +45.1     0         +15.5                  0                clock_estimates.rst
+R10  slice       sign-off, PASS   +12.8     0         +6.6                   0    5,160       release_1_1.rst
+R10  translator  sign-off, stop                       +13.5                                    release_1_1.rst
+R11  slice       sign-off, PASS   +12.8     0         +6.6                   0    5,160       release_1_1.rst
+R11  translator  sign-off, PASS   +38.1     0         +13.5                  0    5,049       release_1_1.rst
 ===  ==========  ===============  ========  ========  =========  ==========  ===  ==========  ==========================
 
 .. [#] Tracks above the capacity we set, which is the router's less 25%, on 1,750 gcell edges.
@@ -103,9 +107,9 @@ static drop, runs G1 to G5), translator_repair_growth.rst (the top's cells by st
 fill_credit_loop.rst (the fill credit loops and what limits the sustained rate). B0 in
 translator_repair_growth.rst is the same build as K0. I1 is an integration build of the new
 waiter path, clock tree and grid, on which the top's layer RC table was fitted again (run C2).
-The figures of the last whole sign-off of each level are in signoff.csv, from run R8, the clean
-build of release 1.0 at commit 86e09de (release_1_0.rst), which equal those of R7 (the slice) and
-R7d (the top). R9 and R9a built the commits after the release that give both levels the
+The figures of the last whole sign-off of each level are in signoff.csv, from run R11, the clean
+build of release 1.1 at commit da4f6ea (release_1_1.rst). R10, at 1d60df0, failed the top's
+electrical check and was stopped in its DRC check; its top row gives the hold that had reported. R9 and R9a built the commits after the release that give both levels the
 platform's cut resistances and add the top's threshold swap (slice_cut_resistance.rst). translator_hold.rst records H0, H1
 and V1, the top's hold repair and cut resistances. E0 to E6 (clock_estimates.rst) take the delay
 cells out of hold repair, price the clock as it is built in the estimates and derive the stage
