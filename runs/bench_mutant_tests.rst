@@ -216,13 +216,20 @@ binaries. After it, the same three took 106 s, 218 s and 165 s, and the function
 the mutant runs. The layout steps, the top's synthesis, the early sign-off and the four-state
 check were not run, so their share of the 34 minutes is not measured here.
 
+``.ci/run`` on a clean clone then took 22 min 27 s at commit 1d60df0, alongside release run R10,
+and 17 min 45 s at commit 48e3ac6, after the release run had ended. Of the second, by the times in
+its log and its folders, the top's function checks took about 10 minutes, which their mutant check
+(588 s) sets, and the four-state checks, the slice's layout through placement with its proofs and
+checks, the top's synthesis and both early sign-offs about 8 minutes.
+
 Not run or unchecked
 ====================
 
-- ``make ci``, the layout targets and ``make signoff`` were not run, so the test command's time
-  after the change is not measured.
+- ``make ci`` itself ran only as ``.ci/run`` above, after the change, and the parts of its time
+  were read from its log, not timed one by one.
 - The bench was not run in the simulator, only in Verilator.
-- Gate-level simulation of the new bench (sign-off's gatesim) was not run.
+- Gate-level simulation of the new bench ran later, in sign-off's gatesim of release run R11 at
+  both levels, and passed there (*Release 1.1*).
 - The sign-off runs used ``-j 4`` on a shared machine, and the before and after runs saw
   different loads, so their wall times are not a clean comparison. The side-by-side compiles are.
 - Slice 12 and top 102 stay as survivors, by the reasoning and tries above.
