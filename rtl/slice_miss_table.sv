@@ -360,7 +360,9 @@ module slice_miss_table #(
   end
 
   // Allocations made at M2
-  assign alloc_valid = act && allocate;
+  // The forwarding to younger requests and invalidates leaves out an entry that takes an invalidate's mark: it never
+  // matches, and a request that joined it would get the old key's fill after the invalidate is done.
+  assign alloc_valid = act && allocate && !overflow_marked;
   assign alloc_metadata = need_metadata;
   assign alloc_onehot = free_onehot;
 
