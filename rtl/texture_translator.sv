@@ -293,6 +293,7 @@ module texture_translator (
   logic [31:0] request_wdata;
   logic        acknowledge;
   logic [31:0] read_data;
+  logic        register_ready;
 
   top_register_port u_register_port (
     .reg_clk       (reg_clk),
@@ -308,7 +309,8 @@ module texture_translator (
     .request_addr  (request_addr),
     .request_wdata (request_wdata),
     .acknowledge   (acknowledge),
-    .read_data     (read_data)
+    .read_data     (read_data),
+    .ready         (register_ready)
   );
 
   top_register_file #(
@@ -324,6 +326,7 @@ module texture_translator (
     .request_wdata (request_wdata),
     .acknowledge   (acknowledge),
     .read_data     (read_data),
+    .ready         (register_ready),
     .cfg_valid     (cfg_valid),
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),

@@ -11,7 +11,8 @@ module top_register_file #(
   input  logic [7:0]              request_addr,
   input  logic [31:0]             request_wdata,
   output logic                    acknowledge,
-  output logic [31:0]             read_data,
+  output logic [31:0]             read_data,        // held from the acknowledge until the next access
+  output logic                    ready,            // out of reset and the request seen low since
   output logic                    cfg_valid,        // first spine stage towards the slices
   output logic                    cfg_write,
   output logic [7:0]              cfg_addr,
@@ -44,7 +45,9 @@ module top_register_file #(
     .q   (request_seen)
   );
 
-  assign start = request_seen && !busy && !acknowledge;
+  // After a core reset the register side withdraws any request it still holds and raises it again
+  // once it sees ready, so an access never starts on a request from before the reset.
+  assign start = request_seen && ready && !busy && !acknowledge;
   assign descriptor_write = request_write && request_addr[7:4] == 4'h0;
   assign count_access = request_addr[7:5] == 3'b001;
 
@@ -101,9 +104,18 @@ module top_register_file #(
     end
   end
 
+  // READY AFTER RESET
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else if (!request_seen) begin
+      ready <= 1'b1;
+    end
+  end
+
   // HANDSHAKE
   // A request that falls while the access is under way ends it without an acknowledge, which
-  // happens only when reg_rst_n drops the request.
+  // happens when reg_rst_n drops the request or the register side withdraws it after a core reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -124,6 +136,9 @@ module top_register_file #(
     end
   end
 
+  // READ DATA HOLD
+  // The core reset leaves read_data as it is, since an acknowledge raised before the reset may
+  // still be crossing and the register side may still load it.
   always_ff @(posedge clk) begin
     if (busy && wait_count == ACCESS_CYCLES) begin
       read_data <= result;

@@ -70,6 +70,11 @@ from = ["u_register_file.acknowledge"]
 reason = "the acknowledge is held in clk until the request falls and synchronised into reg_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.ready"]
+reason = "ready is held in clk, falls only in the core reset and rises once the request is seen low, and is synchronised into reg_clk"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_register_port.request_write", "u_register_port.request_addr", "u_register_port.request_wdata"]
 reason = "the access is held in reg_clk while the request is high and read in clk only after the synchronised request"
@@ -84,7 +89,7 @@ reason = "the slices' chains take their scan inputs straight from the top's port
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_file.read_data"]
-reason = "the read data is held in clk while the acknowledge is high and captured in reg_clk only after the synchronised acknowledge"
+reason = "the read data is written in clk only at the end of an access whose request the register side raised after it saw the last acknowledge low and the core side ready, the core reset leaves it as it is, and reg_clk captures it only after the synchronised acknowledge"
 
 [[coverage.exclude]]
 module = "slice_miss_table"
