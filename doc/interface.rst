@@ -699,7 +699,7 @@ Transfers at the ports between the fall of a reset and the moment the logic ente
        The register domain keeps its state.
      - ``tex_req_ready``, ``tex_rsp_valid``, ``l2_req_valid``, ``l2_fill_credit`` and ``inv_ready`` are low.
        Incoming ``l2_req_credit`` and ``l2_fill_valid`` are ignored.
-       No register access is acknowledged.
+       No register access is acknowledged, except one whose acknowledge was already crossing (see below).
    * - ``reg_rst_n``
      - Drops the handshake and returns the register domain to idle.
        The core side returns to idle when it sees the request fall.
@@ -716,6 +716,11 @@ The first access after each reset is handled as follows:
 - The L2 may send a fill as soon as it has a request, with its full fill credits, and the block may send 4 requests per channel at once.
 - A register access pending when a core reset ends is carried out after it, so a descriptor write across a core reset takes effect.
   A read returns the values after the reset, and a descriptor written after the reset is in every slice copy.
+- An access whose ``reg_ack`` has risen is done and is never carried out again.
+- An acknowledge that the core side raised before it entered its reset may still be crossing into ``reg_clk``, so ``reg_ack`` can rise at any of the first three ``reg_clk`` edges after ``rst_n`` falls.
+  Such an access was carried out before the reset.
+  A read returns the value from before the reset, and a write's descriptor is then set to 0x01FF_FFFF by the reset.
+  No other access is acknowledged while the core is in reset.
 - A write cut by ``reg_rst_n`` takes effect whole or not at all.
   The first access after ``reg_rst_n`` ends is carried out, and its acknowledge may come later while the core side returns to idle.
 

@@ -350,6 +350,11 @@ Register port
 The register port uses a four-phase request and acknowledge in ``reg_clk``.
 The request is synchronised into ``clk``, and the address and data are captured when the synchronised request is seen, since they are stable by then.
 The acknowledge is synchronised back into ``reg_clk``.
+The register side lowers its request with the reply, so the core side never carries out an acknowledged access again.
+
+The core side also sends a ready flag, which its reset clears and which is set once it sees the request low.
+While the register side sees ready low it withdraws a pending request, and it raises the request again once ready is back.
+An access pending at a core reset is therefore carried out after it, and the core side's read data changes only in an access that the register side started after it saw the last acknowledge low.
 
 The core side keeps the master copy of the 16 descriptors, the identification registers and the read path to the slice counters.
 It writes the slice copies over a broadcast bus (valid, write, 8-bit address, 32-bit data) and reads the slice counters over a shared return bus.
