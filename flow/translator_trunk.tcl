@@ -36,11 +36,15 @@ set trunk_y [expr {[[[$block findBTerm clk] getBBox] yMin] / double($dbu)}]
 set slice_bottom [expr {[[[[lindex $slice_pins 0] getInst] getBBox] yMin] / double($dbu)}]
 set leaf_y [expr {$slice_bottom - $spine_edge_band - 2 * $tech_row_height}]
 
-# The tree below the centre runs on a line of its own, midway between the trunk and the leaves.
-# On the trunk's line the west half ran back along the trunk, and where the router found no room
-# for a second wide wire it took that branch down to M2 to M4: slices 0 to 3 took their clock
-# 90 ps late (run E2).
-set tree_y [expr {($trunk_y + $leaf_y) / 2.0}]
+# Each level of the tree below the centre runs on a line of its own, evenly spaced between the
+# trunk and the leaves. On the trunk's line the west half ran back along the trunk (run E2), and
+# on one shared line each half's repeater stood on its quarter's node, so three wide nets met at
+# one spot. Where the router found no room there it took the wire along M3 and M4 for 30 um:
+# slices 4 to 7 took their clock 40 ps late and hold missed by 12 ps (run R12).
+set tree_levels [expr {int(round(log($slice_count) / log(2)))}]
+proc tree_line {level} {
+  return [expr {$::trunk_y + $level * ($::leaf_y - $::trunk_y) / double($::tree_levels)}]
+}
 set trunk_master [[ord::get_db] findMaster $clock_trunk_cell]
 if {$trunk_master eq "NULL"} {
   stop_stage "no clock cell $clock_trunk_cell"
@@ -75,8 +79,9 @@ proc clock_wire {name net from to} {
   return $net
 }
 
-# A node of the binary tree stands midway between the nodes of its two halves, on the tree's line.
-# The centre node stands on the trunk's line, and a riser above it takes the clock to the tree's.
+# A node of the binary tree stands midway between the nodes of its two halves, on its level's
+# line. The centre node stands on the trunk's line, and a riser above it takes the clock to the
+# first level's.
 proc node_x {pins} {
   if {[llength $pins] == 1} {
     return [pin_x [lindex $pins 0]]
@@ -87,10 +92,7 @@ proc node_x {pins} {
 
 # Each leaf drives one slice pin, and a tap beside it, on the same net, drives the top's registers
 # nearest that slice.
-proc clock_branch {name net from pins {line ""}} {
-  if {$line eq ""} {
-    set line $::tree_y
-  }
+proc clock_branch {name net from pins level} {
   set x [node_x $pins]
   if {[llength $pins] == 1} {
     set net [clock_wire $name $net $from [list $x $::leaf_y]]
@@ -99,14 +101,17 @@ proc clock_branch {name net from pins {line ""}} {
     lappend ::tap_nets [clock_buffer clock_tap_$index $net [expr {$x + $::clock_tap_offset}] $::leaf_y]
     return
   }
+  set line [tree_line $level]
   set net [clock_wire $name $net $from [list $x $line]]
   set net [clock_buffer ${name}_node $net $x $line]
-  if {$line != $::tree_y} {
-    set net [clock_buffer ${name}_riser $net $x $::tree_y]
+  if {$level == 0} {
+    set level 1
+    set line [tree_line $level]
+    set net [clock_buffer ${name}_riser $net $x $line]
   }
   set half [expr {[llength $pins] / 2}]
-  clock_branch ${name}_0 $net [list $x $::tree_y] [lrange $pins 0 $half-1]
-  clock_branch ${name}_1 $net [list $x $::tree_y] [lrange $pins $half end]
+  clock_branch ${name}_0 $net [list $x $line] [lrange $pins 0 $half-1] [expr {$level + 1}]
+  clock_branch ${name}_1 $net [list $x $line] [lrange $pins $half end] [expr {$level + 1}]
 }
 
 # TRUNK AND SLICE TREE
@@ -114,7 +119,7 @@ set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set trunk_nets {}
 set tap_nets {}
 set root_net [clock_buffer clock_root $clock_net $core_left $trunk_y]
-clock_branch clock_tree $root_net [list $core_left $trunk_y] $slice_pins $trunk_y
+clock_branch clock_tree $root_net [list $core_left $trunk_y] $slice_pins 0
 
 # WIDE WIRES
 # The trunk's wires are five times the minimum width from M4 up, a width that the layers' width
