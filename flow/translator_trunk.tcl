@@ -105,8 +105,7 @@ proc clock_branch {name net from pins level} {
   set net [clock_wire $name $net $from [list $x $line]]
   set net [clock_buffer ${name}_node $net $x $line]
   if {$level == 0} {
-    set level 1
-    set line [tree_line $level]
+    set line [tree_line 1]
     set net [clock_buffer ${name}_riser $net $x $line]
   }
   set half [expr {[llength $pins] / 2}]
