@@ -204,8 +204,8 @@ Resets
 
 Both resets are active low and asynchronous at their pins. Each is synchronised in its own domain
 by two flops and then used as a synchronous reset, and the slices get the core reset two spine
-flops later. Each reset must stay low for at least 4 cycles of its own clock with that clock
-running.
+flops later. ``rst_n`` must stay low for at least 6 ``clk`` cycles, so that the slices are in reset
+before it rises, and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles, each with its clock running.
 
 =============  ====================================  ==============================================
 Reset alone    Clears                                Keeps

@@ -54,7 +54,9 @@ Clocks and resets
      - register-domain reset, active low
 
 Both resets are synchronised inside the block.
-Each must stay low for at least 4 cycles of its own clock with that clock running.
+``rst_n`` must stay low for at least 6 ``clk`` cycles, so that every slice is in reset before it rises (see `Resets`_).
+``reg_rst_n`` must stay low for at least 4 ``reg_clk`` cycles.
+Each clock must run while its reset is low.
 
 Texture-unit ports
 ------------------
@@ -114,6 +116,8 @@ The block does the same for ``tex_rsp_valid`` and ``tex_rsp_data``.
 ``tex_req_ready`` does not depend on ``tex_req_valid`` in the same cycle.
 ``tex_rsp_ready`` may be low for any number of cycles.
 Each unit's responses leave in the order of its accepted requests, and no request is ever dropped or answered twice.
+A unit can have 131 requests accepted and not yet answered, 128 in the return slots of its slice and 3 in the slice's output registers, because a slot is freed when its response is read for an output register.
+A texture unit must be able to track that many.
 
 L2 channel ports
 ----------------
@@ -214,7 +218,7 @@ Invalidate port
      - 32
      - clk
      - south
-     - va[47:16] for a page, pa[39:13] in bits 26:0 for a sector, ignored otherwise
+     - va[47:16] for a page, pa[39:13] in bits 26:0 for a sector (bits 31:27 ignored), ignored for everything
 
 The source keeps ``inv_valid``, ``inv_kind`` and ``inv_addr`` stable until the invalidate is accepted.
 After accepting one, the block keeps ``inv_ready`` low until every slice has applied it and has answered every request that it accepted up to the invalidate's acceptance.
@@ -558,6 +562,8 @@ Each slice has four 32-bit counters, which wrap and are cleared by the core rese
 
 A request outside its extent counts only in counter 0.
 Overflow entries send no L2 request and are not counted.
+Counters 2 and 3 count a miss at the edge at which its entry is allocated and queues its L2 request in the slice.
+That is at least 10 cycles before the L2 samples the request, so a read during traffic can include misses whose requests have not yet left the block.
 
 A descriptor write is acknowledged only after every slice's copy holds the new value.
 The block reads the descriptor back from its master copy.
@@ -710,9 +716,11 @@ No port accepts a transfer while the logic behind it is in reset.
 
 The first access after each reset is handled as follows:
 
-- After a core reset, every slice accepts a request in the first cycle its ``tex_req_ready`` is high.
+- After a core reset, every ``tex_req_ready`` rises by the 6th ``clk`` edge after ``rst_n`` rises, as the slice leaves its reset.
+  Every slice accepts a request in the first cycle its ``tex_req_ready`` is high.
   The caches are empty, so the request misses and is answered normally.
-- An invalidate accepted in the first cycle ``inv_ready`` is high after a core reset is applied in every slice and completes normally.
+- ``inv_ready`` rises by the 4th ``clk`` edge after ``rst_n`` rises, as the top leaves its reset.
+  An invalidate accepted in the first cycle ``inv_ready`` is high is applied in every slice and completes normally.
 - The L2 may send a fill as soon as it has a request, with its full fill credits, and the block may send 4 requests per channel at once.
 - A register access pending when a core reset ends is carried out after it, so a descriptor write across a core reset takes effect.
   A read returns the values after the reset, and a descriptor written after the reset is in every slice copy.
@@ -852,10 +860,14 @@ The top reaches each slice through two spine flops in each direction, as it does
      - 7
      - chain outputs, tied to 0 in the RTL until stitched
 
-While a slice is in reset, ``tex_req_ready`` and ``tex_rsp_valid`` are low and ``fill_credit``, ``inv_done`` and every ``alloc_`` output are 0.
-The slice writes its descriptor copy on a ``cfg_`` write of 0x00 to 0x0F.
+While a slice is in reset, ``tex_req_ready``, ``tex_rsp_valid``, ``alloc_enq_valid``, ``alloc_req_valid``, ``fill_credit`` and ``inv_done`` are low.
+``alloc_enq_channel``, ``alloc_req_channel`` and ``alloc_req_data`` keep their last values, and the top uses them only with their valids.
+The slice writes its descriptor copy on a ``cfg_`` write of 0x00 to 0x0F, at the edge that samples the write.
+A request accepted at that edge uses the old value, and a request accepted at any later edge the new one.
 Every slice answers a counter read, and the top selects slice ``cfg_addr[4:2]``.
-The top grants a slice only for a queue that holds a request, and sends it a fill only with credits for all its beats.
+The top grants a slice only for a queue that holds a request.
+A queue holds the request from the cycle in which ``alloc_enq_valid`` is high, so a grant may come in that cycle.
+The top sends a slice a fill only with credits for all its beats.
 The slice's ``tex_`` ports are constrained at 560 ps for setup and at -50 ps for hold, as derived in *Asahikawa-TLB specification*, section Sizes and margins.
 
 Integration notes
