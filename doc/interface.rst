@@ -578,11 +578,20 @@ A request outside its extent is answered within the same limit.
 Contention here means a fill that writes the set of the request or a miss that waits for a free entry, and each adds cycles.
 
 Each slice accepts one request per cycle on hits and merged misses, so the block takes 8 per cycle.
-This holds while ``tex_rsp_ready`` is high, the miss table has free entries and every miss completes within the 128 return slots of its slice.
+This holds while ``tex_rsp_ready`` is high, every miss completes within the 128 return slots of its slice and at least 8 miss-table entries are free.
+A request inside its extent enters the pipeline only while the free entries of the cycle before are at least 4 more than the requests inside their extent in T1 to M2 and the replayed waiters in M1 and M2 (*Asahikawa-TLB specification*, Miss table).
+A stream of one request per cycle keeps 4 requests in T1 to M2, so it needs 8 free entries.
+An entry stays in use from the miss that allocates it until its fill has completed all its waiters.
+
 A slice refuses a request in each cycle in which a fill takes a port that the pipeline needs.
 A metadata fill can take the tag SRAM for its set read and its tag write and the sector SRAM for its sector write, and a translation fill takes the translation SRAM for two cycles.
 When every 8 requests bring a new metadata sector and merge into it, only the tag write costs a cycle, so the stream is taken at no less than 8 requests in 9 cycles per slice, 7.1 per cycle for the block.
+With ``MISS_ENTRIES`` at 24, as delivered, this holds at L2 latencies of 30, 60 and 70 cycles.
+With another value it holds while no more than ``MISS_ENTRIES`` - 8 entries are in use, since the rule above then admits a request in every cycle.
 When the other 7 requests hit, all three can cost a cycle, and the slice takes about 8 requests in 11 cycles.
+
+The L2 latency is counted at the ports.
+At a latency of N cycles the L2 drives the first beat of a fill at the Nth edge after the edge at which it samples the request, and the block samples that beat one edge later.
 
 Credits
 =======
