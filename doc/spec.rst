@@ -632,6 +632,8 @@ Edges are counted from the edge at which the credit is spent, with the beat take
 
 The slice loop is 7 cycles, and the port registers are not in it.
 We keep 8 slice credits and an 8-beat fill buffer, which leaves one beat of slack for a cycle in which the fill path holds a beat.
+The fill path takes the first beat of a metadata fill only once the second is in the buffer, and the second in the next cycle.
+Both beats of a metadata fill therefore leave the buffer, and return their credits, a cycle later than the table shows, which takes up that slack.
 
 The channel loop is 3 cycles plus the L2's own turnaround, which is 0 cycles in the testbench's L2 and 1 cycle for an L2 that registers the credit before spending it.
 The port register adds a cycle to it only when the buffer already holds a beat.
@@ -643,9 +645,12 @@ With a metadata miss in 64 requests and a translation miss in 512, even 8 reques
 The rate there is set by the fill latency instead, which decides how many requests merge into a pending metadata miss and pass through the one-port waiter SRAM.
 A cycle of latency can cost more than 10% of it, so the port register must not delay a fill that meets an empty buffer.
 
-A lone metadata miss on an idle slice, on a page whose translation is cached, is taken 47 cycles after its acceptance when the L2 sends the fill's second beat 20 cycles after it takes the request.
-Its request reaches the L2's port 16 cycles after acceptance, and the response is taken 11 cycles after the second beat, which passes the port register, the crossbar's output register, the spine flop and the fill buffer before completion and the head read.
-The bench holds this figure exactly, since a beat that waits a cycle in the channel buffer shows as one cycle more.
+A lone metadata miss on an idle slice, on a page whose translation is cached, is counted as the hit latency is, in edges from its acceptance.
+The L2 samples its request (``l2_req_valid`` high) at edge 15, after the queue and its report (edge 5), the allocator's grant (9), the pop from the queue (11) and the crossbar's output register (14).
+When the L2 drives the fill's second beat at the 20th edge after the one at which it sampled the request, the response is taken at edge 46.
+That is 11 edges after the beat is driven, as it passes the port register, the crossbar's output register, the spine flop and the fill buffer before completion and the head read.
+The testbench's L2 at a latency of 20 drives the first beat at the 20th edge and the second at the 21st, so the bench's figure is 47.
+The bench holds it exactly, since a beat that waits a cycle in the channel buffer shows as one cycle more.
 
 Return-slot count
 -----------------
