@@ -695,7 +695,7 @@ The miss-table matches run in the same cycle as the SRAM reads, against keys in 
 Merged-miss rate
 ----------------
 
-In the workload that measures it, every texture unit sends 8 consecutive requests to each new metadata sector of a cached page, and fills return after an L2 latency of 60 cycles.
+In the workload that measures it, every texture unit sends 8 consecutive requests to each new metadata sector of a cached page, and fills return after an L2 latency of 60 cycles, counted at the ports as in *Asahikawa-TLB interface*, Latency and throughput.
 Each sector costs a slice one L2 request, one fill and 8 waiters.
 
 - The waiter SRAM takes two row writes and two row reads for the 8 waiters, 4 of the 9 cycles that the sector takes.
@@ -706,11 +706,27 @@ A slice may therefore refuse one request per fill and no more, which bounds the 
 The block then takes 8 x 8/9 = 7.1 requests per cycle, and the sign-off goal is 7.0.
 When the request entering M1 in the cycle of the tag write needs no read, the slice loses nothing, so the figure can lie above the bound.
 
+With the 60-cycle latency, about 12 entries per slice are in use, within the 16 that the admission rule leaves to such a stream.
+
 The bound holds only while the waiters of a sector arrive together and the fill's set read finds cycles that need no tag read.
-When one request in 8 brings a new sector and the other 7 hit, the set read, the tag write and the sector write each cost a hit its cycle, and the block takes about 5.8 requests per cycle.
-When requests alternate between two missing sectors, each waiter flushes the staging register and takes a row of its own, so the waiter SRAM bounds the rate instead.
-Both mixes miss the goal, and the bench run review_rates measures them.
-With the 60-cycle latency, about 8 entries per slice are in flight, well within 24.
+Two mixes break it, and both miss the goal:
+
+- One new sector in 8.
+  Every unit repeats a group of 8 requests, one to a new metadata sector and then 7 hits.
+  The set read, the tag write and the sector write each cost a hit its cycle.
+- Two sectors alternating.
+  Every unit repeats a group of 16 requests to two new sectors in the order A, B, A, B and so on, 8 to each.
+  Each waiter flushes the staging register and takes a row of its own, so the waiter SRAM bounds the rate instead.
+
+The bench run review_rates (``make bench-listed``) measures them as follows:
+
+- The new sectors are taken in order from sectors 1 to 7 of consecutive pages of the unit's own, and the two sectors of a group are the next two in that order.
+- Before each mix, one request to sector 0 of each page caches its translation and that sector, and the traffic drains.
+  The hits go in turn to sector 0 of four other pages cached in the same way, whose sets no new sector uses.
+- Every request uses a descriptor at its reset value (mode 1).
+  Every unit is kept at least 8 requests ahead and takes every response at once.
+- Fills return at an L2 latency of 60 cycles.
+- The rate is the requests that the block accepts in a window of 1,000 cycles, which opens 1,000 cycles after the mix starts, divided by 1,000.
 
 Budgets and targets
 ===================
