@@ -128,3 +128,6 @@ PNR_PLACE_OPTIONS ?= tools/place_options.txt
 
 # Router settings of the top, read by the floorplan stage and kept in its database.
 PNR_SETTINGS_translator := tools/pnr_translator.tcl
+
+# Router settings of the top's clock trunk, read by the tree stage once the trunk's wide nets exist.
+PNR_TRUNK_TRANSLATOR := tools/pnr_trunk.tcl
