@@ -216,9 +216,10 @@ gds-translator: $(TRANSLATOR_GDS)
 
 # The tree's stage ends with a hold repair in shift mode on its own database.
 $(TRANSLATOR_PNR)/6_cts.odb: $(call stamp,translator-cts,$(TRANSLATOR_ROUTED_SETTINGS) flow/translator_clock_tree.tcl \
-		flow/translator_trunk.tcl flow/slice_clocks.tcl flow/shift_hold.tcl $(PNR_TREE_OPTIONS_TRANSLATOR)) \
-		$(TRANSLATOR_PNR)/5_detail_place.odb $(TRANSLATOR_SLICE_CLOCK)
-	$(call run_layout,translator,flow/translator_clock_tree.tcl,6_cts,FLOW_TREE_OPTIONS=$(abspath $(PNR_TREE_OPTIONS_TRANSLATOR)))
+		flow/translator_trunk.tcl flow/slice_clocks.tcl flow/shift_hold.tcl $(PNR_TREE_OPTIONS_TRANSLATOR) \
+		$(PNR_TRUNK_TRANSLATOR)) $(TRANSLATOR_PNR)/5_detail_place.odb $(TRANSLATOR_SLICE_CLOCK)
+	$(call run_layout,translator,flow/translator_clock_tree.tcl,6_cts,FLOW_TREE_OPTIONS=$(abspath $(PNR_TREE_OPTIONS_TRANSLATOR)) \
+		$(if $(PNR_TRUNK_TRANSLATOR),FLOW_TRUNK_HOOK=$(abspath $(PNR_TRUNK_TRANSLATOR))))
 	$(call run_layout,translator,flow/shift_hold.tcl,6_cts_shift,FLOW_STAGE=6_cts FLOW_SDC=$(abspath $(TRANSLATOR_SHIFT_SDC)))
 
 # Global route ends by taking out the tree stage's delay cells that the moved taps left idle, and

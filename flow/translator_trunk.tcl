@@ -127,10 +127,17 @@ clock_branch clock_tree $root_net [list $core_left $trunk_y] $slice_pins 0
 # the leaf buffers to a slice pin and to a tap's tree keep the plain rule: a wide wire into the
 # slice's M5 clock pin left spacing faults at the pin on seven slices (run E4).
 create_ndr -name clock_trunk -width {M1:M3 *1 M4:M7 *5} -spacing {M1:M3 *1 M4:M7 *2}
+set wide_nets {}
 foreach name $trunk_nets {
   if {![string match clock_slice_* $name] && ![string match clock_tap_* $name]} {
     assign_ndr -ndr clock_trunk -net $name
+    lappend wide_nets $name
   }
+}
+
+# The router's own settings for the wide nets, such as the layers they keep to.
+if {[info exists ::env(FLOW_TRUNK_HOOK)]} {
+  source $::env(FLOW_TRUNK_HOOK)
 }
 
 # TAPS
