@@ -184,6 +184,11 @@ $(SLICE_PNR)/9_fill.odb: $(call stamp,slice-fill,$(SLICE_ROUTED_SETTINGS) flow/f
 $(SLICE_PNR)/10_final.odb: $(call stamp,slice-final,$(SLICE_ROUTED_SETTINGS) flow/final.tcl) $(SLICE_PNR)/9_fill.odb
 	$(call run_layout,slice,flow/final.tcl,10_final)
 
+# The final stage writes the netlist of its database, the one that the GDS holds.
+SLICE_FINAL_NETLIST := $(SLICE_PNR)/translator_slice.v
+$(SLICE_FINAL_NETLIST): $(SLICE_PNR)/10_final.odb
+	@test -f $@ && test ! $< -nt $@ || { echo "$@ is missing or older than $<"; exit 1; }
+
 # The GDS takes the kit's cell layouts in place of the abstracts. The SRAMs have no layout in the
 # kit and stay empty cells, which sign-off reads as black boxes by their LEF.
 $(SLICE_GDS): flow/gds_merge.py $(SLICE_PNR)/10_final.odb
@@ -240,6 +245,10 @@ $(TRANSLATOR_PNR)/9_fill.odb: $(call stamp,translator-fill,$(TRANSLATOR_ROUTED_S
 
 $(TRANSLATOR_PNR)/10_final.odb: $(call stamp,translator-final,$(TRANSLATOR_ROUTED_SETTINGS) flow/final.tcl) $(TRANSLATOR_PNR)/9_fill.odb
 	$(call run_layout,translator,flow/final.tcl,10_final)
+
+TRANSLATOR_FINAL_NETLIST := $(TRANSLATOR_PNR)/texture_translator.v
+$(TRANSLATOR_FINAL_NETLIST): $(TRANSLATOR_PNR)/10_final.odb
+	@test -f $@ && test ! $< -nt $@ || { echo "$@ is missing or older than $<"; exit 1; }
 
 # The slices come from the slice's own GDS, and their SRAMs stay empty cells as there.
 $(TRANSLATOR_GDS): flow/gds_merge.py $(TRANSLATOR_PNR)/10_final.odb $(SLICE_GDS) $(TRANSLATOR_SLICE_LEF)
