@@ -1,71 +1,115 @@
-// Scan shift of the placed slice netlist, with every chain flushed from scan_in to scan_out.
-module scan_shift_tb;
+// Scan shift of a slice or top netlist, with every chain flushed from scan_in to scan_out.
+module scan_shift_tb #(
+  parameter bit TOP = 1'b0             // texture_translator, else translator_slice
+);
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int CHAINS = 7;
+  localparam int CHAINS = TOP ? 64 : 7;
+  localparam int REG_CLK_CHAIN = TOP ? 7 : -1;
   localparam realtime SHIFT_PERIOD = 10.0;
   localparam int PATTERN_BITS = 192;
   localparam int ERROR_LIMIT = 20;
 
-  // CLOCK AND SCAN PORTS
-  // The clock starts high so that no rising edge comes before the first pattern bit.
+  // CLOCKS AND SCAN PORTS
+  // Both clocks start high, so that no rising edge comes before the first pattern bit. The
+  // register clock runs a quarter period behind the core clock, so that a flop on the other
+  // clock moves its bit at the wrong time and its chain shows one flop short or long.
   logic clk = 1'b1;
+  logic reg_clk = 1'b1;
   logic scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = 'x;
   logic [CHAINS-1:0] scan_out;
 
   initial forever #(SHIFT_PERIOD / 2.0) clk = ~clk;
 
-  // Every functional input is held low, reset included, because a flop in shift takes only its
+  initial begin
+    #(SHIFT_PERIOD / 4.0);
+    forever #(SHIFT_PERIOD / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // DESIGN
+  // Every functional input is held low, resets included, because a flop in shift takes only its
   // scan input.
-  translator_slice dut (
-    .clk                 (clk),
-    .rst_n               (1'b0),
-    .tex_req_valid       (1'b0),
-    .tex_req_ready       (),
-    .tex_req_data        (96'd0),
-    .tex_rsp_valid       (),
-    .tex_rsp_ready       (1'b0),
-    .tex_rsp_data        (),
-    .alloc_enq_valid     (),
-    .alloc_enq_channel   (),
-    .alloc_grant_valid   (1'b0),
-    .alloc_grant_channel (2'd0),
-    .alloc_req_valid     (),
-    .alloc_req_channel   (),
-    .alloc_req_data      (),
-    .fill_valid          (1'b0),
-    .fill_data           (64'd0),
-    .fill_tag            (7'd0),
-    .fill_credit         (),
-    .inv_valid           (1'b0),
-    .inv_kind            (2'd0),
-    .inv_addr            (32'd0),
-    .inv_done            (),
-    .cfg_valid           (1'b0),
-    .cfg_write           (1'b0),
-    .cfg_addr            (8'd0),
-    .cfg_wdata           (32'd0),
-    .cfg_rdata           (),
-    .scan_en             (scan_en),
-    .scan_in             (scan_in),
-    .scan_out            (scan_out)
-  );
+  if (TOP) begin : g_top
+    texture_translator dut (
+      .clk            (clk),
+      .rst_n          (1'b0),
+      .reg_clk        (reg_clk),
+      .reg_rst_n      (1'b0),
+      .tex_req_valid  (8'd0),
+      .tex_req_ready  (),
+      .tex_req_data   (768'd0),
+      .tex_rsp_valid  (),
+      .tex_rsp_ready  (8'd0),
+      .tex_rsp_data   (),
+      .l2_req_valid   (),
+      .l2_req_credit  (4'd0),
+      .l2_req_data    (),
+      .l2_fill_valid  (4'd0),
+      .l2_fill_credit (),
+      .l2_fill_data   (256'd0),
+      .l2_fill_tag    (40'd0),
+      .inv_valid      (1'b0),
+      .inv_ready      (),
+      .inv_kind       (2'd0),
+      .inv_addr       (32'd0),
+      .reg_req        (1'b0),
+      .reg_write      (1'b0),
+      .reg_addr       (8'd0),
+      .reg_wdata      (32'd0),
+      .reg_ack        (),
+      .reg_rdata      (),
+      .scan_en        (scan_en),
+      .scan_in        (scan_in),
+      .scan_out       (scan_out)
+    );
+  end else begin : g_slice
+    translator_slice dut (
+      .clk                 (clk),
+      .rst_n               (1'b0),
+      .tex_req_valid       (1'b0),
+      .tex_req_ready       (),
+      .tex_req_data        (96'd0),
+      .tex_rsp_valid       (),
+      .tex_rsp_ready       (1'b0),
+      .tex_rsp_data        (),
+      .alloc_enq_valid     (),
+      .alloc_enq_channel   (),
+      .alloc_grant_valid   (1'b0),
+      .alloc_grant_channel (2'd0),
+      .alloc_req_valid     (),
+      .alloc_req_channel   (),
+      .alloc_req_data      (),
+      .fill_valid          (1'b0),
+      .fill_data           (64'd0),
+      .fill_tag            (7'd0),
+      .fill_credit         (),
+      .inv_valid           (1'b0),
+      .inv_kind            (2'd0),
+      .inv_addr            (32'd0),
+      .inv_done            (),
+      .cfg_valid           (1'b0),
+      .cfg_write           (1'b0),
+      .cfg_addr            (8'd0),
+      .cfg_wdata           (32'd0),
+      .cfg_rdata           (),
+      .scan_en             (scan_en),
+      .scan_in             (scan_in),
+      .scan_out            (scan_out)
+    );
+  end
 
   // EXPECTED CHAINS
   int expected_length[CHAINS];
   bit expected_inverted[CHAINS];
-  int longest;
 
   initial begin
-    longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), expected_length[chain])
           || !$value$plusargs($sformatf("inverted%0d=%%d", chain), expected_inverted[chain])) begin
         $fatal(1, "chain %0d: no +length%0d or +inverted%0d given", chain, chain, chain);
       end
-      if (expected_length[chain] > longest) longest = expected_length[chain];
     end
     // A traced chain that this bench has no port for would go unshifted.
     if ($test$plusargs($sformatf("length%0d=", CHAINS))) begin
@@ -87,29 +131,43 @@ module scan_shift_tb;
     return state[0];
   endfunction
 
+  // CLOCK DOMAINS
+  // Domain 0 is clk and domain 1 is reg_clk.
+  function automatic int chain_domain(int chain);
+    return chain == REG_CLK_CHAIN ? 1 : 0;
+  endfunction
+
+  task automatic clock_edge(int domain, bit rising);
+    if (domain == 0 && rising) @(posedge clk);
+    else if (domain == 0) @(negedge clk);
+    else if (rising) @(posedge reg_clk);
+    else @(negedge reg_clk);
+  endtask
+
   // SHIFT
-  // Bit i is presented before the i-th rising edge. The flops start unknown, so the number of
-  // edges before a chain's output is first known is its length, and bit i is expected at the
-  // output after edge i + length - 1.
+  // Bit i is presented before the i-th rising edge of the chain's clock. The flops start unknown,
+  // so the number of edges before a chain's output is first known is its length, and bit i is
+  // expected at the output after edge i + length - 1.
   int first_known[CHAINS];
   int mismatches[CHAINS];
   int error_count = 0;
 
-  initial begin
-    int total_edges;
+  task automatic shift_domain(int domain);
+    int longest = -1;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      first_known[chain] = -1;
-      mismatches[chain] = 0;
+      if (chain_domain(chain) == domain && expected_length[chain] > longest) longest = expected_length[chain];
     end
-    #1;
-    total_edges = longest + PATTERN_BITS;
-    for (int edge_index = 0; edge_index < total_edges; edge_index++) begin
-      @(negedge clk);
-      for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = pattern_bit(chain, edge_index % PATTERN_BITS);
-      @(posedge clk);
+    if (longest < 0) return;
+    for (int edge_index = 0; edge_index < longest + PATTERN_BITS; edge_index++) begin
+      clock_edge(domain, 1'b0);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (chain_domain(chain) == domain) scan_in[chain] = pattern_bit(chain, edge_index % PATTERN_BITS);
+      end
+      clock_edge(domain, 1'b1);
       #1;
       for (int chain = 0; chain < CHAINS; chain++) begin
         int index;
+        if (chain_domain(chain) != domain) continue;
         if (first_known[chain] < 0 && !$isunknown(scan_out[chain])) first_known[chain] = edge_index + 1;
         index = edge_index + 1 - expected_length[chain];
         if (index >= 0 && index < PATTERN_BITS) begin
@@ -124,14 +182,27 @@ module scan_shift_tb;
         end
       end
     end
+  endtask
+
+  initial begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      first_known[chain] = -1;
+      mismatches[chain] = 0;
+    end
+    #1;
+    fork
+      shift_domain(0);
+      shift_domain(1);
+    join
 
     // RESULTS
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %0d: %0d flops placed, output first known after %0d edges, %0d of %0d pattern bits wrong", chain,
-               expected_length[chain], first_known[chain], mismatches[chain], PATTERN_BITS);
+      $display("chain %0d on %s: %0d flops traced, output first known after %0d edges, %0d of %0d pattern bits wrong",
+               chain, chain_domain(chain) ? "reg_clk" : "clk", expected_length[chain], first_known[chain],
+               mismatches[chain], PATTERN_BITS);
       if (first_known[chain] != expected_length[chain]) begin
         error_count++;
-        $error("chain %0d: shifts through %0d flops, the placed chain has %0d", chain, first_known[chain],
+        $error("chain %0d: shifts through %0d flops, the traced chain has %0d", chain, first_known[chain],
                expected_length[chain]);
       end
     end
