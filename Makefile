@@ -73,7 +73,8 @@ ci-early: ci-slice
 # the ones after it, so that one run gives every figure, and the target fails at the end.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= $(THREADS)
-OWN_CHECKS := check-floorplan scan-sim xcheck flat-timing clock-skew placed-counts rc-correlation stage-margins
+OWN_CHECKS := check-floorplan scan-sim-final scan-sim-final-bad xcheck flat-timing clock-skew placed-counts rc-correlation \
+	stage-margins
 
 .PHONY: signoff signoff-slice signoff-translator
 signoff:

@@ -306,6 +306,11 @@ inverted output, so data inverts at every flop of a chain. ``scan_en`` is low in
 operation, and the RTL ties every ``scan_out`` low, so a simulation of the RTL shows zeros there.
 A tester shifts each chain at least its length, 956 cycles for the longest.
 
+Sign-off shifts a pattern through every chain of the final netlists, those of the routed
+databases after the ECO, which the GDS holds. The top is simulated with the slice's final netlist
+in each of its eight slices, so all 64 chains are flushed from the top's ports, with ``clk`` and
+``reg_clk`` each clocking its own chains.
+
 Routing layers and keep-outs
 ============================
 
