@@ -57,6 +57,100 @@ proc worst_hold {inst} {
   return $worst
 }
 
+# TAP BALANCE BY THRESHOLD SWAP
+# The taps are balanced against the slices' registers on global routes. The extraction moved the
+# registers of taps 2 and 3 another 12 ps ahead, so on sign-off's extraction the earliest register
+# of the top stood 35.1 ps ahead of the slices' mean at SS, against the share of 30 ps (run R12).
+# Each tap whose registers' mean is ahead at SS takes the slower threshold twin of its clock
+# buffers, one tree level at a time from the tap down, while that brings the mean nearer the
+# slices' mean and keeps hold at FF above the floor. The twins keep outline and pins, so no wire
+# moves.
+source [file join $flow_dir slice_clocks.tcl]
+set tap_tolerance 5.0
+
+proc slower_twin {master} {
+  if {[regexp {^(.+_ASAP7_75t_)(L|SL)$} $master -> base flavour] == 0} {
+    return ""
+  }
+  set twin $base[expr {$flavour eq "SL" ? "L" : "R"}]
+  if {[matches_any $twin $::dont_use] || [get_lib_cells -quiet */$twin] eq ""} {
+    return ""
+  }
+  return $twin
+}
+
+proc worst_hold_at_ff {} {
+  set ends [find_timing_paths -path_delay min -corner FF -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    stop_stage "no hold path at FF"
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+# The tap's buffer, then each level of buffers below it, down to the registers.
+proc tap_levels {index} {
+  set level [list [[ord::get_db_block] findInst clock_tap_$index]]
+  set levels {}
+  while {[llength $level] > 0} {
+    lappend levels $level
+    set next {}
+    foreach inst $level {
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          set master [[$load getInst] getMaster]
+          if {[$load isInputSignal] && ![$master isSequential] && ![$master isBlock]} {
+            lappend next [$load getInst]
+          }
+        }
+      }
+    }
+    set level $next
+  }
+  return $levels
+}
+
+set slices [check_macros]
+set tap_target [slices_mean $slices SS]
+set hold_before [worst_hold_at_ff]
+for {set index 0} {$index < [llength $slices]} {incr index} {
+  set offset [expr {[tap_mean [tap_net $index] SS] - $tap_target}]
+  set slowed 0
+  foreach level [tap_levels $index] {
+    if {$offset >= -$tap_tolerance} {
+      break
+    }
+    set changes {}
+    foreach inst $level {
+      set master [[$inst getMaster] getName]
+      set twin [slower_twin $master]
+      if {$twin ne ""} {
+        replace_cell [get_cells [$inst getName]] $twin
+        lappend changes [$inst getName] $master
+      }
+    }
+    if {[llength $changes] == 0} {
+      continue
+    }
+    set later [expr {[tap_mean [tap_net $index] SS] - $tap_target}]
+    set hold [worst_hold_at_ff]
+    if {abs($later) >= abs($offset) || ($hold < $hold_floor && $hold < $hold_before)} {
+      foreach {name master} $changes {
+        replace_cell [get_cells $name] $master
+      }
+      break
+    }
+    set offset $later
+    incr slowed [expr {[llength $changes] / 2}]
+  }
+  puts [format "clock_tap_%d: %d clock buffers slowed, registers %+.1f ps from the slices' mean at SS" \
+    $index $slowed $offset]
+}
+report_clock_balance $slices
+
+# SETUP SWAP ROUNDS
 set swapped 0
 set undone 0
 for {set round 1} {$round <= $rounds} {incr round} {
