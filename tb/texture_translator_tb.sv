@@ -184,7 +184,7 @@ module texture_translator_tb;
     end else begin
       if ($isunknown(inv_ready)) fail("inv_ready unknown");
       if (invalidate_outstanding && inv_ready === 1'b1) begin
-        invalidate_completed(cycle);
+        invalidate_finished(cycle);
         invalidate_outstanding = 0;
         invalidates_completed++;
       end

@@ -207,6 +207,24 @@ package translator_scoreboard;
   endfunction
 
   // RESPONSE CHECK
+  // Once an invalidate has completed, no response taken from then on may carry the value it removed, whenever its
+  // request was accepted. A completion seen at the same edge as a response may be recorded after it, so the
+  // responses of that edge are checked again when the completion is recorded.
+  bench_request responses_this_cycle[$];
+  longint responses_cycle = -1;
+
+  function automatic void check_after_completion(bench_request request);
+    response_t response;
+    response = response_t'(request.response);
+    if (!response_allowed(request.fields, request.descriptor_choices, request.response_cycle, response.pa, response.size)) begin
+      response_t newest;
+      newest = newest_response(request.fields, request.descriptor_choices[0]);
+      fail($sformatf("unit %0d tag %05h va %012h accepted at %0d, taken at %0d after an invalidate completed: pa %010h size %0d is the old value, newest expected pa %010h size %0d",
+                     request.unit, request.fields.tag, request.fields.va, request.accept_cycle, request.response_cycle,
+                     response.pa, response.size, newest.pa, newest.size));
+    end
+  endfunction
+
   function automatic bit all_compressed(bench_request request);
     foreach (request.descriptor_choices[i]) begin
       if (descriptor_mode(request.descriptor_choices[i]) == 0) return 0;
@@ -241,7 +259,12 @@ package translator_scoreboard;
       fail($sformatf("unit %0d tag %05h va %012h format %0d tile (%0d,%0d) accepted at %0d: pa %010h size %0d, newest expected pa %010h size %0d",
                      unit, request.fields.tag, request.fields.va, request.fields.format, request.fields.tile_x,
                      request.fields.tile_y, request.accept_cycle, response.pa, response.size, newest.pa, newest.size));
+    end else begin
+      check_after_completion(request);
     end
+    if (responses_cycle != cycle) responses_this_cycle.delete();
+    responses_cycle = cycle;
+    responses_this_cycle.push_back(request);
     latency = int'(cycle - request.accept_cycle);
     if (request.expect_fast && ready_low_cycle[unit] < request.accept_cycle
         && !invalidated_since(INVALIDATE_ALL, 32'd0, request.accept_cycle - 1)) begin
@@ -292,6 +315,19 @@ package translator_scoreboard;
           page_set_members[unit][set].delete();
           sector_set_members[unit][set].delete();
         end
+      end
+    end
+  endfunction
+
+  function automatic void invalidate_finished(longint at);
+    invalidate_completed(at);
+    if (responses_cycle != at) return;
+    foreach (responses_this_cycle[i]) begin
+      response_t response;
+      response = response_t'(responses_this_cycle[i].response);
+      if (response_allowed(responses_this_cycle[i].fields, responses_this_cycle[i].descriptor_choices,
+                           responses_this_cycle[i].accept_cycle, response.pa, response.size)) begin
+        check_after_completion(responses_this_cycle[i]);
       end
     end
   endfunction
