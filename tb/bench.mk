@@ -7,6 +7,7 @@ BENCH_RTL := rtl/translator_pkg.sv $(filter-out rtl/translator_pkg.sv,$(sort $(w
 BENCH_RUNS := smoke workload reset_core reset_reg invalidate fill_whole fill_race table_full credit_withhold \
 	descriptor random:1 review
 SLICE_BENCH_SIZES := 16 default
+SLICE_BENCH_RUNS := table_full invalidate_overflow
 BENCH_VERILATOR := verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY
 
@@ -51,10 +52,12 @@ $(BENCH_BUILD)/slice/entries_%/slice_tb: $(SLICE_BENCH_FILES) $(BENCH_RTL)
 slice-bench: $(foreach size,$(SLICE_BENCH_SIZES),$(BENCH_BUILD)/slice/entries_$(size)/slice_tb)
 	@status=0; \
 	for size in $(SLICE_BENCH_SIZES); do \
-	  log=$(BENCH_BUILD)/slice/entries_$$size/run.log; \
-	  $(BENCH_BUILD)/slice/entries_$$size/slice_tb > $$log 2>&1; \
-	  last=$$(grep -v '^- ' $$log | tail -n 1); \
-	  printf 'miss entries %-8s %s\n' "$$size" "$$last"; \
-	  if [ "$$last" != "BENCH PASS" ]; then status=1; fi; \
+	  for test in $(SLICE_BENCH_RUNS); do \
+	    log=$(BENCH_BUILD)/slice/entries_$$size/$$test.log; \
+	    $(BENCH_BUILD)/slice/entries_$$size/slice_tb +test=$$test > $$log 2>&1; \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    printf 'miss entries %-8s %-20s %s\n' "$$size" "$$test" "$$last"; \
+	    if [ "$$last" != "BENCH PASS" ]; then status=1; fi; \
+	  done; \
 	done; \
 	exit $$status

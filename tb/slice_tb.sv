@@ -8,7 +8,7 @@ module slice_tb #(
   import translator_model::*;
   import translator_scoreboard::*;
 
-  localparam longint WATCHDOG_CYCLES = 12000;
+  localparam longint WATCHDOG_CYCLES = 20000;
   localparam int SLICE_FILL_CREDITS = 8;
   localparam int L2_REQUEST_CREDITS = 4;
 
@@ -41,6 +41,9 @@ module slice_tb #(
   logic [63:0] fill_data = 64'd0;
   logic [6:0] fill_tag = 7'd0;
   logic fill_credit;
+  logic inv_valid = 1'b0;
+  logic [1:0] inv_kind = 2'd0;
+  logic [31:0] inv_addr = 32'd0;
   logic inv_done;
   logic [31:0] cfg_rdata;
   logic [6:0] scan_out;
@@ -54,7 +57,7 @@ module slice_tb #(
       .alloc_grant_valid (alloc_grant_valid), .alloc_grant_channel (alloc_grant_channel),
       .alloc_req_valid (alloc_req_valid), .alloc_req_channel (alloc_req_channel), .alloc_req_data (alloc_req_data),
       .fill_valid (fill_valid), .fill_data (fill_data), .fill_tag (fill_tag), .fill_credit (fill_credit),
-      .inv_valid (1'b0), .inv_kind (2'd0), .inv_addr (32'd0), .inv_done (inv_done),
+      .inv_valid (inv_valid), .inv_kind (inv_kind), .inv_addr (inv_addr), .inv_done (inv_done),
       .cfg_valid (1'b0), .cfg_write (1'b0), .cfg_addr (8'd0), .cfg_wdata (32'd0), .cfg_rdata (cfg_rdata),
       .scan_en (1'b0), .scan_in (7'd0), .scan_out (scan_out)
     );
@@ -68,7 +71,7 @@ module slice_tb #(
       .alloc_grant_valid (alloc_grant_valid), .alloc_grant_channel (alloc_grant_channel),
       .alloc_req_valid (alloc_req_valid), .alloc_req_channel (alloc_req_channel), .alloc_req_data (alloc_req_data),
       .fill_valid (fill_valid), .fill_data (fill_data), .fill_tag (fill_tag), .fill_credit (fill_credit),
-      .inv_valid (1'b0), .inv_kind (2'd0), .inv_addr (32'd0), .inv_done (inv_done),
+      .inv_valid (inv_valid), .inv_kind (inv_kind), .inv_addr (inv_addr), .inv_done (inv_done),
       .cfg_valid (1'b0), .cfg_write (1'b0), .cfg_addr (8'd0), .cfg_wdata (32'd0), .cfg_rdata (cfg_rdata),
       .scan_en (1'b0), .scan_in (7'd0), .scan_out (scan_out)
     );
@@ -200,6 +203,22 @@ module slice_tb #(
     end
   end
 
+  // INVALIDATE MONITOR
+  // The slice takes an invalidate at the edge that samples inv_valid and completes it at the edge that samples
+  // inv_done.
+  longint invalidates_completed = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (inv_valid === 1'b1) invalidate_seen(int'(inv_kind), inv_addr);
+      if ($isunknown(inv_done)) fail("inv_done unknown");
+      if (inv_done === 1'b1) begin
+        invalidate_finished(cycle);
+        invalidates_completed++;
+      end
+    end
+  end
+
   // STEPS
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
@@ -220,41 +239,177 @@ module slice_tb #(
     $finish;
   endtask
 
-  // TABLE FULL
+  task automatic wait_answered(int limit, string label);
+    int waited;
+    waited = 0;
+    while (outstanding() > 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (outstanding() > 0) finish_with($sformatf("%s: %0d requests still unanswered after %0d cycles", label, outstanding(), limit));
+  endtask
+
+  function automatic bit [26:0] current_key(bit [31:0] page, int sector);
+    bit [2:0] sector_bits;
+    sector_bits = sector[2:0];
+    return {page_frame(page, page_generation(page)), sector_bits};
+  endfunction
+
+  // RUN
+  string test_name;
+  bit test_started = 0;
+
   initial begin
-    longint sent;
     reset_model();
     core_reset_seen();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "table_full";
     wait_cycles(20);
     rst_n = 1'b1;
     wait_cycles(10);
-    $display("slice with %0d miss entries", miss_entries);
-    l2_latency_min = 5;
-    l2_latency_max = 5;
+    $display("test %s, slice with %0d miss entries", test_name, miss_entries);
+    case (test_name)
+      "table_full", "invalidate_overflow": test_started = 1;
+      default: finish_with($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+  // TABLE FULL
+  initial begin
+    longint sent;
+    wait (test_started);
+    if (test_name == "table_full") begin
+      l2_latency_min = 5;
+      l2_latency_max = 5;
+      for (int c = 0; c < CHANNELS; c++) l2_hold[c] = 1;
+
+      // One entry with eight waiters in eight uncached sectors, then more pages than entries
+      for (int sector = 0; sector < 8; sector++) push_request(0, address_of(32'h0050_0000, sector, sector), 0);
+      for (int index = 1; index < miss_entries + 3; index++) push_request(0, address_of(32'h0050_0000 + index, index % 8, 0), 0);
+      wait_cycles(300);
+      sent = l2_requests_by_slice[0][0];
+      $display("%0d translation requests with every fill held", sent);
+      if (sent < miss_entries - 2 || sent > miss_entries) begin
+        fail($sformatf("%0d translation requests from a table of %0d entries", sent, miss_entries));
+      end
+
+      // The page with eight waiters first, then every fill
+      l2_release[{3'd0, 1'b0, 38'h0050_0000}] = 1;
+      wait_cycles(100);
+      for (int c = 0; c < CHANNELS; c++) l2_hold[c] = 0;
+      while (outstanding() > 0) @(negedge clk);
+      wait_cycles(20);
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (l2_credits[c] != 8) fail($sformatf("channel %0d: L2 holds %0d fill credits after the drain", c, l2_credits[c]));
+      end
+      if (slice_credits != SLICE_FILL_CREDITS) fail($sformatf("the slice holds %0d fill credits after the drain", slice_credits));
+      $display("requests accepted %0d, responses %0d", accepted_count[0], response_count[0]);
+      finish_with("");
+    end
+  end
+
+  // INVALIDATE AGAINST A FULL ENTRY PAIR
+  // A page, or a sector of a cached page, misses with sixteen waiters, which fill its primary entry and one overflow
+  // entry, and the L2 takes the request and so reads the old value while the fill is held. The page or sector is
+  // remapped as its invalidate (of the page, the sector or everything) arrives. The unit sends requests to it every
+  // cycle or every other cycle from an offset around the arrival and takes responses in half of the cycles, so a
+  // request that matched the full entries before their mark overflows them into a marked entry right behind the
+  // invalidate. The fills are released 16 cycles after the arrival. The scoreboard fails any response taken after
+  // inv_done that carries the old value. A sector's marked overflow is forwarded only to M1, whose request entered T1
+  // before the invalidate passed M2 and so is answered before inv_done, which leaves the sector rounds without a
+  // failing path on the forwarding.
+  task automatic overflow_round(int kind, int offset, int spacing, int round);
+    bit [31:0] page;
+    bit [26:0] key;
+    int sector;
+    int tiles[$];
+    longint arrival;
+    longint completed_before;
+    int waited;
+
+    page = 32'h0060_0000 + 32'h100 * kind + round;
+    sector = 1 + round % 7;
+    if (kind == INVALIDATE_SECTOR) begin
+      push_request(0, address_of(page, 0, 0), 0);
+      wait_answered(500, "invalidate overflow warm-up");
+    end
+    key = current_key(page, sector);
+    for (int tile = 0; tile < 32; tile++) begin
+      bit [39:0] pa;
+      bit [4:0] tile_bits;
+      tile_bits = tile[4:0];
+      pa = {key, tile_bits, 8'd0};
+      if (size_from_code(1, code_of(sector_codes(key, sector_generation(key)), pa))
+          != size_from_code(1, code_of(sector_codes(key, sector_generation(key) + 1), pa))) begin
+        tiles.push_back(tile);
+      end
+    end
+    if (tiles.size() == 0) finish_with($sformatf("invalidate overflow: sector %07h has no tile whose size changes", key));
+
+    // Sixteen waiters with the fill held
     for (int c = 0; c < CHANNELS; c++) l2_hold[c] = 1;
-
-    // One entry with eight waiters in eight uncached sectors, then more pages than entries
-    for (int sector = 0; sector < 8; sector++) push_request(0, address_of(32'h0050_0000, sector, sector), 0);
-    for (int index = 1; index < miss_entries + 3; index++) push_request(0, address_of(32'h0050_0000 + index, index % 8, 0), 0);
-    wait_cycles(300);
-    sent = l2_requests_by_slice[0][0];
-    $display("%0d translation requests with every fill held", sent);
-    if (sent < miss_entries - 2 || sent > miss_entries) begin
-      fail($sformatf("%0d translation requests from a table of %0d entries", sent, miss_entries));
+    for (int index = 0; index < 16; index++) begin
+      if (kind == INVALIDATE_SECTOR) push_request(0, address_of(page, sector, tiles[index % tiles.size()]), 0);
+      else push_request(0, address_of(page, index % 8, index), 0);
     end
+    waited = 0;
+    while ((issue_queue[0].size() > 0 || presenting[0]
+            || (kind == INVALIDATE_SECTOR ? key_requests(0, 1, {11'd0, key}) : key_requests(0, 0, {6'd0, page})) == 0)
+           && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 200) finish_with($sformatf("invalidate overflow, kind %0d round %0d: the sixteen waiters did not reach the L2", kind, round));
+    wait_cycles(12);
 
-    // The page with eight waiters first, then every fill
-    l2_release[{3'd0, 1'b0, 38'h0050_0000}] = 1;
-    wait_cycles(100);
+    // Invalidate with the remap, and the stream behind it
+    if (kind == INVALIDATE_SECTOR) bump_sector(key);
+    else bump_page(page);
+    response_ready_percent[0] = 50;
+    arrival = cycle + 8;
+    for (int index = 0; index < 24; index++) begin
+      bit [47:0] va;
+      if (kind == INVALIDATE_SECTOR) va = address_of(page, sector, tiles[(16 + index) % tiles.size()]);
+      else va = address_of(page, index % 8, 16 + index);
+      push_request(0, va, 0, 12'd0, 12'd0, int'(arrival) + offset + spacing * index);
+    end
+    while (cycle + 1 < arrival) @(negedge clk);
+    completed_before = invalidates_completed;
+    inv_valid = 1'b1;
+    inv_kind = 2'(kind);
+    inv_addr = kind == INVALIDATE_SECTOR ? {5'd0, key} : page;
+    @(negedge clk);
+    inv_valid = 1'b0;
+    while (cycle < arrival + 16) @(negedge clk);
     for (int c = 0; c < CHANNELS; c++) l2_hold[c] = 0;
-    while (outstanding() > 0) @(negedge clk);
-    wait_cycles(20);
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (l2_credits[c] != 8) fail($sformatf("channel %0d: L2 holds %0d fill credits after the drain", c, l2_credits[c]));
+    waited = 0;
+    while (invalidates_completed == completed_before && waited < 2000) begin
+      @(negedge clk);
+      waited++;
     end
-    if (slice_credits != SLICE_FILL_CREDITS) fail($sformatf("the slice holds %0d fill credits after the drain", slice_credits));
-    $display("requests accepted %0d, responses %0d", accepted_count[0], response_count[0]);
-    finish_with("");
+    if (invalidates_completed == completed_before) finish_with($sformatf("invalidate overflow, kind %0d round %0d: no inv_done", kind, round));
+    wait_answered(2000, $sformatf("invalidate overflow, kind %0d round %0d", kind, round));
+    $display("invalidate overflow, kind %0d offset %0d spacing %0d: arrival at %0d, inv_done at %0d, errors so far %0d", kind, offset, spacing,
+             arrival, invalidate_history[$].complete_cycle, error_count);
+    response_ready_percent[0] = 100;
+    wait_cycles(10);
+  endtask
+
+  initial begin
+    wait (test_started);
+    if (test_name == "invalidate_overflow") begin
+      l2_latency_min = 2;
+      l2_latency_max = 2;
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int offset = -6; offset <= 3; offset++) begin
+          for (int spacing = 1; spacing <= 2; spacing++) begin
+            overflow_round(kind, offset, spacing, 20 * spacing + offset + 6);
+          end
+        end
+      end
+      $display("requests accepted %0d, responses %0d, invalidates completed %0d", accepted_count[0], response_count[0],
+               invalidates_completed);
+      finish_with("");
+    end
   end
 
 endmodule
