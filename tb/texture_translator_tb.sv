@@ -6,7 +6,7 @@ module texture_translator_tb;
   import translator_model::*;
   import translator_scoreboard::*;
 
-  localparam longint WATCHDOG_CYCLES = 20000;
+  localparam longint WATCHDOG_CYCLES = 24000;
   localparam realtime REG_PERIOD = 10.0;
   localparam int INVALIDATE_LIMIT = 2000;
   localparam int APPLY_CYCLES = 24;
@@ -515,7 +515,10 @@ module texture_translator_tb;
     CASE_REUSED_PRIMARY,
     CASE_BLOCKED_INVALIDATE,
     CASE_SET_READ,
-    CASE_SLOW_MASTER
+    CASE_SLOW_MASTER,
+    CASE_PAGE_OVERFLOW,
+    CASE_SECTOR_OVERFLOW,
+    CASE_ALL_OVERFLOW
   } case_kind_t;
 
   typedef struct packed {
@@ -529,10 +532,13 @@ module texture_translator_tb;
     int stagger;                     // cycles added per unit, modulo 4
   } case_row_t;
 
-  localparam int CASE_ROWS = 12;
+  localparam int CASE_ROWS = 15;
   localparam case_row_t CASES[CASE_ROWS] = '{
     //  run                  kind                     first last phase held late stagger
     '{RUN_INVALIDATE,      CASE_SECTOR_FILLS,        0,   23,   7,    0,   0,   0},
+    '{RUN_INVALIDATE,      CASE_PAGE_OVERFLOW,       0,   3,    8,    0,   0,   0},
+    '{RUN_INVALIDATE,      CASE_ALL_OVERFLOW,        0,   3,    8,    0,   0,   0},
+    '{RUN_INVALIDATE,      CASE_SECTOR_OVERFLOW,     0,   3,    8,    0,   0,   0},
     '{RUN_FILL_RACE,       CASE_UNCOMPRESSED_ROW,    0,   0,    10,   0,   0,   0},
     '{RUN_FILL_RACE,       CASE_SPARSE_HITS,         0,   4,    11,   0,   0,   0},
     '{RUN_FILL_RACE,       CASE_REPLACEMENT_ORDER,   0,   0,    12,   0,   0,   0},
@@ -623,6 +629,24 @@ module texture_translator_tb;
     case_busy = 0;
   end
 
+  initial forever begin
+    wait (case_busy && active_row.kind == CASE_PAGE_OVERFLOW);
+    case_marked_overflow(INVALIDATE_PAGE, active_value, active_row.phase);
+    case_busy = 0;
+  end
+
+  initial forever begin
+    wait (case_busy && active_row.kind == CASE_SECTOR_OVERFLOW);
+    case_marked_overflow(INVALIDATE_SECTOR, active_value, active_row.phase);
+    case_busy = 0;
+  end
+
+  initial forever begin
+    wait (case_busy && active_row.kind == CASE_ALL_OVERFLOW);
+    case_marked_overflow(INVALIDATE_ALL, active_value, active_row.phase);
+    case_busy = 0;
+  end
+
   // Metadata fills of every slice against a sector invalidate
   // Every unit misses on the same sector, in unit order two cycles apart, so that the L2 sends their fills in unit
   // order two cycles apart. The fills are released 0 to 23 cycles after the misses are on the L2 port and 24 cycles
@@ -661,6 +685,75 @@ module texture_translator_tb;
     drain(2000);
     for (int unit = 0; unit < SLICES; unit++) push_request(unit, address_of(page, 4, tiles[0] + 32), 1);
     drain(2000);
+  endtask
+
+  // Invalidate against a full primary and overflow entry
+  // Every unit misses on page P, or on a sector of the cached page B, with sixteen waiters, which fill a primary entry
+  // and one overflow entry in every slice. The L2 takes the requests and so reads the old value, and the fills are
+  // held until 16 cycles after an invalidate of the page, the sector or everything is raised with the remap. Every
+  // unit then sends twelve requests to it, one per cycle from round + 2 cycles after the raise, and takes a response
+  // at most every fifth cycle, so that the responses behind the ones the invalidate waits for trail its completion.
+  // A request that matched the full entries before their mark overflows them into a marked entry, and no response
+  // taken after inv_ready rises may carry the old value, which the scoreboard checks.
+  task automatic case_marked_overflow(int kind, int round, int phase);
+    bit [31:0] page;
+    bit [26:0] key;
+    int sector;
+    int tiles[$];
+    longint raise_cycle;
+    page = page_number(phase, 0, 16 * kind + round);
+    sector = 1 + round;
+    if (kind == INVALIDATE_SECTOR) begin
+      for (int unit = 0; unit < SLICES; unit++) warm(unit, page, 0);
+      drain(2000);
+    end
+    key = current_key(page, sector);
+    changed_tiles(key, sector_generation(key), sector_generation(key) + 1, tiles);
+    check(tiles.size() > 0, $sformatf("marked overflow: sector %07h has no tile whose size changes", key));
+    if (tiles.size() == 0) tiles.push_back(0);
+
+    // Sixteen waiters in every slice with the fills held
+    set_hold(1);
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < 16; index++) begin
+        if (kind == INVALIDATE_SECTOR) push_request(unit, address_of(page, sector, tiles[index % tiles.size()]), 1);
+        else push_request(unit, address_of(page, index % 8, index), 1);
+      end
+    end
+    for (int unit = 0; unit < SLICES; unit++) begin
+      if (kind == INVALIDATE_SECTOR) wait_key_request(unit, 1, {11'd0, key}, 200);
+      else wait_key_request(unit, 0, {6'd0, page}, 200);
+    end
+    wait_cycles(16);
+
+    // Invalidate with the remap, and the streams behind it
+    if (kind == INVALIDATE_SECTOR) bump_sector(key);
+    else bump_page(page);
+    raise_cycle = cycle + 8;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      response_ready_every[unit] = 5;
+      for (int index = 0; index < 12; index++) begin
+        bit [47:0] va;
+        if (kind == INVALIDATE_SECTOR) va = address_of(page, sector, tiles[(16 + index) % tiles.size()]);
+        else va = address_of(page, index % 8, 16 + index);
+        push_request(unit, va, 1, 12'd0, 12'd0, int'(raise_cycle) + 2 + round + index);
+      end
+    end
+    fork
+      automatic longint release_cycle = raise_cycle + 16;
+      begin
+        while (cycle < release_cycle) @(negedge clk);
+        set_hold(0);
+      end
+    join_none
+    while (cycle + 1 < raise_cycle) @(negedge clk);
+    if (kind == INVALIDATE_SECTOR) invalidate_start(INVALIDATE_SECTOR, {5'd0, key});
+    else invalidate_start(kind, page);
+    invalidate_wait();
+    $display("marked overflow, kind %0d round %0d: invalidate accepted at %0d, inv_ready high again at %0d", kind, round,
+             invalidate_history[$].accept_cycle, invalidate_history[$].complete_cycle);
+    drain(2000);
+    for (int unit = 0; unit < SLICES; unit++) response_ready_every[unit] = 1;
   endtask
 
   // Uncompressed requests on the row of a metadata fill

@@ -73,7 +73,8 @@ module texture_unit
       end
 
       // BACKPRESSURE
-      rsp_ready <= random_below(100, STREAM_UNIT + int'(unit)) < response_ready_percent[unit];
+      rsp_ready <= random_below(100, STREAM_UNIT + int'(unit)) < response_ready_percent[unit]
+                   && (cycle + 1) % response_ready_every[unit] == 0;
     end
   end
 

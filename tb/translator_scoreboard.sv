@@ -58,6 +58,7 @@ package translator_scoreboard;
   bit presenting[SLICES] = '{default: 0};
   bit [19:0] next_tag[SLICES] = '{default: 0};
   int response_ready_percent[SLICES] = '{100, 100, 100, 100, 100, 100, 100, 100};
+  int response_ready_every[SLICES] = '{default: 1};  // at most one cycle of tex_rsp_ready in this many
   bit reset_probe = 0;
   longint ready_low_cycle[SLICES] = '{default: 0};
   longint accepted_count[SLICES] = '{default: 0};
