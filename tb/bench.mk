@@ -1,11 +1,13 @@
 # TESTBENCH
 BENCH_BUILD := $(BUILD)/tb
 BENCH_COMMON := model/translator_model.sv tb/translator_scoreboard.sv tb/l2_channel_model.sv tb/texture_unit.sv
-BENCH_FILES := $(BENCH_COMMON) tb/register_port_driver.sv tb/texture_translator_tb.sv
+# The register file probe binds into the design, so only this bench has it and the sign-off bench lists
+# leave it out. Its run register_reset fails without it.
+BENCH_FILES := $(BENCH_COMMON) tb/register_port_driver.sv tb/texture_translator_tb.sv tb/register_file_probe.sv
 SLICE_BENCH_FILES := $(BENCH_COMMON) tb/slice_tb.sv
 BENCH_RTL := rtl/translator_pkg.sv $(filter-out rtl/translator_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/macros/*.sv)) tb/clock_gate_cell.sv
 BENCH_RUNS := smoke workload reset_core reset_reg invalidate fill_whole fill_race table_full credit_withhold \
-	descriptor random:1 review
+	descriptor random:1 review register_reset
 SLICE_BENCH_SIZES := 16 default
 SLICE_BENCH_RUNS := table_full invalidate_overflow
 BENCH_VERILATOR := verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps \

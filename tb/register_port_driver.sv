@@ -21,6 +21,8 @@ module register_port_driver
   int ack_cycles = 0;
   int release_delay = 0;             // reg_clk cycles that reg_req stays high after reg_ack rises
   realtime ack_rise_time = 0.0;
+  longint reg_clk_edges = 0;
+  longint ack_rise_edges = 0;        // reg_clk_edges at the last rise of reg_ack
   realtime core_reset_fall_time = 0.0;
   realtime core_reset_rise_time = 0.0;
   bit core_in_reset = 1;
@@ -91,8 +93,21 @@ module register_port_driver
     accesses_completed++;
   endtask
 
+  always @(posedge reg_clk) reg_clk_edges++;
+
+  always @(posedge reg_req) register_replied = 0;
+
+  // A reply loads reg_rdata, so it must lie more than a clk period from any change of the core side's read data
   always @(posedge reg_ack) begin
     ack_rise_time = $realtime;
+    ack_rise_edges = reg_clk_edges;
+    register_reply_time = ack_rise_time;
+    register_replied = 1;
+    register_reply_address = reg_addr;
+    if (register_probe_bound && register_data_change_time >= 0.0
+        && ack_rise_time - register_data_change_time < register_core_period) begin
+      fail($sformatf("reg_rdata loaded read_data %0.3f ns after it changed", ack_rise_time - register_data_change_time));
+    end
     if (window_format >= 0) begin
       descriptor_write_completed(window_format);
       window_format = -1;

@@ -13,6 +13,7 @@ module texture_translator_tb;
   localparam int LONE_MISS_LATENCY = 47;
 
   // CLOCKS
+  longint watchdog_cycles = WATCHDOG_CYCLES;
   realtime clk_period = 1.176;
   int error_limit = 20;
   logic clk = 1'b0;
@@ -27,10 +28,32 @@ module texture_translator_tb;
   end
 
   // The register clock starts 3.101 ns late so that its edges never meet an edge of clk at the
-  // picosecond resolution, which keeps every simulator's order of the crossings the same.
+  // picosecond resolution, which keeps every simulator's order of the crossings the same. A case can
+  // stretch one low phase so that the next rising edge falls a chosen time after a rising edge of
+  // clk, which moves every later edge with it.
+  int reg_clk_offset_ps = 0;
+  bit reg_clk_align = 0;
+
   initial begin
     #3.101;
-    forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
+    forever begin
+      #(REG_PERIOD / 2.0);
+      reg_clk = 1'b1;
+      #(REG_PERIOD / 2.0);
+      reg_clk = 1'b0;
+      if (reg_clk_align) begin
+        realtime now;
+        longint period_ps;
+        longint rise_ps;
+        longint stretch_ps;
+        now = $realtime;
+        period_ps = longint'($rtoi(clk_period * 1000.0 + 0.5));
+        rise_ps = longint'($rtoi(now * 1000.0 + 0.5)) + longint'($rtoi(REG_PERIOD * 500.0 + 0.5));
+        stretch_ps = ((period_ps / 2 + longint'(reg_clk_offset_ps) - rise_ps) % period_ps + period_ps) % period_ps;
+        #(real'(stretch_ps) / 1000.0);
+        reg_clk_align = 0;
+      end
+    end
   end
 
   // DESIGN PORTS
@@ -139,14 +162,16 @@ module texture_translator_tb;
   // CYCLE COUNT AND WATCHDOG
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (!finished && cycle >= WATCHDOG_CYCLES) finish_failed($sformatf("watchdog: test still running after %0d cycles", cycle));
+    if (!finished && cycle >= watchdog_cycles) finish_failed($sformatf("watchdog: test still running after %0d cycles", cycle));
     if (!finished && error_count >= error_limit) finish_failed("too many errors");
   end
 
   // CORE RESET WINDOW
   // The ports are judged from six cycles after rst_n falls, when the two synchroniser flops and the
-  // two pipeline flops to the slices have all taken the reset, to the cycle after rst_n rises.
+  // two pipeline flops to the slices have all taken the reset, to the cycle after rst_n rises. A
+  // reset shorter than six cycles may end before the slices take it, so its end is not judged.
   int reset_low_cycles = 0;
+  int last_reset_cycles = 0;
   int cycles_since_rise = 1000;
   longint reset_rise_cycle = 0;
 
@@ -162,11 +187,12 @@ module texture_translator_tb;
       if (reset_low_cycles > 0) begin
         reset_applied(cycle);
         reset_rise_cycle = cycle;
+        last_reset_cycles = reset_low_cycles;
       end
       reset_low_cycles = 0;
       if (cycles_since_rise < 1000) cycles_since_rise++;
     end
-    if ((!rst_n && reset_low_cycles >= 6) || (rst_n && cycles_since_rise <= 1 && reset_rise_cycle > 0)) begin
+    if ((!rst_n && reset_low_cycles >= 6) || (rst_n && cycles_since_rise <= 1 && reset_rise_cycle > 0 && last_reset_cycles >= 6)) begin
       if (tex_req_ready !== 8'd0) fail($sformatf("tex_req_ready %02h while the core is in reset", tex_req_ready));
       if (inv_ready !== 1'b0) fail("inv_ready high while the core is in reset");
       if (l2_fill_credit !== 4'd0) fail("l2_fill_credit pulsed while the core is in reset");
@@ -502,7 +528,9 @@ module texture_translator_tb;
     RUN_FILL_RACE,
     RUN_TABLE_FULL,
     RUN_CREDIT_WITHHOLD,
-    RUN_DESCRIPTOR
+    RUN_DESCRIPTOR,
+    RUN_RESET_CORE,
+    RUN_REGISTER_RESET
   } case_run_t;
 
   typedef enum int {
@@ -518,7 +546,10 @@ module texture_translator_tb;
     CASE_SLOW_MASTER,
     CASE_PAGE_OVERFLOW,
     CASE_SECTOR_OVERFLOW,
-    CASE_ALL_OVERFLOW
+    CASE_ALL_OVERFLOW,
+    CASE_READ_BEFORE_RESET,
+    CASE_READ_AT_ACKNOWLEDGE,
+    CASE_WRITE_AT_REPLY
   } case_kind_t;
 
   typedef struct packed {
@@ -532,7 +563,7 @@ module texture_translator_tb;
     int stagger;                     // cycles added per unit, modulo 4
   } case_row_t;
 
-  localparam int CASE_ROWS = 15;
+  localparam int CASE_ROWS = 27;
   localparam case_row_t CASES[CASE_ROWS] = '{
     //  run                  kind                     first last phase held late stagger
     '{RUN_INVALIDATE,      CASE_SECTOR_FILLS,        0,   23,   7,    0,   0,   0},
@@ -549,7 +580,23 @@ module texture_translator_tb;
     '{RUN_TABLE_FULL,      CASE_STALLED_REPLAY,      0,   0,    15,   0,   0,   0},
     '{RUN_TABLE_FULL,      CASE_REUSED_PRIMARY,      0,   2,    14,   0,   0,   0},
     '{RUN_CREDIT_WITHHOLD, CASE_BLOCKED_INVALIDATE,  0,   11,   1,    0,   0,   0},
-    '{RUN_DESCRIPTOR,      CASE_SLOW_MASTER,         6,   6,    0,    0,   0,   0}
+    '{RUN_DESCRIPTOR,      CASE_SLOW_MASTER,         6,   6,    0,    0,   0,   0},
+
+    // Register rows: held is the core reset in clk cycles, late the ns from reg_req to rst_n where
+    // used, and value v puts a rising edge of reg_clk 6 + 8 * stagger * v ps after a rising edge of
+    // clk before the access. The 6 ps keep every edge of reg_clk and rst_n off the edges of clk.
+    '{RUN_RESET_CORE,      CASE_READ_BEFORE_RESET,   0,   3,    0,    5,   25,  37},
+    '{RUN_RESET_CORE,      CASE_READ_BEFORE_RESET,   0,   3,    0,    5,   10,  37},
+    '{RUN_RESET_CORE,      CASE_READ_AT_ACKNOWLEDGE, 0,   3,    0,    10,  0,   37},
+    '{RUN_RESET_CORE,      CASE_READ_AT_ACKNOWLEDGE, 0,   3,    0,    20,  0,   37},
+    '{RUN_RESET_CORE,      CASE_READ_AT_ACKNOWLEDGE, 0,   3,    0,    30,  0,   37},
+    '{RUN_RESET_CORE,      CASE_WRITE_AT_REPLY,      0,   3,    0,    4,   0,   37},
+    '{RUN_REGISTER_RESET,  CASE_READ_BEFORE_RESET,   0,   146,  0,    5,   25,  1},
+    '{RUN_REGISTER_RESET,  CASE_READ_BEFORE_RESET,   0,   146,  0,    5,   10,  1},
+    '{RUN_REGISTER_RESET,  CASE_READ_AT_ACKNOWLEDGE, 0,   146,  0,    10,  0,   1},
+    '{RUN_REGISTER_RESET,  CASE_READ_AT_ACKNOWLEDGE, 0,   146,  0,    20,  0,   1},
+    '{RUN_REGISTER_RESET,  CASE_READ_AT_ACKNOWLEDGE, 0,   146,  0,    30,  0,   1},
+    '{RUN_REGISTER_RESET,  CASE_WRITE_AT_REPLY,      0,   146,  0,    4,   0,   1}
   };
 
   case_row_t active_row;
@@ -686,6 +733,24 @@ module texture_translator_tb;
     for (int unit = 0; unit < SLICES; unit++) push_request(unit, address_of(page, 4, tiles[0] + 32), 1);
     drain(2000);
   endtask
+
+  initial forever begin
+    wait (case_busy && active_row.kind == CASE_READ_BEFORE_RESET);
+    register_across_reset(RESET_AFTER_REQUEST, 6 + 8 * active_row.stagger * active_value, active_row.held, active_row.late);
+    case_busy = 0;
+  end
+
+  initial forever begin
+    wait (case_busy && active_row.kind == CASE_READ_AT_ACKNOWLEDGE);
+    register_across_reset(RESET_AFTER_ACKNOWLEDGE, 6 + 8 * active_row.stagger * active_value, active_row.held, 0);
+    case_busy = 0;
+  end
+
+  initial forever begin
+    wait (case_busy && active_row.kind == CASE_WRITE_AT_REPLY);
+    register_across_reset(RESET_AFTER_REPLY, 6 + 8 * active_row.stagger * active_value, active_row.held, 0);
+    case_busy = 0;
+  end
 
   // Invalidate against a full primary and overflow entry
   // Every unit misses on page P, or on a sector of the cached page B, with sixteen waiters, which fill a primary entry
@@ -1121,6 +1186,114 @@ module texture_translator_tb;
     end
   endtask
 
+  // Register access across a core reset
+  // With reg_clk at the row's phase, a read of DESC10, which holds a value other than its reset value, is raised and
+  // rst_n falls 25 ns (or 10 ns, within the access) after reg_req rises, or 1.0 ns after the core side raises its
+  // acknowledge at the eighth rising edge of clk after the register side's request. Or a write of DESC2 is
+  // acknowledged and rst_n falls 1 ps after reg_ack rises. rst_n stays low for the row's number of clk cycles.
+  // reg_ack may still rise at one of the first three rising edges of reg_clk after the fall, for an access carried
+  // out before the reset, and a read then carries the value read before it. Apart from that no reg_ack rises in the
+  // reset, a read pending when it ends returns the value after it, and both descriptors read back their reset value.
+  // Where the probe is bound, an access answered from before the reset is not started again after it, and one
+  // pending at its end is started exactly once.
+  localparam int RESET_AFTER_REQUEST = 0;
+  localparam int RESET_AFTER_ACKNOWLEDGE = 1;
+  localparam int RESET_AFTER_REPLY = 2;
+  localparam bit [31:0] HELD_DESCRIPTOR = 32'h02D5_621A;
+  localparam bit [31:0] WRITTEN_DESCRIPTOR = 32'h0123_ABCD;
+
+  task automatic register_across_reset(int trigger, int offset_ps, int reset_cycles, int request_ns);
+    bit write;
+    bit [7:0] address;
+    bit [31:0] value;
+    bit completed;
+    realtime fall_time;
+    realtime rise_time;
+    realtime acknowledge_time;
+    longint edges_at_fall;
+    longint starts_at_fall;
+    int edges;
+    bit answered_before;
+    string label;
+
+    write = trigger == RESET_AFTER_REPLY;
+    address = write ? 8'h02 : 8'h0A;
+    if (write) label = $sformatf("register write of %02h across a %0d-cycle core reset", address, reset_cycles);
+    else label = $sformatf("register read of %02h across a %0d-cycle core reset", address, reset_cycles);
+    if (trigger == RESET_AFTER_REQUEST) label = $sformatf("%s %0d ns after reg_req", label, request_ns);
+    label = $sformatf("%s, reg_clk %0d ps after clk", label, offset_ps);
+    if (!write) register_write(address, HELD_DESCRIPTOR);
+    reg_clk_offset_ps = offset_ps;
+    reg_clk_align = 1;
+    wait (!reg_clk_align);
+    @(negedge reg_clk);
+
+    // Access and reset
+    fall_time = -1.0;
+    acknowledge_time = -1.0;
+    fork
+      u_register.access(write, address, WRITTEN_DESCRIPTOR, value, completed);
+      begin
+        @(posedge reg_req);
+        if (trigger == RESET_AFTER_REQUEST) begin
+          #(1.0 * request_ns);
+        end else if (trigger == RESET_AFTER_ACKNOWLEDGE) begin
+          @(posedge reg_clk);
+          repeat (8) @(posedge clk);
+          acknowledge_time = $realtime;
+          #1.0;
+        end else begin
+          @(posedge reg_ack);
+          #0.001;
+        end
+        rst_n = 1'b0;
+        fall_time = $realtime;
+        edges_at_fall = u_register.reg_clk_edges;
+        starts_at_fall = register_starts;
+        if (register_probe_bound && trigger == RESET_AFTER_ACKNOWLEDGE) begin
+          check(register_acknowledge_time == acknowledge_time,
+                $sformatf("%s: the core side raised its acknowledge at %0.3f ns, not at %0.3f ns", label, register_acknowledge_time,
+                          acknowledge_time));
+        end
+        #(clk_period * reset_cycles);
+        rst_n = 1'b1;
+        rise_time = $realtime;
+      end
+    join
+
+    // Outcome at the ports
+    wait_cycles(12);
+    check(completed, $sformatf("%s: not completed", label));
+    acknowledge_time = u_register.ack_rise_time;
+    edges = int'(u_register.ack_rise_edges - edges_at_fall);
+    answered_before = acknowledge_time < fall_time || edges <= 3;
+    $display("%s: rst_n low from %0.3f to %0.3f ns, reg_ack rose at %0.3f ns (%0d reg_clk edges after the fall) with %08h",
+             label, fall_time, rise_time, acknowledge_time, edges, value);
+    if (completed && !write) begin
+      if (answered_before) begin
+        check(value == HELD_DESCRIPTOR, $sformatf("%s: reg_ack rose %0d reg_clk edges after rst_n fell with %08h, not the value %08h read before the reset",
+                                                  label, edges, value, HELD_DESCRIPTOR));
+      end else if (acknowledge_time < rise_time) begin
+        fail($sformatf("%s: reg_ack rose %0d reg_clk edges after rst_n fell, with the core still in reset", label, edges));
+      end else begin
+        check(value == {6'd0, DESCRIPTOR_RESET[25:0]},
+              $sformatf("%s: reg_ack rose after the reset with %08h, not the value %08h after it", label, value, DESCRIPTOR_RESET));
+      end
+    end
+
+    // Starts on the core side after the fall
+    if (completed && register_probe_bound) begin
+      longint starts;
+      starts = register_starts - starts_at_fall;
+      if (answered_before) begin
+        check(starts == 0, $sformatf("%s: answered from before the reset, but started again %0d times after it", label, starts));
+      end else begin
+        check(starts == 1, $sformatf("%s: pending at the end of the reset, but started %0d times after it", label, starts));
+      end
+    end
+    register_expect(address, DESCRIPTOR_RESET);
+  endtask
+
   // Master slow to lower its request
   // reg_req stays high for the given number of reg_clk cycles after each acknowledge, and reg_ack must stay high
   // until it falls.
@@ -1551,6 +1724,23 @@ module texture_translator_tb;
     for (int unit = 0; unit < SLICES; unit++) begin
       for (int counter = 0; counter < 4; counter++) register_expect(ADDRESS_COUNT + 8'(unit * 4 + counter), 32'd0);
     end
+
+    // Register accesses across a core reset at four phases of reg_clk
+    if (!register_probe_bound) $display("register file probe not bound, so the register rows are judged at the ports alone");
+    run_cases(RUN_RESET_CORE);
+    for (int unit = 0; unit < SLICES; unit++) warm(unit, page_number(2, unit, 0), 0);
+    drain(2000);
+  endtask
+
+  // TEST: REGISTER ACCESS ACROSS A CORE RESET
+  // Every register row at 147 phases of reg_clk, 8 ps apart across the clk period. The run needs the probe in the
+  // register file.
+  task automatic test_register_reset();
+    read_parameters();
+    if (!register_probe_bound) finish_failed("register_reset needs the probe that the make bench binds into the register file");
+    watchdog_cycles = 300000;
+    run_cases(RUN_REGISTER_RESET);
+    $display("register rows: %0d accesses started by the core side", register_starts);
     for (int unit = 0; unit < SLICES; unit++) warm(unit, page_number(2, unit, 0), 0);
     drain(2000);
   endtask
@@ -3335,7 +3525,7 @@ module texture_translator_tb;
 
     case (test_name)
       "smoke", "workload", "reset_core", "reset_reg", "invalidate", "fill_whole", "fill_race", "table_full", "credit_withhold",
-      "descriptor", "random", "review", "review_rates": test_started = 1;
+      "descriptor", "random", "review", "review_rates", "register_reset": test_started = 1;
       default: finish_failed($sformatf("unknown test %s", test_name));
     endcase
     wait (test_done);
@@ -3443,6 +3633,14 @@ module texture_translator_tb;
     wait (test_started);
     if (test_name == "review") begin
       test_review();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "register_reset") begin
+      test_register_reset();
       test_done = 1;
     end
   end

@@ -102,6 +102,18 @@ package translator_scoreboard;
   int l2_pending[CHANNELS] = '{default: 0};
   int l2_credits[CHANNELS] = '{8, 8, 8, 8};
 
+  // REGISTER FILE PROBE
+  // The make bench binds a probe into the core side of the register port, which fills these. The register port
+  // driver keeps the reply fields.
+  bit register_probe_bound = 0;
+  longint register_starts = 0;
+  realtime register_data_change_time = -1.0;
+  realtime register_acknowledge_time = -1.0;
+  realtime register_core_period = 0.0;
+  realtime register_reply_time = -1.0;
+  bit register_replied = 0;              // reg_ack has risen and reg_req has not risen again since
+  bit [7:0] register_reply_address = 8'd0;
+
   // REQUEST ISSUE
   function automatic bench_request make_request(int unit, bit [47:0] va, int format, bit [11:0] tile_x,
                                                 bit [11:0] tile_y);
