@@ -563,7 +563,7 @@ module texture_translator_tb;
     int stagger;                     // cycles added per unit, modulo 4
   } case_row_t;
 
-  localparam int CASE_ROWS = 27;
+  localparam int CASE_ROWS = 29;
   localparam case_row_t CASES[CASE_ROWS] = '{
     //  run                  kind                     first last phase held late stagger
     '{RUN_INVALIDATE,      CASE_SECTOR_FILLS,        0,   23,   7,    0,   0,   0},
@@ -582,21 +582,24 @@ module texture_translator_tb;
     '{RUN_CREDIT_WITHHOLD, CASE_BLOCKED_INVALIDATE,  0,   11,   1,    0,   0,   0},
     '{RUN_DESCRIPTOR,      CASE_SLOW_MASTER,         6,   6,    0,    0,   0,   0},
 
-    // Register rows: held is the core reset in clk cycles, late the ns from reg_req to rst_n where
-    // used, and value v puts a rising edge of reg_clk 6 + 8 * stagger * v ps after a rising edge of
-    // clk before the access. The 6 ps keep every edge of reg_clk and rst_n off the edges of clk.
+    // Register rows: held is the core reset in clk cycles, late the ns from reg_req to rst_n for a
+    // read and the reg_clk cycles that the master keeps reg_req high after reg_ack for a write, and
+    // value v puts a rising edge of reg_clk 6 + 8 * stagger * v ps after a rising edge of clk before
+    // the access. The 6 ps keep every edge of reg_clk and rst_n off the edges of clk.
     '{RUN_RESET_CORE,      CASE_READ_BEFORE_RESET,   0,   3,    0,    5,   25,  37},
     '{RUN_RESET_CORE,      CASE_READ_BEFORE_RESET,   0,   3,    0,    5,   10,  37},
     '{RUN_RESET_CORE,      CASE_READ_AT_ACKNOWLEDGE, 0,   3,    0,    10,  0,   37},
     '{RUN_RESET_CORE,      CASE_READ_AT_ACKNOWLEDGE, 0,   3,    0,    20,  0,   37},
     '{RUN_RESET_CORE,      CASE_READ_AT_ACKNOWLEDGE, 0,   3,    0,    30,  0,   37},
     '{RUN_RESET_CORE,      CASE_WRITE_AT_REPLY,      0,   3,    0,    4,   0,   37},
+    '{RUN_RESET_CORE,      CASE_WRITE_AT_REPLY,      0,   3,    0,    4,   6,   37},
     '{RUN_REGISTER_RESET,  CASE_READ_BEFORE_RESET,   0,   146,  0,    5,   25,  1},
     '{RUN_REGISTER_RESET,  CASE_READ_BEFORE_RESET,   0,   146,  0,    5,   10,  1},
     '{RUN_REGISTER_RESET,  CASE_READ_AT_ACKNOWLEDGE, 0,   146,  0,    10,  0,   1},
     '{RUN_REGISTER_RESET,  CASE_READ_AT_ACKNOWLEDGE, 0,   146,  0,    20,  0,   1},
     '{RUN_REGISTER_RESET,  CASE_READ_AT_ACKNOWLEDGE, 0,   146,  0,    30,  0,   1},
-    '{RUN_REGISTER_RESET,  CASE_WRITE_AT_REPLY,      0,   146,  0,    4,   0,   1}
+    '{RUN_REGISTER_RESET,  CASE_WRITE_AT_REPLY,      0,   146,  0,    4,   0,   1},
+    '{RUN_REGISTER_RESET,  CASE_WRITE_AT_REPLY,      0,   146,  0,    4,   6,   1}
   };
 
   case_row_t active_row;
@@ -748,7 +751,9 @@ module texture_translator_tb;
 
   initial forever begin
     wait (case_busy && active_row.kind == CASE_WRITE_AT_REPLY);
+    u_register.release_delay = active_row.late;
     register_across_reset(RESET_AFTER_REPLY, 6 + 8 * active_row.stagger * active_value, active_row.held, 0);
+    u_register.release_delay = 0;
     case_busy = 0;
   end
 
@@ -1189,13 +1194,13 @@ module texture_translator_tb;
   // Register access across a core reset
   // With reg_clk at the row's phase, a read of DESC10, which holds a value other than its reset value, is raised and
   // rst_n falls 25 ns (or 10 ns, within the access) after reg_req rises, or 1.0 ns after the core side raises its
-  // acknowledge at the eighth rising edge of clk after the register side's request. Or a write of DESC2 is
-  // acknowledged and rst_n falls 1 ps after reg_ack rises. rst_n stays low for the row's number of clk cycles.
-  // reg_ack may still rise at one of the first three rising edges of reg_clk after the fall, for an access carried
-  // out before the reset, and a read then carries the value read before it. Apart from that no reg_ack rises in the
-  // reset, a read pending when it ends returns the value after it, and both descriptors read back their reset value.
-  // Where the probe is bound, an access answered from before the reset is not started again after it, and one
-  // pending at its end is started exactly once.
+  // acknowledge at the eighth rising edge of clk after the register side's request. Or rst_n falls 1 ps after reg_ack
+  // rises for a write of DESC2, whose master may keep reg_req high a few cycles longer. rst_n stays low for the row's
+  // number of clk cycles. reg_ack may still rise at one of the first three rising edges of reg_clk after the fall,
+  // for an access carried out before the reset, and a read then carries the value read before it. Apart from that no
+  // reg_ack rises in the reset, a read pending when it ends returns the value after it, and both descriptors read
+  // back their reset value. Where the probe is bound, an access answered from before the reset is not started again
+  // after it, and one pending at its end is started exactly once.
   localparam int RESET_AFTER_REQUEST = 0;
   localparam int RESET_AFTER_ACKNOWLEDGE = 1;
   localparam int RESET_AFTER_REPLY = 2;
@@ -1218,7 +1223,8 @@ module texture_translator_tb;
 
     write = trigger == RESET_AFTER_REPLY;
     address = write ? 8'h02 : 8'h0A;
-    if (write) label = $sformatf("register write of %02h across a %0d-cycle core reset", address, reset_cycles);
+    if (write) label = $sformatf("register write of %02h across a %0d-cycle core reset, reg_req held %0d cycles", address, reset_cycles,
+                                 u_register.release_delay);
     else label = $sformatf("register read of %02h across a %0d-cycle core reset", address, reset_cycles);
     if (trigger == RESET_AFTER_REQUEST) label = $sformatf("%s %0d ns after reg_req", label, request_ns);
     label = $sformatf("%s, reg_clk %0d ps after clk", label, offset_ps);
