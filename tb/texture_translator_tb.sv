@@ -569,7 +569,7 @@ module texture_translator_tb;
     '{RUN_INVALIDATE,      CASE_SECTOR_FILLS,        0,   23,   7,    0,   0,   0},
     '{RUN_INVALIDATE,      CASE_PAGE_OVERFLOW,       0,   3,    8,    0,   0,   0},
     '{RUN_INVALIDATE,      CASE_ALL_OVERFLOW,        0,   3,    8,    0,   0,   0},
-    '{RUN_INVALIDATE,      CASE_SECTOR_OVERFLOW,     0,   3,    8,    0,   0,   0},
+    '{RUN_INVALIDATE,      CASE_SECTOR_OVERFLOW,     0,   1,    8,    0,   0,   0},
     '{RUN_FILL_RACE,       CASE_UNCOMPRESSED_ROW,    0,   0,    10,   0,   0,   0},
     '{RUN_FILL_RACE,       CASE_SPARSE_HITS,         0,   4,    11,   0,   0,   0},
     '{RUN_FILL_RACE,       CASE_REPLACEMENT_ORDER,   0,   0,    12,   0,   0,   0},
@@ -764,7 +764,9 @@ module texture_translator_tb;
   // unit then sends twelve requests to it, one per cycle from round + 2 cycles after the raise, and takes a response
   // at most every fifth cycle, so that the responses behind the ones the invalidate waits for trail its completion.
   // A request that matched the full entries before their mark overflows them into a marked entry, and no response
-  // taken after inv_ready rises may carry the old value, which the scoreboard checks.
+  // taken after inv_ready rises may carry the old value, which the scoreboard checks. A sector's marked overflow is
+  // forwarded only to M1, whose request is in the invalidate's done count, so its rounds meet the race without a
+  // failing path through it.
   task automatic case_marked_overflow(int kind, int round, int phase);
     bit [31:0] page;
     bit [26:0] key;
