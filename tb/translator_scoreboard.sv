@@ -58,6 +58,7 @@ package translator_scoreboard;
   bit presenting[SLICES] = '{default: 0};
   bit [19:0] next_tag[SLICES] = '{default: 0};
   int response_ready_percent[SLICES] = '{100, 100, 100, 100, 100, 100, 100, 100};
+  int response_ready_every[SLICES] = '{default: 1};  // at most one cycle of tex_rsp_ready in this many
   bit reset_probe = 0;
   longint ready_low_cycle[SLICES] = '{default: 0};
   longint accepted_count[SLICES] = '{default: 0};
@@ -100,6 +101,18 @@ package translator_scoreboard;
   bit l2_release[bit [41:0]];
   int l2_pending[CHANNELS] = '{default: 0};
   int l2_credits[CHANNELS] = '{8, 8, 8, 8};
+
+  // REGISTER FILE PROBE
+  // The make bench binds a probe into the core side of the register port, which fills these. The register port
+  // driver keeps the reply fields.
+  bit register_probe_bound = 0;
+  longint register_starts = 0;
+  realtime register_data_change_time = -1.0;
+  realtime register_acknowledge_time = -1.0;
+  realtime register_core_period = 0.0;
+  realtime register_reply_time = -1.0;
+  bit register_replied = 0;              // reg_ack has risen and reg_req has not risen again since
+  bit [7:0] register_reply_address = 8'd0;
 
   // REQUEST ISSUE
   function automatic bench_request make_request(int unit, bit [47:0] va, int format, bit [11:0] tile_x,
@@ -207,6 +220,24 @@ package translator_scoreboard;
   endfunction
 
   // RESPONSE CHECK
+  // Once an invalidate has completed, no response taken from then on may carry the value it removed, whenever its
+  // request was accepted. A completion seen at the same edge as a response may be recorded after it, so the
+  // responses of that edge are checked again when the completion is recorded.
+  bench_request responses_this_cycle[$];
+  longint responses_cycle = -1;
+
+  function automatic void check_after_completion(bench_request request);
+    response_t response;
+    response = response_t'(request.response);
+    if (!response_allowed(request.fields, request.descriptor_choices, request.response_cycle, response.pa, response.size)) begin
+      response_t newest;
+      newest = newest_response(request.fields, request.descriptor_choices[0]);
+      fail($sformatf("unit %0d tag %05h va %012h accepted at %0d, taken at %0d after an invalidate completed: pa %010h size %0d is the old value, newest expected pa %010h size %0d",
+                     request.unit, request.fields.tag, request.fields.va, request.accept_cycle, request.response_cycle,
+                     response.pa, response.size, newest.pa, newest.size));
+    end
+  endfunction
+
   function automatic bit all_compressed(bench_request request);
     foreach (request.descriptor_choices[i]) begin
       if (descriptor_mode(request.descriptor_choices[i]) == 0) return 0;
@@ -241,7 +272,12 @@ package translator_scoreboard;
       fail($sformatf("unit %0d tag %05h va %012h format %0d tile (%0d,%0d) accepted at %0d: pa %010h size %0d, newest expected pa %010h size %0d",
                      unit, request.fields.tag, request.fields.va, request.fields.format, request.fields.tile_x,
                      request.fields.tile_y, request.accept_cycle, response.pa, response.size, newest.pa, newest.size));
+    end else begin
+      check_after_completion(request);
     end
+    if (responses_cycle != cycle) responses_this_cycle.delete();
+    responses_cycle = cycle;
+    responses_this_cycle.push_back(request);
     latency = int'(cycle - request.accept_cycle);
     if (request.expect_fast && ready_low_cycle[unit] < request.accept_cycle
         && !invalidated_since(INVALIDATE_ALL, 32'd0, request.accept_cycle - 1)) begin
@@ -292,6 +328,19 @@ package translator_scoreboard;
           page_set_members[unit][set].delete();
           sector_set_members[unit][set].delete();
         end
+      end
+    end
+  endfunction
+
+  function automatic void invalidate_finished(longint at);
+    invalidate_completed(at);
+    if (responses_cycle != at) return;
+    foreach (responses_this_cycle[i]) begin
+      response_t response;
+      response = response_t'(responses_this_cycle[i].response);
+      if (response_allowed(responses_this_cycle[i].fields, responses_this_cycle[i].descriptor_choices,
+                           responses_this_cycle[i].accept_cycle, response.pa, response.size)) begin
+        check_after_completion(responses_this_cycle[i]);
       end
     end
   endfunction
