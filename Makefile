@@ -37,7 +37,8 @@ FORCE:
 -include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
-# The function checks with coverage and the four-state reset check, the slice's layout flow
+# The function checks with coverage, the whole bench of both levels and the four-state reset
+# check, the slice's layout flow
 # through placement with its equivalence proof, floorplan check and scan shift, and early
 # sign-off of both levels. Each signoff run has its own folder.
 CI_OUT := $(BUILD)/ci
@@ -51,6 +52,8 @@ ci-function:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/translator.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/translator_function
 	$(SIGNOFF) run signoff/slice.toml --only lock,design --out $(CI_OUT)/slice_design
+	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory slice-bench
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory xcheck-bad
 
