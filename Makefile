@@ -38,9 +38,8 @@ FORCE:
 
 # CONTINUOUS INTEGRATION
 # The function checks with coverage, the whole bench of both levels and the four-state reset
-# check, the slice's layout flow
-# through placement with its equivalence proof, floorplan check and scan shift, and early
-# sign-off of both levels. Each signoff run has its own folder.
+# check, the slice's layout flow through placement with its equivalence proof, floorplan check
+# and scan shift, and early sign-off of both levels. Each signoff run has its own folder.
 CI_OUT := $(BUILD)/ci
 SIGNOFF ?= signoff
 
