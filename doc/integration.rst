@@ -37,8 +37,7 @@ The figures below come from release run R6 unless they name another run. R6 is a
 ``make signoff`` of commit f034c81, in which the slice signed off. The top's flow stopped there at
 global routing and was built again at commit 5fd3a52, whose changes after f034c81 leave
 the RTL, the slice, the floorplan and the pins as they were. Pin positions were read from the top's
-floorplan in R6, the top's chain lengths from its scan stitching and the slice's from R6's scan
-shift simulation.
+floorplan in R6, and the chain lengths from the scan shift of release run R13's final netlists.
 
 Outline and pins
 ================
@@ -151,6 +150,8 @@ Top           2.5%     1.13% on VDD, 1.02% on VSS                            R6c
 Top           2.5%     1.08% on VDD, 0.98% on VSS                            G4, drop check alone
 Slice         0.5%     0.28% on the worse rail                               R11 (release 1.1)
 Top           2.5%     1.13% on VDD, 1.03% on VSS                            R11 (release 1.1)
+Slice         0.5%     0.25% on VDD, 0.26% on VSS                            R13 (release 1.2)
+Top           2.5%     1.13% on VDD, 1.02% on VSS                            R13 (release 1.2)
 ============  =======  ====================================================  ========================
 
 The power figures are those of sign-off's power check in R6, where it reported, at TT, at 1.176 ns and with the
@@ -173,11 +174,13 @@ Clocks
 ======
 
 Both clocks enter at the west edge. From the ``clk`` pin a trunk runs east along the spine to the
-midpoint between the clock pins of slices 3 and 4, and a binary tree on the same line splits from
-there to every slice's clock pin. Each path from the pin to a slice passes 9 BUFx16f. Each leaf also
+midpoint between the clock pins of slices 3 and 4, and a binary tree below it splits from there to
+every slice's clock pin, each level on a line of its own. The router keeps the trunk's wide wires
+on M6 and M7. Each path from the pin to a slice passes 9 BUFx16f. Each leaf also
 drives a tap beside it, and every ``clk`` register of the top is clocked from the tap of the slice
 whose pin lies nearest along the spine. Delay buffers after each tap bring the mean arrival at its
-registers close to the slices' registers' mean at SS, and each slice has its own tree. ``reg_clk``
+registers close to the slices' registers' mean at SS, and on the routed layout the ECO stage moves
+an early tap's clock buffers to their slower threshold twin. Each slice has its own tree. ``reg_clk``
 serves the register block at the west end of the spine only. The tree is described in *Asahikawa-TLB
 specification*, section Clock tree.
 
@@ -192,12 +195,13 @@ both       10 ns in mode shift                                     ``scan_en`` h
 On sign-off's extraction of run K2, the slices' registers took their clock 644.3 ps after the
 ``clk`` pin at SS and 432.0 ps at FF. Release 1.1's run R11 built the tree as it stands now, with
 the tree below the centre on a line of its own, and there they took it 646.5 ps after the pin at
-SS and 434.9 ps at FF.
+SS and 434.9 ps at FF. In release 1.2's run R13, with each level of that tree on its own line,
+they took it 662.7 ps after the pin at SS and 444.1 ps at FF.
 
 The constraints take 35 ps of setup and 8 ps of hold uncertainty in both modes, and 5% of on-chip
 variation on cells and nets (10% on the SRAMs). Core skew through the hierarchy was
 85.1 ps at SS and 51.5 ps at FF in R6, against 100 ps. Run K2 gave 89.0 ps and
-47.9 ps, and R11 38.4 ps and 31.4 ps.
+47.9 ps, R11 38.4 ps and 31.4 ps, and R13 37.3 ps and 32.7 ps.
 
 Resets
 ======
@@ -296,8 +300,8 @@ Every flop is a scan flop, stitched by location after placement. The block has 6
 ===========  ==========  ==================  ============================
 Chains       Clock       Flops per chain     Owner
 ===========  ==========  ==================  ============================
-0 to 6       clk         956 (chain 6: 952)  top
-7            reg_clk     79                  top, register block
+0 to 6       clk         956 (chain 6: 953)  top
+7            reg_clk     81                  top, register block
 8 + 7s + k   clk         892 (k = 6: 890)    chain k of slice s
 ===========  ==========  ==================  ============================
 
@@ -327,19 +331,22 @@ at the block's edge until that is done.
 Open items
 ==========
 
-Release 1.1's run R11 (runs/release_1_1.rst), a clean build of commit da4f6ea, gives SIGNOFF PASS
-at both levels: the slice with setup at +12.8 ps at SS and hold at +6.6 ps at FF, and the top with
-setup at +38.1 ps at SS and hold at +13.5 ps at FF in both modes, static drop 1.13% on VDD
-and 1.03% on VSS, and core skew through the hierarchy of 38.4 ps at SS. Flat timing passes in both
-modes at SS and FF, with +25.3 ps of setup and +6.6 ps of hold at the worst. ``make handoff`` made
-the hand-off views from R11's databases. Figures elsewhere in these notes that name R6 or K2 were
-not measured again on R11 unless they say so. The block is not signed off by the specification's
-rule, because one of the project's own checks fails:
+Release 1.2's run R13 (runs/release_1_2.rst), a clean build of commit 5abb04b, gives SIGNOFF PASS
+at both levels: the slice with setup at +32.0 ps at SS and hold at +9.8 ps at FF, and the top with
+setup at +28.0 ps at SS and hold at +12.7 ps at FF in mode func and +9.1 ps in mode shift, static
+drop 1.13% on VDD and 1.02% on VSS, and core skew through the hierarchy of 37.3 ps at SS. Flat
+timing passes in both modes at SS and FF, with +22.2 ps of setup and +9.1 ps of hold at the worst.
+The hand-off views of release 1.1 came from R11's databases, and ``make handoff`` was not run on
+R13's. Figures elsewhere in these notes that name R6, K2 or R11 were not measured again on R13
+unless they say so. The block is not signed off by the specification's rule, because one of the
+project's own checks fails:
 
-- The stage margins, derived on two other layouts of the same flow, are exceeded at the slice's
-  clock tree stage: 68.4 ps needed against a margin of 55 ps. The margins concern the flow's own
-  estimates, not the delivered timing.
-- The top has far more cells than the planned 16,000: 39,133 routed logic cells in R11 by our own
-  count, and the block 319,309 against about 232,000.
+- The stage margins, derived on two other layouts of the flow before release 1.2, are exceeded at
+  the clock tree stage of both levels: 69.2 ps needed against 55 ps at the slice and 93.1 ps
+  against 80 ps at the top. The margins concern the flow's own estimates, not the delivered
+  timing.
+- The top has far more cells than the planned 16,000: 38,372 routed logic cells in R13 by our own
+  count, and the block 318,916 against about 232,000.
 - Hold repair uses buffers alone, the platform's BUFx2 hold cell among them, since the platform's
-  don't-use list bars the delay cells. The routed slice has 2,029 hold cells and the top 3,351.
+  don't-use list bars the delay cells. The routed slice has 2,072 hold cells and the top 2,885
+  (R13).

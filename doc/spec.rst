@@ -488,23 +488,26 @@ Clock tree
 ----------
 
 ``clk`` enters at the west edge, at the height of the spine, and a trunk runs east along the spine to a point midway between the clock pins of slices 3 and 4.
-There a riser takes the clock north to a line of its own, midway between the trunk and the leaves, on which a binary tree splits at the midpoint of each half, each quarter and each pair of slices, and every leaf stands just under the spine-edge band below its slice's clock pin.
-On the trunk's own line the west half ran back along the trunk, and where the router found no room for a second wide wire it took that branch down to M2 to M4, so that slices 0 to 3 took their clock 90 ps late (run E2 of *Clock estimates and hold repair*).
+There a riser takes the clock north, and a binary tree splits at the midpoint of each half, each quarter and each pair of slices, with each level on a line of its own: the half nodes a third of the way from the trunk to the leaves and the quarter nodes two thirds of the way.
+Every leaf stands just under the spine-edge band below its slice's clock pin.
+On the trunk's own line the west half ran back along the trunk (run E2 of *Clock estimates and hold repair*), and on one shared line each half's repeater stood on its quarter's node, so three wide nets met at one spot (run R12a of *Release 1.2*).
 The pins share one x offset within their slices, so every path from the root to a slice pin has the same length and the same cells.
 In this row of slices a trunk to the centre is no longer than the straight run to the farthest slice, so no balanced tree could reach the slices earlier.
 
 - Every buffer of the trunk and the tree is a BUFx16f, and repeaters stand at most 125 um apart, one slice pitch.
-  This gives 10 buffers from the port to each slice pin, the riser among them.
+  This gives 11 buffers from the port to each slice pin, the riser among them.
 - The trunk's and the tree's wires take a non-default rule of five times the minimum width on M4 to M7, a width that the layers' width tables allow, and twice the spacing.
   At the minimum width the resistance of a 125 um run doubled its delay.
   The short nets from a leaf buffer to its slice pin and to its tap keep the plain rule, since a wide wire into the slice's M5 pin left spacing faults there.
   The trunk and the upper levels of the tree route on M6 and M7 alone, so that every branch runs on the same layers.
+  The router keeps to that only when the nets are named in its per-net layer setting: with the clock nets' layer range alone, 11 of the 18 wide nets ran on M2 to M4 for up to 200 um (run R12c).
 - Each leaf drives one slice pin and, from the same net, a tap beside it.
   Every register of the top joins the tap of the slice whose pin lies nearest along the spine, so the tap of a centre slice takes up to about 1,750 registers and an end slice about 240.
 - The tree builder grows the leaf levels under each tap, held to 30 ps, and the tree of ``reg_clk``.
 - A slice's own tree takes about 200 ps at SS and the builder's tree under a tap 65 to 130 ps.
   After the tree, delay buffers after each tap bring the mean of its registers nearest the slices' registers' mean at SS, which takes 3 to 5 buffers a tap.
   The global-route stage balances the taps again on its own estimate, and adds or removes a delay buffer where a tap has moved.
+  On the routed layout, with its extraction, the ECO stage moves each tap whose registers are more than 5 ps ahead to the slower threshold twin of its clock buffers, a tree level at a time, since a delay buffer moves a tap by tens of picoseconds and the extraction moved taps 2 and 3 about 12 ps further ahead (run R12d).
 - A slice pin takes delay buffers only where its slice's registers run more than 15 ps ahead of the top's registers' mean at SS.
   None were needed after the tree, and global route added one, on slice 7.
 - The global router leads long pieces of the trunk's wide nets over M2, where the detailed router builds them on M6 and M7 at the rule's width.
