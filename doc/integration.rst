@@ -336,8 +336,7 @@ at both levels: the slice with setup at +32.0 ps at SS and hold at +9.8 ps at FF
 setup at +28.0 ps at SS and hold at +12.7 ps at FF in mode func and +9.1 ps in mode shift, static
 drop 1.13% on VDD and 1.02% on VSS, and core skew through the hierarchy of 37.3 ps at SS. Flat
 timing passes in both modes at SS and FF, with +22.2 ps of setup and +9.1 ps of hold at the worst.
-The hand-off views of release 1.1 came from R11's databases, and ``make handoff`` was not run on
-R13's. Figures elsewhere in these notes that name R6, K2 or R11 were not measured again on R13
+``make handoff`` made the hand-off views from R13's databases. Figures elsewhere in these notes that name R6, K2 or R11 were not measured again on R13
 unless they say so. The block is not signed off by the specification's rule, because one of the
 project's own checks fails:
 

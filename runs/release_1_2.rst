@@ -187,11 +187,14 @@ top         routed       3,351                   2,885
 No HB cell is left at either level. The routed top has 7 hold cells in LVT, which the ECO's
 threshold swap moved.
 
+``make handoff`` ran on R13's build and wrote the views of both levels with their manifest, which
+names 5abb04b with local changes: the ``runs/signoff.csv`` that ``--record`` wrote and the layout
+pictures that ``make images`` drew.
+
 Not run or not finished
 =======================
 
 - The stage margins were not derived again for this release's flow.
-- ``make handoff`` was not run on R13's build. The hand-off views of release 1.1 came from R11.
 - The sector rows of the invalidate tests cannot fail on the RTL before the repair, and case c of
   the register tests with a 30-cycle reset cannot either: the request is seen low before that
   reset ends, so the old RTL never ran the read again. Both stay in as sound tests.
