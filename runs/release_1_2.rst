@@ -187,6 +187,12 @@ top         routed       3,351                   2,885
 No HB cell is left at either level. The routed top has 7 hold cells in LVT, which the ECO's
 threshold swap moved.
 
+``--release`` ran on both levels' configurations after R13, on R13's build (``signoff run
+signoff/slice.toml --release -D build=build -j 12 --out build/slice_release``, and the same for
+``signoff/translator.toml``). The slice gave SIGNOFF PASS with 29 checks passed, the record check
+among them with 21 of 21 figures within 2% of ``runs/signoff.csv``, and the top SIGNOFF PASS with
+30 checks passed, 22 of 22 in its record check.
+
 ``make handoff`` ran on R13's build and wrote the views of both levels with their manifest, which
 names 5abb04b with local changes: the ``runs/signoff.csv`` that ``--record`` wrote and the layout
 pictures that ``make images`` drew.
