@@ -52,6 +52,7 @@ ci-function:
 	$(SIGNOFF) run signoff/translator.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/translator_function
 	$(SIGNOFF) run signoff/slice.toml --only lock,design --out $(CI_OUT)/slice_design
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory bench-bad
 	$(MAKE) --no-print-directory slice-bench
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory xcheck-bad

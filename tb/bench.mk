@@ -13,7 +13,7 @@ SLICE_BENCH_RUNS := table_full invalidate_overflow
 BENCH_VERILATOR := verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY
 
-.PHONY: bench bench-listed slice-bench
+.PHONY: bench bench-bad bench-listed slice-bench
 
 $(BENCH_BUILD)/translator/texture_translator_tb: $(BENCH_FILES) $(BENCH_RTL)
 	@mkdir -p $(@D)
@@ -33,6 +33,39 @@ bench: $(BENCH_BUILD)/translator/texture_translator_tb
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  printf '%-24s %-12s %6.2f s\n' "$$args" "$$last" "$$seconds"; \
 	  if [ "$$last" != "BENCH PASS" ]; then status=1; fi; \
+	done; \
+	exit $$status
+
+# PLANTED FAULTS
+# Each case is a sed script for one RTL file, whose comment lines name the file, the run that must catch
+# the fault and a text of the failure it must print. The bench is built again from the RTL with the case
+# applied, and the target passes only when each case's run ends in BENCH FAIL and prints that text.
+BENCH_BAD_CASES := tests/cases/allocator_pointer_held.sed
+
+bench-bad: $(BENCH_FILES) $(BENCH_RTL) $(BENCH_BAD_CASES)
+	@status=0; \
+	for case in $(BENCH_BAD_CASES); do \
+	  name=$$(basename $$case .sed); dir=$(BENCH_BUILD)/bad/$$name; \
+	  file=$$(sed -n 's/^# file: //p' $$case); run=$$(sed -n 's/^# run: //p' $$case); \
+	  planted=$$(sed -n 's/^# planted: //p' $$case); \
+	  if [ -z "$$file" ] || [ -z "$$run" ] || [ -z "$$planted" ] || [ ! -f "$$file" ]; then \
+	    echo "$$case: no file, run or planted text"; status=1; continue; fi; \
+	  rm -rf $$dir && mkdir -p $$dir; \
+	  copy=$$dir/$$(basename $$file); \
+	  sed -f $$case $$file > $$copy; \
+	  if cmp -s $$file $$copy; then echo "$$case changed nothing in $$file"; status=1; continue; fi; \
+	  diff $$file $$copy; \
+	  sources=$$(for source in $(BENCH_FILES) $(BENCH_RTL); do \
+	    if [ $$source = $$file ]; then echo $$copy; else echo $$source; fi; done); \
+	  if ! $(BENCH_VERILATOR) --top-module texture_translator_tb --Mdir $$dir -o bench $$sources > $$dir/build.log 2>&1; then \
+	    echo "$$case: the bench did not build, log in $$dir/build.log"; status=1; continue; fi; \
+	  $$dir/bench +test=$$run +period_ns=1.176 > $$dir/$$run.log 2>&1; \
+	  last=$$(grep -v '^- ' $$dir/$$run.log | tail -n 1); \
+	  if [ "$$last" = "BENCH FAIL" ] && grep -q -F -- "$$planted" $$dir/$$run.log; then \
+	    echo "$$case: run $$run fails as planted"; grep -F -- "$$planted" $$dir/$$run.log | head -n 1; \
+	  else \
+	    echo "$$case: run $$run ends in '$$last' without '$$planted', log in $$dir/$$run.log"; status=1; \
+	  fi; \
 	done; \
 	exit $$status
 

@@ -2521,7 +2521,60 @@ module texture_translator_tb;
     end
     l2_withhold[1] = 0;
     drain(3000);
+    channel_round_robin();
     run_cases(RUN_CREDIT_WITHHOLD);
+  endtask
+
+  // Channel order while every slice waits
+  // Channel 0 keeps its request credits while every unit misses on 16 pages of channel 0 in an uncompressed format,
+  // so each slice's queue for channel 0 fills and its other queues stay empty. Once the channel takes requests again,
+  // every slice requests it at each grant, and the channel's round-robin pointer then names the slices in turn: each
+  // request comes from the slice after the one before it, 7 followed by 0, until some slice runs out of requests.
+  // Each slice has at least 15 requests left at the release, so the first 120 are judged.
+  localparam int ORDER_PAGES = 16;
+  localparam int ORDER_JUDGED = SLICES * (ORDER_PAGES - 1);
+  int channel_order[$];
+  bit channel_order_recorded = 0;
+
+  always @(posedge clk) begin
+    if (channel_order_recorded && l2_req_valid[0] === 1'b1) channel_order.push_back(int'(l2_req_data[46:44]));
+  end
+
+  task automatic channel_round_robin();
+    longint taken_before;
+    int out_of_turn;
+    int first_out;
+    taken_before = l2_requests[0];
+    l2_withhold[0] = 1;
+    for (int unit = 0; unit < SLICES; unit++) begin
+      for (int index = 0; index < ORDER_PAGES; index++) begin
+        push_request(unit, address_of(page_number(2, unit, 4 * index), index % 8, index), 2);
+      end
+    end
+    wait_cycles(400);
+    check(l2_requests[0] - taken_before == 4, $sformatf("channel 0 took %0d requests on 4 credits", l2_requests[0] - taken_before));
+    channel_order.delete();
+    channel_order_recorded = 1;
+    l2_withhold[0] = 0;
+    drain(3000);
+    channel_order_recorded = 0;
+    check(channel_order.size() == SLICES * ORDER_PAGES - 4,
+          $sformatf("channel 0 took %0d requests after the release, expected %0d", channel_order.size(),
+                    SLICES * ORDER_PAGES - 4));
+    out_of_turn = 0;
+    first_out = -1;
+    for (int i = 1; i < ORDER_JUDGED && i < channel_order.size(); i++) begin
+      if (channel_order[i] != (channel_order[i - 1] + 1) % SLICES) begin
+        if (first_out < 0) first_out = i;
+        out_of_turn++;
+      end
+    end
+    if (first_out >= 0) begin
+      fail($sformatf("channel 0 request %0d of the release came from slice %0d after slice %0d, %0d of %0d out of turn",
+                     first_out, channel_order[first_out], channel_order[first_out - 1], out_of_turn, ORDER_JUDGED - 1));
+    end else begin
+      $display("channel 0: the first %0d requests after the release named the slices in turn", ORDER_JUDGED);
+    end
   endtask
 
   // TEST: DESCRIPTOR
