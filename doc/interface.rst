@@ -661,6 +661,7 @@ The outcome of requests that meet on one address or resource is as follows:
        Responses stay in request order.
    * - Requests of several slices for one L2 channel
      - Each channel grants one slice per cycle, round-robin.
+       While every slice has requests queued for that channel alone, the channel's requests come from the slices in turn, slice 0 after slice 7.
        Requests of one slice to one channel leave in the order they were queued.
    * - Fills of several channels for one slice
      - The slice takes one whole fill at a time, round-robin among the channels.
