@@ -57,3 +57,17 @@ passes; it failed on both.
 
 The phase adds about 700 cycles to credit_withhold (5,433 cycles against 4,757). The bench still
 has twelve runs in sign-off, and ``make ci`` runs ``make bench-bad``.
+
+Sign-off
+========
+
+Run R14 is ``make signoff THREADS=8 SIGNOFF_JOBS=12`` on a clean checkout of commit 7f4261e, which
+adds this check, in an empty build folder, with ``--record``; it took 42 minutes. Sign-off's
+bench, gate-level simulation (the synthesized and final netlists, each from three random starts
+and from all ones), coverage and mutant checks ran the new phase at both levels. Both levels give
+SIGNOFF PASS, and the figures that ``--record`` wrote to ``runs/signoff.csv`` are R13's to the
+last digit, so that file did not change. The own checks give R13's results: all pass but the
+stage margins at the clock tree stage of both levels (69.2 ps against 55 ps at the slice on 47
+endpoints, 93.1 ps against 80 ps at the top on one). The local run of ``.ci/run`` on a clean clone
+of 7f4261e passed in 12 minutes 14 seconds.
+

@@ -126,5 +126,6 @@ cells out of hold repair, price the clock as it is built in the estimates and de
 margins again; E3 repeated E2 at another thread count to the last figure, and E4's first layout
 of the top stopped at detailed routing with 14 faults at the slice clock pins. bench_mutant_tests.rst
 records the bench's mutant tests and its compile time, and allocator_order.rst the check of a
-channel's grant order that came after R13. R6 was the earlier release candidate. R4, the earlier release build at commit 856f660, is recorded in
+channel's grant order that came after R13, with run R14, a clean sign-off at commit 7f4261e that
+repeats R13's recorded figures. R6 was the earlier release candidate. R4, the earlier release build at commit 856f660, is recorded in
 signoff_release.rst.
